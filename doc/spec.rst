@@ -1,0 +1,354 @@
+Halibut-DSC specification
+=========================
+
+Halibut-DSC is the digital scan converter of a portable ultrasound processor.
+It takes detected, log-compressed beam lines (128 beams a frame, 448 eight-bit
+samples a beam) and resamples them onto a display raster of up to 512 by 512
+pixels. The top level ``halibut`` holds the beam port, adaptive persistence, the
+access scheduler, the segment gather and pixel stream, the register ring and a
+144-bit pass-through bus. Four identical ``converter`` partitions each own a
+32-beam sector, hold its samples in four beam banks and compute one display
+pixel per cycle. The core clock is 100 MHz. Ports and registers are listed in
+the interface description (*Halibut-DSC interface*); this document says what
+the design computes and when.
+
+Normal operation
+----------------
+
+After both resets end, each partition clears its banks (1,024 cycles) and the
+top then raises ``beam_ready``. The host writes the geometry over the ring,
+writes ``COMMIT`` and sets ``CONTROL.RUN``. From then on the partitions produce
+frames back to back, each from the bank contents at the time that its pixels
+are computed, and the top streams them on the pixel port. Beam data is written
+at any time and in any order. A pixel reads whatever the banks hold when it
+is computed, so a frame can mix old and new beam data, as in any scan converter
+that is not frame-locked to the beamformer.
+
+Beam data and ownership
+-----------------------
+
+A transfer on the beam port carries quad ``q`` (``beam_quad``) of beam ``b``
+(``beam_index``): samples ``4q`` to ``4q+3``, sample ``4q+i`` in
+``beam_data[8i+7:8i]``. Quads 0 to 111 are stored. A quad above 111 is
+accepted, dropped and counted in ``DROPPED``.
+
+Partition ``p`` holds beams ``32p-1`` to ``32p+33`` (35 beams, of which beam
+-1, 128 and 129 do not exist and stay zero). Beam ``B`` is held in bank
+``B mod 4`` (two's complement low bits), slot ``(B - 32p + 1) >> 2``, at
+address ``112*slot + w`` for word ``w``. Word ``w`` holds samples ``4w`` to
+``4w+7``, sample ``4w+i`` in bits ``[8i+7:8i]``. Quad ``q`` is therefore
+written as two half-words: samples ``4q..4q+3`` into bytes 0 to 3 of word
+``q`` and into bytes 4 to 7 of word ``q-1``. Quad 0 writes only the low half of
+word 0. Bytes 4 to 7 of word 111 (samples 448 to 451) keep their cleared zero.
+
+A beam is written into each partition that holds it: beam ``b`` goes to
+partition ``b >> 5`` (its owner), also to ``p+1`` when ``b mod 32 = 31`` and
+``p < 3``, and also to ``p-1`` when ``b mod 32`` is 0 or 1 and ``p > 0``. Both
+copies are written in the same cycle.
+
+Adaptive persistence
+--------------------
+
+With ``CONTROL.PERSIST`` set, each sample is blended with the value stored for
+it, which the top reads back from the owner partition (the low half of word
+``q``) before writing. For each of the four samples::
+
+    diff   = |new - old|                 (0 to 255)
+    w      = min(WEIGHT[diff >> 4], 128)
+    result = (new * w + old * (128 - w) + 64) >> 7
+
+With ``CONTROL.PERSIST`` clear, or while the beam is bypassed, the result is
+``new``. After a core reset every beam is bypassed. A beam's bypass ends once
+its quads 0 to 111 have been accepted consecutively and in order on the beam
+port (quad 0 of beam ``b``, then quad 1 of beam ``b`` in the next accepted
+transfer, and so on up to quad 111). A tracker holds one beam and the next
+expected quad: quad 0 of any beam starts it, the expected quad of the tracked
+beam advances it, and any other transfer, dropped quads included, clears it.
+Quad 111 in sequence ends the beam's bypass from the next transfer on. The
+read-back is made whether or not the blend is used, so every quad costs its
+owner three bank accesses (quad 0 two).
+
+A quad that arrives while an earlier quad with the same beam and quad index
+is still between its read-back and its last write waits (``beam_ready`` low)
+until that write is done, so that its read-back sees the earlier result. Each
+such wait is counted once in ``HAZARDS``. Quads take effect in the order in
+which they were accepted.
+
+Access scheduling
+-----------------
+
+Read-backs and half-word writes are bank accesses. The top issues at most one
+access to a partition in any 20 cycles, and issues the two copies of a
+boundary beam's write in the same cycle. A partition executes an access by
+inserting one bubble into its pixel pipeline, so each access costs its
+partition one pixel slot. The beam port sustains at least one quad in 80
+cycles. ``beam_ready`` may fall at any time, and a bench must not rely on its
+timing.
+
+Raster, geometry and ownership of columns
+-----------------------------------------
+
+The raster is ``W`` by ``H`` pixels, ``W = 8*(WIDTH+1)`` up to 512 and
+``H = 4*(HEIGHT+1)`` up to 512. Column ``x`` runs from 0 at the left, row
+``y`` from 0 at the top. Rows are grouped in bands of four (band ``n`` is rows
+``4n`` to ``4n+3``).
+
+Angles are in units of pi/32768 radians (16-bit two's complement covers a full
+turn) and are measured from the downward vertical towards increasing ``x``.
+The apex ``(APEX_X, APEX_Y)`` is in quarter pixels (13-bit two's complement).
+Beam coordinate ``c`` runs from beam 0 at ``THETA0`` in steps of the beam
+pitch, and the host programs its inverse ``INV_PITCH`` in 1/16 beam per angle
+unit, scaled by 2^12. ``RADIAL_SCALE`` turns the mapper's radius into 1/16
+samples (see below). Each of the
+three boundary slopes ``SLOPE_k`` is ``tan`` of the angle of beam coordinate
+``32k`` in units of 2^-12.
+
+For row ``y`` every partition computes, with ``dy = 4y - APEX_Y``::
+
+    raw_k   = ceil((APEX_X * 4096 + dy * SLOPE_k) / 16384)     k = 1, 2, 3
+    bound_0 = 0
+    bound_1 = clamp(raw_1, 0, W)
+    bound_2 = clamp(raw_2, bound_1, W)
+    bound_3 = clamp(raw_3, bound_2, W)
+    bound_4 = W
+
+and partition ``p`` produces columns ``bound_p`` to ``bound_{p+1} - 1`` of the
+row, in increasing order. The four segments therefore tile every row. The
+ceiling is computed as an arithmetic right shift of ``t + 16383`` by 14 bits.
+
+Coordinate mapping
+------------------
+
+For pixel ``(x, y)`` with ``dx = 4x - APEX_X`` and ``dy = 4y - APEX_Y`` the
+mapper runs twelve steps of a vectoring CORDIC on integers, with ``>>>`` an
+arithmetic (flooring) right shift::
+
+    X = dy << 3,  Y = dx << 3,  Z = 0
+    for i in 0..11:
+        if Y >= 0:  X, Y, Z = X + (Y >>> i), Y - (X >>> i), Z + A[i]
+        else:       X, Y, Z = X - (Y >>> i), Y + (X >>> i), Z - A[i]
+
+with ``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5``
+(``atan(2^-i)`` in angle units). All values fit 20-bit two's complement. The
+gain of the twelve steps is 1.6467602. Then::
+
+    beam16   = ((Z - THETA0) * INV_PITCH) >>> 12        beam coordinate, 1/16 beam
+    sample16 = (X * RADIAL_SCALE) >> 19                 sample coordinate, 1/16 sample
+
+The pixel is inside the sector when ``dy >= 0``, ``0 <= beam16 <= 2032``
+(beam coordinates 0 to 127 inclusive) and ``sample16 <= 7152`` (447
+samples). Every other pixel is set to ``BACKGROUND``. Hence for a pixel pitch
+of ``s`` samples per pixel the host writes
+``RADIAL_SCALE = round(s * 16 * 2^19 / (32 * 1.6467602))``; the reset value
+139,289 is 0.875 samples per pixel (448 samples over 512 rows).
+
+An inside pixel of partition ``p`` clamps its beam coordinate to the beams
+that the partition owns, ``bc = clamp(beam16, 512p, 512p + 511)``, and splits
+both coordinates into an integer and a four-bit phase::
+
+    b = bc >> 4,        beam_phase   = bc & 15
+    s = sample16 >> 4,  sample_phase = sample16 & 15
+
+Neighborhood and banks
+----------------------
+
+The pixel uses beams ``b-1`` to ``b+2`` (always among the partition's 35)
+and samples ``s-1`` to ``s+2``. It reads word ``w = (s-1) >> 2`` of each beam,
+or word 0 when ``s = 0``. Tap ``t`` (0 to 3) of a beam is byte ``o + t`` of
+that word, with ``o = (s-1) & 3``; when ``s = 0`` tap 0 is zero and taps 1 to
+3 are bytes 0 to 2. The four beams lie in four different banks, so every
+pixel makes exactly one read in each bank.
+
+Filters
+-------
+
+Both filters use the same 16-phase cubic table ``C[phase][tap]`` (taps at
+-1, 0, +1, +2, each row summing to 128):
+
+====== ==== === === ==
+phase  -1   0   +1  +2
+====== ==== === === ==
+0      0    128 0   0
+1      -4   127 5   0
+2      -6   123 12  -1
+3      -8   118 20  -2
+4      -9   111 29  -3
+5      -9   102 39  -4
+6      -9   93  50  -6
+7      -9   83  61  -7
+8      -8   72  72  -8
+9      -7   61  83  -9
+10     -6   50  93  -9
+11     -4   39  102 -9
+12     -3   29  111 -9
+13     -2   20  118 -8
+14     -1   12  123 -6
+15     0    5   127 -4
+====== ==== === === ==
+
+The radial filter computes, for each of the four beams, with ``T`` the taps::
+
+    RADIAL_TAPS = 4:  acc = C[sp][0]*T0 + C[sp][1]*T1 + C[sp][2]*T2 + C[sp][3]*T3
+    RADIAL_TAPS = 3:  acc = C[sp][0]*T0 + C[sp][1]*T1 + (C[sp][2] + C[sp][3])*T2
+    RADIAL_TAPS = 2:  acc = (128 - 8*sp)*T1 + 8*sp*T2
+    r = (acc + 4) >>> 3                       1/16 sample units
+
+with ``sp`` the sample phase. The lateral filter takes ``r`` of beam
+``clamp(b - 1 + j, 0, 127)`` for ``j = 0..3``, so beam -1 is replaced by beam
+0 and beams 128 and 129 by beam 127::
+
+    acc   = C[bp][0]*r0 + C[bp][1]*r1 + C[bp][2]*r2 + C[bp][3]*r3
+    pixel = clamp((acc + 1024) >>> 11, 0, 255)
+
+with ``bp`` the beam phase. The design is built with ``RADIAL_TAPS = 4``.
+
+Segments, bands and the row stores
+----------------------------------
+
+Each partition groups its pixels of a row into words of eight columns (word
+``x >> 3``, pixel ``x & 7`` in byte ``x & 7``) and sends each word that holds
+any of its pixels to the top with a byte mask, in column order. After its
+last word of a band it sends one band-end marker (mask 0). Two partitions can
+meet in one word at a boundary; their masks never overlap, and the order of
+their writes is free.
+
+The top has two row stores of 256 words by 64 bits, addressed as
+``64*row + word`` for row 0 to 3 of a band. Bands of the whole frame sequence
+alternate between the stores. A partition may start band ``n`` only when the
+top has granted it (``band_go``), and the top grants band ``n`` to all four
+partitions at once when its store is free: at reset both stores are free, and
+a store becomes free when the stream has sent its last word. A store is full
+when all four partitions have sent their band-end markers for it. The stream
+sends a full store's rows in order, each row as words 0 to ``W/8 - 1``, with
+``pix_first`` on the first word of the frame's first band and ``pix_last`` on
+the last word of every row. A partition can thus run at most one band ahead
+of the slowest.
+
+Configuration per frame
+-----------------------
+
+Geometry (``WIDTH``, ``HEIGHT``, apex, ``RADIAL_SCALE``, ``THETA0``,
+``INV_PITCH``, slopes and ``BACKGROUND``) takes effect at frame starts. The
+top holds the latest received configuration (the next configuration) and a
+frame configuration, which it drives to the partitions with a frame tag. The
+top grants band 0 of a frame only when ``CONTROL.RUN`` is set in the next
+configuration and all four partitions run on the current frame tag. In that
+cycle it copies the next configuration into the frame configuration and
+toggles the tag; the grant follows one cycle later. Each partition loads the
+frame configuration and tag at its first row of a frame and reports the tag
+that it runs on. The band records of the gather and the stream (width, first
+and last band) are taken at the grant. Every band of a frame is therefore
+made under one configuration, and a transfer that arrives later applies to
+the next frame. ``CONTROL.PERSIST`` and the weights take effect as soon as
+the core receives them.
+
+Register writes go to staging registers. A write of any value to ``COMMIT``
+copies all staging registers into the configuration registers at once, and
+only these feed the transfer to the core, so a commit takes effect as one set.
+
+Frame time
+----------
+
+Let ``load[n][p]`` be the pixels of partition ``p`` in band ``n`` and
+``S = 4 * W / 8`` the words of a band. With one pixel per cycle, no latency and
+no access bubble, the band schedule is::
+
+    start[n][p]   = max(end[n-1][p], free[n])
+    end[n][p]     = start[n][p] + load[n][p]
+    full[n]       = max over p of end[n][p]
+    stream[n]     = max(full[n], stream[n-1] + S)
+    free[n]       = stream[n-2] + S              (0 for the first two bands)
+
+over consecutive frames of one configuration. The ideal frame time is the
+steady-state difference of ``stream`` between band 0 of two consecutive
+frames. The workload bench measures the cycles between two ``pix_first``
+words in steady state, with ``pix_ready`` high and the beam port offered a
+quad every cycle, and prints ``FIGURE pixels_per_kcycle N`` with
+``N = 1000 * ideal / measured``. The requirement is at least 937.5.
+
+Ring and crossings
+------------------
+
+``ring_clk`` (20 MHz, asynchronous to ``clk``) clocks only the ring node, the
+staging and configuration registers and the ring side of the two crossings.
+The configuration crosses to ``clk`` with a four-phase request and
+acknowledge through two-flop synchronizers. When a transfer starts, the ring
+side loads a transfer copy of the configuration registers and raises the
+request; the copy stays unchanged until the acknowledge has returned and the
+request has fallen. A commit during a transfer marks the transfer pending,
+and a new one starts with the then current configuration once the handshake
+is complete. The transfer copy has no reset. The request and pending flag are
+reset by the core reset, synchronized to ``ring_clk``, which also sets the
+pending flag, so every core reset is followed by a fresh transfer.
+``ring_rst_n`` touches neither.
+
+Status crosses the other way in the same manner: the core loads a snapshot of
+its status and raises a request, and the ring side copies the snapshot into
+the status registers. The snapshot has no reset, its handshake is reset by
+the core reset, and the ring side's status registers by the ring reset.
+
+Configuration, staging and status registers, and the status counters, are
+cleared synchronously by their own domain's synchronized reset, so that a
+transfer copy can never sample a register in the middle of an asynchronous
+clear.
+
+Resets
+------
+
+``rst_n`` is the core reset and ``ring_rst_n`` the ring reset. Both assert
+asynchronously and are released through two-flop synchronizers.
+
+============== ===================================== ==================================================
+reset          minimum length                         what it does alone
+============== ===================================== ==================================================
+``rst_n``      4 ``ring_clk`` cycles (200 ns),        clears every core pipeline and queue, drops
+               which is 20 ``clk`` cycles             ``beam_ready`` and ``pix_valid``, clears the banks
+                                                      again, bypasses persistence for every beam, clears
+                                                      the status counters, returns the next configuration
+                                                      to the reset values and asks for a fresh transfer;
+                                                      the ring keeps its registers
+``ring_rst_n`` 4 ``ring_clk`` cycles (200 ns)         returns staging, configuration and status registers
+                                                      to their reset values and drives ``ring_out`` to 0;
+                                                      the core keeps the configuration that it holds and
+                                                      a transfer in flight completes unchanged
+============== ===================================== ==================================================
+
+Both clocks must run during a reset. After ``rst_n`` is released, the banks
+are cleared in 1,024 cycles, and only then does ``beam_ready`` rise and may a
+frame start. The pass-through stages have no reset.
+
+Pass-through
+------------
+
+``pt_out`` is ``pt_in`` delayed by exactly two ``clk`` cycles, with no reset
+and no stall.
+
+Modes and test
+--------------
+
+The functional mode ``func`` runs ``clk`` at 100 MHz and ``ring_clk`` at 20
+MHz. The scan shift mode ``shift`` holds ``scan_en`` and ``scan_mode`` high
+and runs both clocks at 25 MHz. Every flip-flop is a scan flip-flop, chains
+never mix clocks, and every chain reaches a top port: four in each
+partition, four core chains and one ring chain in the top. ``scan_mode``
+makes the reset pins drive the registers directly. Clock gates use the
+scan-enabled latch cell, with its test enable on ``scan_en``.
+
+Floorplan and clocking
+----------------------
+
+The top is about 4.44 by 3.38 mm. The partitions sit two by two, west and
+east of a north-south spine of about 1,000 um, with channels of at most 40 um
+between them. The spine holds the two row stores, the gather and stream, the
+two pass-through stages a third and two thirds of the way up, and the top's
+registers of each partition interface beside that partition. Beam and ring
+pins are on the west edge at the channel's mouth, pixel pins on the east
+edge, pass-through input, clock, reset and scan on the south edge and
+pass-through output on the north edge.
+
+A partition is about 1.7 by 1.65 mm at 53% starting utilization. Banks 0 and
+1 are on the north edge and banks 2 and 3 on the south edge, with their pins
+facing the logic band between them. Each bank's read registers and radial
+filter sit at its pin strip, and all partition pins are on the edge that faces
+the spine, at the band's height. The bank read (7.3 to 7.6 ns at the slow
+corner) binds, so the banks are clocked from an early branch of the tree.
