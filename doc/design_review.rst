@@ -1,0 +1,81 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and saw only the requirements and the plan. They worked concrete cases
+through it and reported the faults that they could show, and a second reading
+added the last five rows. Each fault that held is below with its fix and the
+bench run (named by its ``+test`` plusarg) or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 512 by 512 raster with a 90 degree sector. Each band waits for its busiest partition, so the frame takes about 94,000 cycles and the planned figure (busiest partition's pixels over the frame period) read about 818 against 937.5. One access in 16 cycles left no margin.
+     - serious
+     - The frame time is the sum over bands of the busiest partition's load (the band schedule). The figure is the model's ideal frame time over the measured one. Accesses are one in 20 cycles.
+     - ``workload`` prints ``pixels_per_kcycle`` on a geometry that cuts the sector's sides
+   * - Beam 4 of partition 0. Quad 0's high half went to word -1, which is word 111 of beam 0, so beam 0's sample 448 held beam 4's sample 0.
+     - serious
+     - Quad 0 writes only its low half, and word 111's high half keeps its cleared zero. A radius below one sample reads word 0 with zero for sample -1.
+     - ``frames`` with a bright quad 0 on beams of slot 1 and above, pixels at samples 0, 1 and 446 to 448
+   * - Partition 1, first column, beam coordinate 31 15/16. Tap ``b-1`` read beam 30, which the partition does not hold.
+     - minor
+     - The beam coordinate is clamped to ``32p`` up to ``32p + 32 - 1/16``.
+     - ``frames`` with pixels on every partition boundary
+   * - Ring reset during a configuration transfer. The core took defaults, or a mix of old and new bits.
+     - serious
+     - A transfer copy and request that the ring reset does not clear, a next configuration in the core, and status through a snapshot that the core reset does not clear.
+     - ``resets`` with a ring reset in each cycle of a transfer and a core reset in each cycle of a status transfer
+   * - Width changed during frame N. Partition 0 started frame N+1 with the new width while partition 2 still finished frame N.
+     - serious
+     - Next and frame configurations, taken at each partition's first row, and a frame tag.
+     - ``config`` with width and geometry changed in mid-frame
+   * - Core reset in mid-beam. A flag set at the beam's first write let later quads blend with the cleared zeros.
+     - minor
+     - Persistence is bypassed for a beam until its quads 0 to 111 were accepted in order (see the in-order row below).
+     - ``persist`` with a core reset in mid-beam and two frames after it
+   * - Apex at column 256, row 10. In row 0 the boundary lines cross, so partitions 1 and 2 got negative spans and 0 and 3 both wrote columns 252 to 259.
+     - minor
+     - Each partition computes all three boundaries and clamps each to the one before it and to the width.
+     - ``frames`` with the apex inside the raster
+   * - A 900 um spine left 58 um corridors (480 tracks) for about 450 north-south wires beside the row stores.
+     - serious
+     - Corridors of at least 100 um, a spine of about 1,000 um and a die of about 4.44 by 3.38 mm.
+     - the top's global route, congestion and corridor use in the run record
+   * - The limits allow twice the planned cells, so three times the estimate would pass the size check.
+     - serious
+     - Not adopted. Synthesis settings alone move a count by half, so the locked figure is a ceiling. The planned sizes are held by our own count at first synthesis.
+     - first-synthesis cell count in the run table, against 19,000 and 12,000
+   * - 66 and 68 pins at the 40 um channel's mouth need more slots than Metal3 alone gives (47).
+     - minor
+     - Pins on Metal3 and Metal5 (about 94 slots) and about 20 um between partitions and the die edge.
+     - the floorplan check of pin sides and layers in CI
+   * - Bank input hold was budgeted at the fast corner, but the slow Liberty needs about 1.0 ns on ``A_DIN`` and ``A_BM``, so an early branch sized for the fast corner was 0.08 ns short.
+     - minor
+     - The early bank branch is sized for the slow corner, about 0.7 ns ahead.
+     - clock tree run with hold at both corners on the bank pins
+   * - Partitions 0 and 3 finish the last band of frame N early, start frame N+1 and load configuration A. Configuration B arrives, partitions 1 and 2 load it, and row 0 of frame N+1 no longer tiles.
+     - serious
+     - The top chooses one configuration per frame when it grants the frame's band 0, and only once all four partitions run on the current frame tag. A later transfer applies to the following frame.
+     - ``config`` with a commit while the partitions are in different bands
+   * - A frame starts between the width write and the apex write and is drawn with half-updated geometry.
+     - serious
+     - Register writes go to staging registers, and ``COMMIT`` copies them all at once into the registers that feed the transfer.
+     - ``config`` with several writes before one commit
+   * - A write counter per beam ends the bypass after quads 0 to 110 and quad 0 again, so quad 111 is blended with zeros.
+     - serious
+     - The bypass ends only once quads 0 to 111 of the beam were accepted consecutively and in order, which needs one tracker and 128 flags.
+     - ``persist`` with beam 5 quads 0 to 110 and then quad 0 again
+   * - The ring reset clears the configuration registers bit by bit while the unreset transfer copy samples them, so the core can take a mix.
+     - serious
+     - Configuration, staging and status registers and the status counters clear synchronously on their own domain's synchronized reset.
+     - ``resets``, and the sign-off crossing check
+   * - Beams -1, 128 and 129 hold zeros, so uniform beams of 200 read 212 at beam coordinate 0.5 and 100 at 127.5, and the sector's right edge is undefined.
+     - minor
+     - The sector is beam coordinates 0 to 127 inclusive. The lateral filter replaces beam -1 by beam 0, and beams 128 and 129 by beam 127.
+     - ``frames`` with uniform beams, pixels at beam coordinates 0 to 0.5 and 126.5 to 127
