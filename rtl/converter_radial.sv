@@ -1,0 +1,73 @@
+// Radial filter of one bank
+// The first stage picks the four taps out of the registered bank word and forms the
+// positive and negative halves of the cubic sum. The second stage subtracts them and
+// rounds to 1/16 sample units.
+module converter_radial #(
+  parameter int RADIAL_TAPS = halibut_pkg::RADIAL_TAPS
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic [55:0]        read_data,
+  input  logic [2:0]         tap_select,
+  input  logic [3:0]         sample_phase,
+  output logic signed [13:0] radial
+);
+
+  import converter_pkg::*;
+
+  // tap window: byte 0 of the extended word is the zero before sample 0
+  // byte 7 of the word is never a tap
+  logic [63:0] extended;
+  logic [31:0] taps;
+
+  assign extended = {read_data[55:0], 8'h00};
+
+  always_comb begin
+    case (tap_select)
+      3'd0: taps = extended[31:0];
+      3'd1: taps = extended[39:8];
+      3'd2: taps = extended[47:16];
+      3'd3: taps = extended[55:24];
+      default: taps = extended[63:32];
+    endcase
+  end
+
+  logic [3:0] coeff_m0;
+  logic [7:0] coeff_c1;
+  logic [6:0] coeff_c2;
+  logic [3:0] coeff_m3;
+  logic [15:0] positive;
+  logic [11:0] negative;
+  logic [15:0] positive_q;
+  logic [11:0] negative_q;
+
+  assign coeff_m0 = radial_m0(RADIAL_TAPS, sample_phase);
+  assign coeff_c1 = radial_c1(RADIAL_TAPS, sample_phase);
+  assign coeff_c2 = radial_c2(RADIAL_TAPS, sample_phase);
+  assign coeff_m3 = radial_m3(RADIAL_TAPS, sample_phase);
+  assign positive = (coeff_c1 * taps[15:8]) + (coeff_c2 * taps[23:16]);
+  assign negative = (coeff_m0 * taps[7:0]) + (coeff_m3 * taps[31:24]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      positive_q <= '0;
+      negative_q <= '0;
+    end else begin
+      positive_q <= positive;
+      negative_q <= negative;
+    end
+  end
+
+  // (acc + 4) >>> 3
+  logic signed [16:0] total;
+  assign total = signed'({1'b0, positive_q}) - signed'({5'b00000, negative_q}) + 17'sd4;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      radial <= '0;
+    end else begin
+      radial <= 14'(total >>> 3);
+    end
+  end
+
+endmodule
