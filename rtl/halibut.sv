@@ -1,0 +1,489 @@
+// Halibut-DSC top level: beam port, persistence, access scheduling, row stores and ring
+//
+// Quads from the beam port are read back from their owner partition, blended
+// and written to every partition that holds the beam, all at one access tick
+// in 20 cycles. The four converter partitions return their pixels as segment
+// words, which are gathered into two row stores that alternate band by band,
+// and each full store is streamed onto the pixel port. Registers are written
+// over the byte ring in ring_clk and reach the core through a handshake.
+module halibut (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // beam port
+  input  logic         beam_valid,
+  output logic         beam_ready,
+  input  logic [31:0]  beam_data,
+  input  logic [6:0]   beam_index,
+  input  logic [6:0]   beam_quad,
+
+  // register ring
+  input  logic         ring_clk,
+  input  logic         ring_rst_n,
+  input  logic [7:0]   ring_in,
+  output logic [7:0]   ring_out,
+
+  // pixel port
+  output logic         pix_valid,
+  input  logic         pix_ready,
+  output logic [63:0]  pix_data,
+  output logic         pix_first,
+  output logic         pix_last,
+
+  // pass-through
+  input  logic [143:0] pt_in,
+  output logic [143:0] pt_out,
+
+  // test
+  input  logic         scan_en,
+  input  logic         scan_mode,
+  input  logic [20:0]  scan_in,
+  output logic [20:0]  scan_out
+);
+
+  // register reset values, packed as the ring-side registers keep them
+  localparam logic [127:0] WEIGHT_RESET = {
+    8'd122, 8'd116, 8'd110, 8'd104, 8'd98, 8'd92, 8'd86, 8'd80,
+    8'd74, 8'd68, 8'd62, 8'd56, 8'd50, 8'd44, 8'd38, 8'd32
+  };
+  localparam logic [276:0] CONFIG_RESET = {
+    WEIGHT_RESET,
+    8'h00,           // BACKGROUND
+    16'h06A1,        // SLOPE_3
+    16'h0000,        // SLOPE_2
+    16'hF95F,        // SLOPE_1
+    16'h0200,        // INV_PITCH
+    16'hE000,        // THETA0
+    20'h22019,       // RADIAL_SCALE
+    13'h0000,        // APEX_Y
+    13'h0400,        // APEX_X
+    7'd127,          // HEIGHT
+    6'd63,           // WIDTH
+    2'b00            // CONTROL
+  };
+
+  // the synchronized resets clear the register files synchronously and
+  // everything else asynchronously, as the crossings require
+  /* verilator lint_off SYNCASYNCNET */
+  logic         core_rst_n;
+  logic         ring_reset_n;
+  /* verilator lint_on SYNCASYNCNET */
+  logic         ring_core_rst_n;
+
+  logic         register_write;
+  logic [7:0]   register_address;
+  logic [7:0]   register_write_data;
+  logic [7:0]   register_read_data;
+  logic         commit;
+  logic [276:0] configuration;
+  logic         transfer_busy;
+  logic         status_load;
+  logic [25:0]  status_snapshot;
+  logic [276:0] next_configuration;
+  logic [1:0]   next_control;
+  logic [146:0] next_geometry;
+  logic [127:0] next_weights;
+
+  logic         frame_load;
+  logic         frame_tag;
+  logic         grant;
+  logic         grant_store;
+  logic [5:0]   grant_width;
+  logic         grant_first;
+  logic         grant_last;
+  logic [3:0]   tag_running;
+  logic [3:0]   port_ready;
+  logic         banks_ready;
+
+  logic [3:0]   segment_valid;
+  logic [323:0] segment_entry;
+  logic [3:0]   credit;
+  logic [1:0]   store_full;
+  logic         store_freed;
+  logic         freed_store;
+  logic         read_enable;
+  logic         read_store;
+  logic [7:0]   read_address;
+  logic [63:0]  read_data_0;
+  logic [63:0]  read_data_1;
+  logic         frame_sent;
+
+  logic         head_valid;
+  logic [6:0]   head_beam;
+  logic [6:0]   head_quad;
+  logic [31:0]  head_data;
+  logic         head_hazard;
+  logic         head_start;
+  logic         head_bypass;
+  logic         take;
+  logic         drop;
+  logic         hazard_event;
+  logic [1:0]   flight_valid;
+  logic [13:0]  flight_beam;
+  logic [13:0]  flight_quad;
+  logic [3:0]   port_read_valid;
+  logic [127:0] port_read_data;
+  logic         read_valid;
+  logic [31:0]  read_data;
+  logic [31:0]  job_data;
+  logic         job_bypass;
+  logic         result_valid;
+  logic [31:0]  result;
+  logic [3:0]   access_valid;
+  logic [3:0]   access_write;
+  logic [3:0]   access_half;
+  logic [27:0]  access_beam;
+  logic [27:0]  access_word;
+  logic [127:0] access_data;
+
+  // reset synchronizers
+  reset_sync u_core_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
+    .rst_n_sync (core_rst_n)
+  );
+
+  reset_sync u_ring_reset (
+    .clk        (ring_clk),
+    .rst_n      (ring_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_n_sync (ring_reset_n)
+  );
+
+  reset_sync u_ring_core_reset (
+    .clk        (ring_clk),
+    .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
+    .rst_n_sync (ring_core_rst_n)
+  );
+
+  // ring and registers
+  halibut_ring_node u_ring_node (
+    .ring_clk            (ring_clk),
+    .rst_n               (ring_reset_n),
+    .ring_in             (ring_in),
+    .ring_out            (ring_out),
+    .register_write      (register_write),
+    .register_address    (register_address),
+    .register_write_data (register_write_data),
+    .register_read_data  (register_read_data)
+  );
+
+  halibut_registers #(
+    .CONFIG_RESET (CONFIG_RESET)
+  ) u_registers (
+    .ring_clk            (ring_clk),
+    .rst_n               (ring_reset_n),
+    .scan_en             (scan_en),
+    .register_write      (register_write),
+    .register_address    (register_address),
+    .register_write_data (register_write_data),
+    .register_read_data  (register_read_data),
+    .commit              (commit),
+    .configuration       (configuration),
+    .status_load         (status_load),
+    .status_snapshot     (status_snapshot),
+    .transfer_busy       (transfer_busy)
+  );
+
+  // crossings
+  halibut_config_transfer #(
+    .CONFIG_RESET (CONFIG_RESET)
+  ) u_config_transfer (
+    .ring_clk           (ring_clk),
+    .ring_core_rst_n    (ring_core_rst_n),
+    .commit             (commit),
+    .configuration      (configuration),
+    .transfer_busy      (transfer_busy),
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .next_configuration (next_configuration),
+    .scan_en            (scan_en)
+  );
+
+  assign {next_weights, next_geometry, next_control} = next_configuration;
+
+  halibut_status_snapshot u_status_snapshot (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .banks_ready     (banks_ready),
+    .run             (next_control[0]),
+    .dropped_event   (drop),
+    .frame_event     (frame_sent),
+    .hazard_event    (hazard_event),
+    .ring_clk        (ring_clk),
+    .ring_core_rst_n (ring_core_rst_n),
+    .status_load     (status_load),
+    .snapshot        (status_snapshot)
+  );
+
+  // bands and frames
+  assign banks_ready = &port_ready;
+
+  halibut_band_control u_band_control (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .next_run    (next_control[0]),
+    .next_width  (next_geometry[5:0]),
+    .next_height (next_geometry[12:6]),
+    .banks_ready (banks_ready),
+    .tag_running (tag_running),
+    .frame_load  (frame_load),
+    .frame_tag   (frame_tag),
+    .grant       (grant),
+    .grant_store (grant_store),
+    .grant_width (grant_width),
+    .grant_first (grant_first),
+    .grant_last  (grant_last),
+    .store_freed (store_freed),
+    .freed_store (freed_store)
+  );
+
+  halibut_segment_gather u_segment_gather (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
+    .segment_valid (segment_valid),
+    .segment_entry (segment_entry),
+    .credit        (credit),
+    .store_full    (store_full),
+    .store_freed   (store_freed),
+    .freed_store   (freed_store),
+    .read_enable   (read_enable),
+    .read_store    (read_store),
+    .read_address  (read_address),
+    .read_data_0   (read_data_0),
+    .read_data_1   (read_data_1)
+  );
+
+  halibut_pixel_stream u_pixel_stream (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .grant        (grant),
+    .grant_store  (grant_store),
+    .grant_width  (grant_width),
+    .grant_first  (grant_first),
+    .grant_last   (grant_last),
+    .store_full   (store_full),
+    .store_freed  (store_freed),
+    .freed_store  (freed_store),
+    .read_enable  (read_enable),
+    .read_store   (read_store),
+    .read_address (read_address),
+    .read_data_0  (read_data_0),
+    .read_data_1  (read_data_1),
+    .pix_valid    (pix_valid),
+    .pix_ready    (pix_ready),
+    .pix_data     (pix_data),
+    .pix_first    (pix_first),
+    .pix_last     (pix_last),
+    .frame_sent   (frame_sent)
+  );
+
+  // beam path
+  halibut_beam_port u_beam_port (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .beam_valid   (beam_valid),
+    .beam_ready   (beam_ready),
+    .beam_data    (beam_data),
+    .beam_index   (beam_index),
+    .beam_quad    (beam_quad),
+    .banks_ready  (banks_ready),
+    .head_valid   (head_valid),
+    .head_beam    (head_beam),
+    .head_quad    (head_quad),
+    .head_data    (head_data),
+    .head_hazard  (head_hazard),
+    .head_start   (head_start),
+    .take         (take),
+    .drop         (drop),
+    .flight_valid (flight_valid),
+    .flight_beam  (flight_beam),
+    .flight_quad  (flight_quad),
+    .hazard_event (hazard_event)
+  );
+
+  halibut_persistence u_persistence (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .take         (take),
+    .drop         (drop),
+    .take_beam    (head_beam),
+    .take_quad    (head_quad),
+    .bypass       (head_bypass),
+    .persist      (next_control[1]),
+    .weights      (next_weights),
+    .read_valid   (read_valid),
+    .read_data    (read_data),
+    .new_data     (job_data),
+    .new_bypass   (job_bypass),
+    .result_valid (result_valid),
+    .result       (result)
+  );
+
+  halibut_access_scheduler u_access_scheduler (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .head_valid      (head_valid),
+    .head_hazard     (head_hazard),
+    .head_beam       (head_beam),
+    .head_quad       (head_quad),
+    .head_data       (head_data),
+    .head_bypass     (head_bypass),
+    .head_start      (head_start),
+    .flight_valid    (flight_valid),
+    .flight_beam     (flight_beam),
+    .flight_quad     (flight_quad),
+    .port_read_valid (port_read_valid),
+    .port_read_data  (port_read_data),
+    .read_valid      (read_valid),
+    .read_data       (read_data),
+    .job_data        (job_data),
+    .job_bypass      (job_bypass),
+    .result_valid    (result_valid),
+    .result          (result),
+    .access_valid    (access_valid),
+    .access_write    (access_write),
+    .access_half     (access_half),
+    .access_beam     (access_beam),
+    .access_word     (access_word),
+    .access_data     (access_data)
+  );
+
+  // partitions
+  for (genvar p = 0; p < 4; p++) begin : g_partition
+    logic [146:0] cfg_geometry;
+    logic         cfg_tag;
+    logic         run_tag;
+    logic         ready;
+    logic         band_go;
+    logic         seg_valid;
+    logic [63:0]  seg_data;
+    logic [7:0]   seg_mask;
+    logic [5:0]   seg_word;
+    logic [1:0]   seg_row;
+    logic         seg_band_end;
+    logic         seg_credit;
+    logic         acc_valid;
+    logic         acc_write;
+    logic         acc_half;
+    logic [6:0]   acc_beam;
+    logic [6:0]   acc_word;
+    logic [31:0]  acc_data;
+    logic         acc_rvalid;
+    logic [31:0]  acc_rdata;
+    logic [5:0]   cfg_width;
+    logic [6:0]   cfg_height;
+    logic [12:0]  cfg_apex_x;
+    logic [12:0]  cfg_apex_y;
+    logic [19:0]  cfg_radial_scale;
+    logic [15:0]  cfg_theta0;
+    logic [15:0]  cfg_inv_pitch;
+    logic [15:0]  cfg_slope1;
+    logic [15:0]  cfg_slope2;
+    logic [15:0]  cfg_slope3;
+    logic [7:0]   cfg_background;
+
+    halibut_partition_port u_port (
+      .clk           (clk),
+      .rst_n         (core_rst_n),
+      .scan_en       (scan_en),
+      .frame_load    (frame_load),
+      .frame_tag     (frame_tag),
+      .geometry      (next_geometry),
+      .cfg_geometry  (cfg_geometry),
+      .cfg_tag       (cfg_tag),
+      .run_tag       (run_tag),
+      .tag_running   (tag_running[p]),
+      .ready         (ready),
+      .banks_ready   (port_ready[p]),
+      .grant         (grant),
+      .band_go       (band_go),
+      .seg_valid     (seg_valid),
+      .seg_data      (seg_data),
+      .seg_mask      (seg_mask),
+      .seg_word      (seg_word),
+      .seg_row       (seg_row),
+      .seg_band_end  (seg_band_end),
+      .segment_valid (segment_valid[p]),
+      .segment_entry (segment_entry[81*p +: 81]),
+      .credit        (credit[p]),
+      .seg_credit    (seg_credit),
+      .access_valid  (access_valid[p]),
+      .access_write  (access_write[p]),
+      .access_half   (access_half[p]),
+      .access_beam   (access_beam[7*p +: 7]),
+      .access_word   (access_word[7*p +: 7]),
+      .access_data   (access_data[32*p +: 32]),
+      .acc_valid     (acc_valid),
+      .acc_write     (acc_write),
+      .acc_half      (acc_half),
+      .acc_beam      (acc_beam),
+      .acc_word      (acc_word),
+      .acc_data      (acc_data),
+      .acc_rvalid    (acc_rvalid),
+      .acc_rdata     (acc_rdata),
+      .read_valid    (port_read_valid[p]),
+      .read_data     (port_read_data[32*p +: 32])
+    );
+
+    assign {cfg_background, cfg_slope3, cfg_slope2, cfg_slope1, cfg_inv_pitch, cfg_theta0,
+            cfg_radial_scale, cfg_apex_y, cfg_apex_x, cfg_height, cfg_width} = cfg_geometry;
+
+    converter u_converter (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .part_id          (2'(p)),
+      .cfg_width        (cfg_width),
+      .cfg_height       (cfg_height),
+      .cfg_apex_x       (cfg_apex_x),
+      .cfg_apex_y       (cfg_apex_y),
+      .cfg_radial_scale (cfg_radial_scale),
+      .cfg_theta0       (cfg_theta0),
+      .cfg_inv_pitch    (cfg_inv_pitch),
+      .cfg_slope1       (cfg_slope1),
+      .cfg_slope2       (cfg_slope2),
+      .cfg_slope3       (cfg_slope3),
+      .cfg_background   (cfg_background),
+      .cfg_tag          (cfg_tag),
+      .run_tag          (run_tag),
+      .band_go          (band_go),
+      .seg_valid        (seg_valid),
+      .seg_data         (seg_data),
+      .seg_mask         (seg_mask),
+      .seg_word         (seg_word),
+      .seg_row          (seg_row),
+      .seg_band_end     (seg_band_end),
+      .seg_credit       (seg_credit),
+      .acc_valid        (acc_valid),
+      .acc_write        (acc_write),
+      .acc_half         (acc_half),
+      .acc_beam         (acc_beam),
+      .acc_word         (acc_word),
+      .acc_data         (acc_data),
+      .acc_rvalid       (acc_rvalid),
+      .acc_rdata        (acc_rdata),
+      .ready            (ready),
+      .scan_en          (scan_en),
+      .scan_mode        (scan_mode),
+      .scan_in          (scan_in[4*p +: 4]),
+      .scan_out         (scan_out[4*p +: 4])
+    );
+  end
+
+  // the top's own chains are stitched in the layout
+  logic [4:0] unused_scan_in;
+
+  assign unused_scan_in = scan_in[20:16];
+  assign scan_out[20:16] = '0;
+
+  halibut_pass_through u_pass_through (
+    .clk    (clk),
+    .pt_in  (pt_in),
+    .pt_out (pt_out)
+  );
+
+endmodule

@@ -1,0 +1,68 @@
+// Ring node: passes the byte ring on and executes the packets addressed to it
+//
+// Every byte leaves one ring_clk after it arrives. A byte with bit 7 set
+// outside a packet is a command, and the two bytes after it are the address
+// and the data. A command whose done bit is clear is executed: a write
+// strobes the register at the data byte, and a read puts the register's
+// value in place of the data. Done is set on every command that leaves.
+module halibut_ring_node (
+  input  logic       ring_clk,
+  input  logic       rst_n,
+  input  logic [7:0] ring_in,
+  output logic [7:0] ring_out,
+  output logic       register_write,
+  output logic [7:0] register_address,
+  output logic [7:0] register_write_data,
+  input  logic [7:0] register_read_data
+);
+
+  typedef enum logic [1:0] {
+    COMMAND,
+    ADDRESS,
+    DATA
+  } position_t;
+
+  position_t position;
+  logic      execute;
+  logic      write;
+
+  assign register_write = position == DATA && execute && write;
+  assign register_write_data = ring_in;
+
+  always_ff @(posedge ring_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position <= COMMAND;
+      execute <= 1'b0;
+      write <= 1'b0;
+      ring_out <= '0;
+    end else begin
+      case (position)
+        ADDRESS: begin
+          position <= DATA;
+          ring_out <= ring_in;
+        end
+        DATA: begin
+          position <= COMMAND;
+          ring_out <= execute && !write ? register_read_data : ring_in;
+        end
+        default: begin
+          if (ring_in[7]) begin
+            position <= ADDRESS;
+            execute <= !ring_in[5];
+            write <= ring_in[6];
+            ring_out <= ring_in | 8'h20;
+          end else begin
+            ring_out <= ring_in;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (position == ADDRESS) begin
+      register_address <= ring_in;
+    end
+  end
+
+endmodule
