@@ -64,7 +64,6 @@ module halibut (
 
   // the synchronized resets clear the register files synchronously and
   // everything else asynchronously, as the crossings require
-  /* verilator lint_off SYNCASYNCNET */
   logic         core_rst_n;
   logic         ring_reset_n;
   /* verilator lint_on SYNCASYNCNET */
