@@ -66,7 +66,6 @@ module halibut (
   // everything else asynchronously, as the crossings require
   logic         core_rst_n;
   logic         ring_reset_n;
-  /* verilator lint_on SYNCASYNCNET */
   logic         ring_core_rst_n;
 
   logic         register_write;
