@@ -77,6 +77,18 @@ module converter #(
 
   // row walker
   logic [15:0] theta0;
+  // The partition index is a strap from the top. We register it so that the
+  // port's budget does not reach into the mapper and walker logic behind it.
+  logic [1:0] partition;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      partition <= 2'd0;
+    end else begin
+      partition <= part_id;
+    end
+  end
+
   logic [15:0] inv_pitch;
   logic [19:0] radial_scale;
   logic [7:0] background;
@@ -96,7 +108,7 @@ module converter #(
     .clk              (clk),
     .rst_n            (reset_n),
     .scan_en          (scan_en),
-    .part_id          (part_id),
+    .part_id          (partition),
     .cfg_width        (cfg_width),
     .cfg_height       (cfg_height),
     .cfg_apex_x       (cfg_apex_x),
@@ -144,7 +156,7 @@ module converter #(
   converter_mapper u_mapper (
     .clk              (clk),
     .rst_n            (reset_n),
-    .part_id          (part_id),
+    .part_id          (partition),
     .theta0           (theta0),
     .inv_pitch        (inv_pitch),
     .radial_scale     (radial_scale),
@@ -187,7 +199,7 @@ module converter #(
     .clk            (clk),
     .rst_n          (reset_n),
     .scan_en        (scan_en),
-    .part_id        (part_id),
+    .part_id        (partition),
     .acc_valid      (acc_valid),
     .acc_write      (acc_write),
     .acc_half       (acc_half),
@@ -234,9 +246,10 @@ module converter #(
   logic [2:0] token_lane;
   logic token_inside;
 
+  // the last stage of this delay is one register per bank, inside each radial filter
   converter_delay #(
     .WIDTH (7),
-    .DEPTH (3)
+    .DEPTH (2)
   ) u_radial_delay (
     .clk      (clk),
     .rst_n    (reset_n),

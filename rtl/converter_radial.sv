@@ -1,7 +1,8 @@
 // Radial filter of one bank
-// The first stage picks the four taps out of the registered bank word and forms the
-// positive and negative halves of the cubic sum. The second stage subtracts them and
-// rounds to 1/16 sample units.
+// The tap select and sample phase are registered here, one copy per bank, because the
+// banks sit at the corners of the partition. The first stage picks the four taps out
+// of the registered bank word and forms the positive and negative halves of the cubic
+// sum. The second stage subtracts them and rounds to 1/16 sample units.
 module converter_radial #(
   parameter int RADIAL_TAPS = halibut_pkg::RADIAL_TAPS
 ) (
@@ -22,8 +23,22 @@ module converter_radial #(
 
   assign extended = {read_data[55:0], 8'h00};
 
+  // local copy of the side information
+  logic [2:0] tap_select_q;
+  logic [3:0] sample_phase_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_select_q <= '0;
+      sample_phase_q <= '0;
+    end else begin
+      tap_select_q <= tap_select;
+      sample_phase_q <= sample_phase;
+    end
+  end
+
   always_comb begin
-    case (tap_select)
+    case (tap_select_q)
       3'd0: taps = extended[31:0];
       3'd1: taps = extended[39:8];
       3'd2: taps = extended[47:16];
@@ -41,10 +56,10 @@ module converter_radial #(
   logic [15:0] positive_q;
   logic [11:0] negative_q;
 
-  assign coeff_m0 = radial_m0(RADIAL_TAPS, sample_phase);
-  assign coeff_c1 = radial_c1(RADIAL_TAPS, sample_phase);
-  assign coeff_c2 = radial_c2(RADIAL_TAPS, sample_phase);
-  assign coeff_m3 = radial_m3(RADIAL_TAPS, sample_phase);
+  assign coeff_m0 = radial_m0(RADIAL_TAPS, sample_phase_q);
+  assign coeff_c1 = radial_c1(RADIAL_TAPS, sample_phase_q);
+  assign coeff_c2 = radial_c2(RADIAL_TAPS, sample_phase_q);
+  assign coeff_m3 = radial_m3(RADIAL_TAPS, sample_phase_q);
   assign positive = (coeff_c1 * taps[15:8]) + (coeff_c2 * taps[23:16]);
   assign negative = (coeff_m0 * taps[7:0]) + (coeff_m3 * taps[31:24]);
 
