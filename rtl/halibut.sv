@@ -351,40 +351,40 @@ module halibut (
     .access_data     (access_data)
   );
 
-  // partitions
-  for (genvar p = 0; p < 4; p++) begin : g_partition
-    logic [146:0] cfg_geometry;
-    logic         cfg_tag;
-    logic         run_tag;
-    logic         ready;
-    logic         band_go;
-    logic         seg_valid;
-    logic [63:0]  seg_data;
-    logic [7:0]   seg_mask;
-    logic [5:0]   seg_word;
-    logic [1:0]   seg_row;
-    logic         seg_band_end;
-    logic         seg_credit;
-    logic         acc_valid;
-    logic         acc_write;
-    logic         acc_half;
-    logic [6:0]   acc_beam;
-    logic [6:0]   acc_word;
-    logic [31:0]  acc_data;
-    logic         acc_rvalid;
-    logic [31:0]  acc_rdata;
-    logic [5:0]   cfg_width;
-    logic [6:0]   cfg_height;
-    logic [12:0]  cfg_apex_x;
-    logic [12:0]  cfg_apex_y;
-    logic [19:0]  cfg_radial_scale;
-    logic [15:0]  cfg_theta0;
-    logic [15:0]  cfg_inv_pitch;
-    logic [15:0]  cfg_slope1;
-    logic [15:0]  cfg_slope2;
-    logic [15:0]  cfg_slope3;
-    logic [7:0]   cfg_background;
+  // partition interfaces, one element a partition
+  logic [3:0][146:0] cfg_geometry;
+  logic [3:0] cfg_tag;
+  logic [3:0] run_tag;
+  logic [3:0] ready;
+  logic [3:0] band_go;
+  logic [3:0] seg_valid;
+  logic [3:0][63:0] seg_data;
+  logic [3:0][7:0] seg_mask;
+  logic [3:0][5:0] seg_word;
+  logic [3:0][1:0] seg_row;
+  logic [3:0] seg_band_end;
+  logic [3:0] seg_credit;
+  logic [3:0] acc_valid;
+  logic [3:0] acc_write;
+  logic [3:0] acc_half;
+  logic [3:0][6:0] acc_beam;
+  logic [3:0][6:0] acc_word;
+  logic [3:0][31:0] acc_data;
+  logic [3:0] acc_rvalid;
+  logic [3:0][31:0] acc_rdata;
+  logic [3:0][5:0] cfg_width;
+  logic [3:0][6:0] cfg_height;
+  logic [3:0][12:0] cfg_apex_x;
+  logic [3:0][12:0] cfg_apex_y;
+  logic [3:0][19:0] cfg_radial_scale;
+  logic [3:0][15:0] cfg_theta0;
+  logic [3:0][15:0] cfg_inv_pitch;
+  logic [3:0][15:0] cfg_slope1;
+  logic [3:0][15:0] cfg_slope2;
+  logic [3:0][15:0] cfg_slope3;
+  logic [3:0][7:0] cfg_background;
 
+  for (genvar p = 0; p < 4; p++) begin : g_port
     halibut_partition_port u_port (
       .clk           (clk),
       .rst_n         (core_rst_n),
@@ -392,85 +392,207 @@ module halibut (
       .frame_load    (frame_load),
       .frame_tag     (frame_tag),
       .geometry      (next_geometry),
-      .cfg_geometry  (cfg_geometry),
-      .cfg_tag       (cfg_tag),
-      .run_tag       (run_tag),
+      .cfg_geometry  (cfg_geometry[p]),
+      .cfg_tag       (cfg_tag[p]),
+      .run_tag       (run_tag[p]),
       .tag_running   (tag_running[p]),
-      .ready         (ready),
+      .ready         (ready[p]),
       .banks_ready   (port_ready[p]),
       .grant         (grant),
-      .band_go       (band_go),
-      .seg_valid     (seg_valid),
-      .seg_data      (seg_data),
-      .seg_mask      (seg_mask),
-      .seg_word      (seg_word),
-      .seg_row       (seg_row),
-      .seg_band_end  (seg_band_end),
+      .band_go       (band_go[p]),
+      .seg_valid     (seg_valid[p]),
+      .seg_data      (seg_data[p]),
+      .seg_mask      (seg_mask[p]),
+      .seg_word      (seg_word[p]),
+      .seg_row       (seg_row[p]),
+      .seg_band_end  (seg_band_end[p]),
       .segment_valid (segment_valid[p]),
       .segment_entry (segment_entry[81*p +: 81]),
       .credit        (credit[p]),
-      .seg_credit    (seg_credit),
+      .seg_credit    (seg_credit[p]),
       .access_valid  (access_valid[p]),
       .access_write  (access_write[p]),
       .access_half   (access_half[p]),
       .access_beam   (access_beam[7*p +: 7]),
       .access_word   (access_word[7*p +: 7]),
       .access_data   (access_data[32*p +: 32]),
-      .acc_valid     (acc_valid),
-      .acc_write     (acc_write),
-      .acc_half      (acc_half),
-      .acc_beam      (acc_beam),
-      .acc_word      (acc_word),
-      .acc_data      (acc_data),
-      .acc_rvalid    (acc_rvalid),
-      .acc_rdata     (acc_rdata),
+      .acc_valid     (acc_valid[p]),
+      .acc_write     (acc_write[p]),
+      .acc_half      (acc_half[p]),
+      .acc_beam      (acc_beam[p]),
+      .acc_word      (acc_word[p]),
+      .acc_data      (acc_data[p]),
+      .acc_rvalid    (acc_rvalid[p]),
+      .acc_rdata     (acc_rdata[p]),
       .read_valid    (port_read_valid[p]),
       .read_data     (port_read_data[32*p +: 32])
     );
 
-    assign {cfg_background, cfg_slope3, cfg_slope2, cfg_slope1, cfg_inv_pitch, cfg_theta0,
-            cfg_radial_scale, cfg_apex_y, cfg_apex_x, cfg_height, cfg_width} = cfg_geometry;
-
-    converter u_converter (
-      .clk              (clk),
-      .rst_n            (rst_n),
-      .part_id          (2'(p)),
-      .cfg_width        (cfg_width),
-      .cfg_height       (cfg_height),
-      .cfg_apex_x       (cfg_apex_x),
-      .cfg_apex_y       (cfg_apex_y),
-      .cfg_radial_scale (cfg_radial_scale),
-      .cfg_theta0       (cfg_theta0),
-      .cfg_inv_pitch    (cfg_inv_pitch),
-      .cfg_slope1       (cfg_slope1),
-      .cfg_slope2       (cfg_slope2),
-      .cfg_slope3       (cfg_slope3),
-      .cfg_background   (cfg_background),
-      .cfg_tag          (cfg_tag),
-      .run_tag          (run_tag),
-      .band_go          (band_go),
-      .seg_valid        (seg_valid),
-      .seg_data         (seg_data),
-      .seg_mask         (seg_mask),
-      .seg_word         (seg_word),
-      .seg_row          (seg_row),
-      .seg_band_end     (seg_band_end),
-      .seg_credit       (seg_credit),
-      .acc_valid        (acc_valid),
-      .acc_write        (acc_write),
-      .acc_half         (acc_half),
-      .acc_beam         (acc_beam),
-      .acc_word         (acc_word),
-      .acc_data         (acc_data),
-      .acc_rvalid       (acc_rvalid),
-      .acc_rdata        (acc_rdata),
-      .ready            (ready),
-      .scan_en          (scan_en),
-      .scan_mode        (scan_mode),
-      .scan_in          (scan_in[4*p +: 4]),
-      .scan_out         (scan_out[4*p +: 4])
-    );
+    assign {cfg_background[p], cfg_slope3[p], cfg_slope2[p], cfg_slope1[p], cfg_inv_pitch[p],
+            cfg_theta0[p], cfg_radial_scale[p], cfg_apex_y[p], cfg_apex_x[p], cfg_height[p],
+            cfg_width[p]} = cfg_geometry[p];
   end
+
+  // partitions
+  converter u_converter_0 (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .part_id          (2'd0),
+    .cfg_width        (cfg_width[0]),
+    .cfg_height       (cfg_height[0]),
+    .cfg_apex_x       (cfg_apex_x[0]),
+    .cfg_apex_y       (cfg_apex_y[0]),
+    .cfg_radial_scale (cfg_radial_scale[0]),
+    .cfg_theta0       (cfg_theta0[0]),
+    .cfg_inv_pitch    (cfg_inv_pitch[0]),
+    .cfg_slope1       (cfg_slope1[0]),
+    .cfg_slope2       (cfg_slope2[0]),
+    .cfg_slope3       (cfg_slope3[0]),
+    .cfg_background   (cfg_background[0]),
+    .cfg_tag          (cfg_tag[0]),
+    .run_tag          (run_tag[0]),
+    .band_go          (band_go[0]),
+    .seg_valid        (seg_valid[0]),
+    .seg_data         (seg_data[0]),
+    .seg_mask         (seg_mask[0]),
+    .seg_word         (seg_word[0]),
+    .seg_row          (seg_row[0]),
+    .seg_band_end     (seg_band_end[0]),
+    .seg_credit       (seg_credit[0]),
+    .acc_valid        (acc_valid[0]),
+    .acc_write        (acc_write[0]),
+    .acc_half         (acc_half[0]),
+    .acc_beam         (acc_beam[0]),
+    .acc_word         (acc_word[0]),
+    .acc_data         (acc_data[0]),
+    .acc_rvalid       (acc_rvalid[0]),
+    .acc_rdata        (acc_rdata[0]),
+    .ready            (ready[0]),
+    .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
+    .scan_in          (scan_in[3:0]),
+    .scan_out         (scan_out[3:0])
+  );
+
+  converter u_converter_1 (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .part_id          (2'd1),
+    .cfg_width        (cfg_width[1]),
+    .cfg_height       (cfg_height[1]),
+    .cfg_apex_x       (cfg_apex_x[1]),
+    .cfg_apex_y       (cfg_apex_y[1]),
+    .cfg_radial_scale (cfg_radial_scale[1]),
+    .cfg_theta0       (cfg_theta0[1]),
+    .cfg_inv_pitch    (cfg_inv_pitch[1]),
+    .cfg_slope1       (cfg_slope1[1]),
+    .cfg_slope2       (cfg_slope2[1]),
+    .cfg_slope3       (cfg_slope3[1]),
+    .cfg_background   (cfg_background[1]),
+    .cfg_tag          (cfg_tag[1]),
+    .run_tag          (run_tag[1]),
+    .band_go          (band_go[1]),
+    .seg_valid        (seg_valid[1]),
+    .seg_data         (seg_data[1]),
+    .seg_mask         (seg_mask[1]),
+    .seg_word         (seg_word[1]),
+    .seg_row          (seg_row[1]),
+    .seg_band_end     (seg_band_end[1]),
+    .seg_credit       (seg_credit[1]),
+    .acc_valid        (acc_valid[1]),
+    .acc_write        (acc_write[1]),
+    .acc_half         (acc_half[1]),
+    .acc_beam         (acc_beam[1]),
+    .acc_word         (acc_word[1]),
+    .acc_data         (acc_data[1]),
+    .acc_rvalid       (acc_rvalid[1]),
+    .acc_rdata        (acc_rdata[1]),
+    .ready            (ready[1]),
+    .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
+    .scan_in          (scan_in[7:4]),
+    .scan_out         (scan_out[7:4])
+  );
+
+  converter u_converter_2 (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .part_id          (2'd2),
+    .cfg_width        (cfg_width[2]),
+    .cfg_height       (cfg_height[2]),
+    .cfg_apex_x       (cfg_apex_x[2]),
+    .cfg_apex_y       (cfg_apex_y[2]),
+    .cfg_radial_scale (cfg_radial_scale[2]),
+    .cfg_theta0       (cfg_theta0[2]),
+    .cfg_inv_pitch    (cfg_inv_pitch[2]),
+    .cfg_slope1       (cfg_slope1[2]),
+    .cfg_slope2       (cfg_slope2[2]),
+    .cfg_slope3       (cfg_slope3[2]),
+    .cfg_background   (cfg_background[2]),
+    .cfg_tag          (cfg_tag[2]),
+    .run_tag          (run_tag[2]),
+    .band_go          (band_go[2]),
+    .seg_valid        (seg_valid[2]),
+    .seg_data         (seg_data[2]),
+    .seg_mask         (seg_mask[2]),
+    .seg_word         (seg_word[2]),
+    .seg_row          (seg_row[2]),
+    .seg_band_end     (seg_band_end[2]),
+    .seg_credit       (seg_credit[2]),
+    .acc_valid        (acc_valid[2]),
+    .acc_write        (acc_write[2]),
+    .acc_half         (acc_half[2]),
+    .acc_beam         (acc_beam[2]),
+    .acc_word         (acc_word[2]),
+    .acc_data         (acc_data[2]),
+    .acc_rvalid       (acc_rvalid[2]),
+    .acc_rdata        (acc_rdata[2]),
+    .ready            (ready[2]),
+    .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
+    .scan_in          (scan_in[11:8]),
+    .scan_out         (scan_out[11:8])
+  );
+
+  converter u_converter_3 (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .part_id          (2'd3),
+    .cfg_width        (cfg_width[3]),
+    .cfg_height       (cfg_height[3]),
+    .cfg_apex_x       (cfg_apex_x[3]),
+    .cfg_apex_y       (cfg_apex_y[3]),
+    .cfg_radial_scale (cfg_radial_scale[3]),
+    .cfg_theta0       (cfg_theta0[3]),
+    .cfg_inv_pitch    (cfg_inv_pitch[3]),
+    .cfg_slope1       (cfg_slope1[3]),
+    .cfg_slope2       (cfg_slope2[3]),
+    .cfg_slope3       (cfg_slope3[3]),
+    .cfg_background   (cfg_background[3]),
+    .cfg_tag          (cfg_tag[3]),
+    .run_tag          (run_tag[3]),
+    .band_go          (band_go[3]),
+    .seg_valid        (seg_valid[3]),
+    .seg_data         (seg_data[3]),
+    .seg_mask         (seg_mask[3]),
+    .seg_word         (seg_word[3]),
+    .seg_row          (seg_row[3]),
+    .seg_band_end     (seg_band_end[3]),
+    .seg_credit       (seg_credit[3]),
+    .acc_valid        (acc_valid[3]),
+    .acc_write        (acc_write[3]),
+    .acc_half         (acc_half[3]),
+    .acc_beam         (acc_beam[3]),
+    .acc_word         (acc_word[3]),
+    .acc_data         (acc_data[3]),
+    .acc_rvalid       (acc_rvalid[3]),
+    .acc_rdata        (acc_rdata[3]),
+    .ready            (ready[3]),
+    .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
+    .scan_in          (scan_in[15:12]),
+    .scan_out         (scan_out[15:12])
+  );
 
   // the top's own chains are stitched in the layout
   logic [4:0] unused_scan_in;
