@@ -1,0 +1,38 @@
+# Converter partition: flow settings by stage
+
+export DESIGN_NAME = converter
+export DESIGN_NICKNAME = converter
+FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export DESIGN_FLOW_DIR = $(FLOW_SCRIPTS)/converter
+include $(FLOW_SCRIPTS)/common.mk
+
+# Libraries and corners
+BANK = RM_IHPSG13_1P_1024x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(KIT_DIR)/lef/$(BANK).lef
+export ADDITIONAL_GDS = $(KIT_DIR)/gds/$(BANK).gds
+export SLOW_LIB_FILES = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(KIT_DIR)/lib/$(BANK)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(KIT_DIR)/lib/$(BANK)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(KIT_DIR)/lib/$(BANK)_typ_1p20V_25C.lib
+
+# Floorplan
+# The core takes its shape from the plan's 1.70 by 1.65 mm and its size from
+# the netlist, at 53% at the start.
+export START_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 0.97
+export CORE_MARGIN = 5
+export BANK_KEEPOUT = 10
+export BANK_CHANNEL_BLOCKAGE = 200
+export PRE_FLOORPLAN_TCL = $(DESIGN_FLOW_DIR)/size.tcl
+export FOOTPRINT_TCL = $(DESIGN_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = $(BANK_KEEPOUT) $(BANK_KEEPOUT)
+export MACRO_ROWS_HALO_X = $(BANK_KEEPOUT)
+export MACRO_ROWS_HALO_Y = $(BANK_KEEPOUT)
+export PDN_TCL = $(DESIGN_FLOW_DIR)/pdn.tcl
+
+# Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_FLOW_DIR)/regions.tcl
+export SCAN_CHAINS = clk:4:0

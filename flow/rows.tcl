@@ -1,0 +1,4 @@
+# Rows cut back from the macros
+
+cut_rows -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y) \
+  -row_min_width 20

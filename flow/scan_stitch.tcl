@@ -1,0 +1,236 @@
+# Scan chains stitched by location, one clock domain at a time
+
+source [file join [file dirname [info script]] scan_util.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# First placement
+# The pins are fixed in the floorplan, so the flow skips this placement.
+# The chains need one to order their flops by.
+global_placement -density [place_density_with_lb_addon] \
+  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+  -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 930 "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Tie cells and repeaters left with no load once a scan output is taken
+# off its tie
+proc remove_unloaded {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set driver [driver_of $net]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    if {![is_repeater $inst] && ![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      return
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_unloaded $input
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
+proc drive_port {block name net} {
+  set bterm [$block findBTerm $name]
+  set old [$bterm getNet]
+  if {$old eq $net} {
+    return
+  }
+  if {$old ne "NULL"} {
+    $bterm disconnect
+    remove_unloaded $old
+  }
+  $bterm connect $net
+}
+
+proc output_net {block iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Flops by clock domain
+set domain_of [dict create]
+set flops_of [dict create]
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    set domain [clock_root $inst]
+    dict set domain_of $inst $domain
+    dict lappend flops_of $domain $inst
+  }
+}
+
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+puts $report [format "%-6s %-10s %7s  %s" chain domain flops "last flop"]
+
+foreach spec $::env(SCAN_CHAINS) {
+  lassign [split $spec :] domain count first_bit
+  if {![dict exists $flops_of $domain]} {
+    utl::error FLW 931 "no scan flops on clock $domain"
+  }
+  set flops [dict get $flops_of $domain]
+
+  # Snake over stripes as high as the flops' mean spacing times two
+  set xs {}
+  set ys {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set area [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + $dbu)
+                  * ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + $dbu)}]
+  set stripe [expr {max(10.0 * $dbu, min(100.0 * $dbu, 2.0 * sqrt($area / [llength $flops])))}]
+  set keyed {}
+  foreach flop $flops x $xs y $ys {
+    set row [expr {int($y / $stripe)}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $flop]
+  }
+  set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+
+  set total [llength $ordered]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set start [expr {$chain * $total / $count}]
+    set end [expr {($chain + 1) * $total / $count - 1}]
+    set members [lrange $ordered $start $end]
+
+    set last [expr {[llength $members] - 1}]
+    for {set index $last} {$index >= 0} {incr index -1} {
+      if {![may_be_first_stage [lindex $members $index] $domain_of]} {
+        break
+      }
+    }
+    if {$index < 0} {
+      utl::error FLW 932 "chain $chain of $domain has only possible synchronizer stages"
+    }
+    set tail [lindex $members $index]
+    set members [concat [lreplace $members $index $index] [list $tail]]
+
+    set bit [expr {$first_bit + $chain}]
+    set previous [port_net $block "scan_in\[$bit\]"]
+    foreach flop $members {
+      set scan_data [$flop findITerm SCD]
+      $scan_data disconnect
+      $scan_data connect $previous
+      set previous [output_net $block [$flop findITerm Q] "[$flop getName]__q"]
+    }
+    drive_port $block "scan_out\[$bit\]" $previous
+    puts $report [format "%-6d %-10s %7d  %s" $bit $domain [llength $members] [$tail getName]]
+  }
+}
+
+# Chains of the hardened blocks, chain c of block p on port bit p * count + c
+if {[info exists ::env(SCAN_BLOCKS)]} {
+  foreach spec $::env(SCAN_BLOCKS) {
+    lassign [split $spec :] block_master count
+    set blocks {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $block_master} {
+        lappend blocks $inst
+      }
+    }
+    foreach inst $blocks {
+      regexp {[0-9]+} [$inst getName] part
+      for {set chain 0} {$chain < $count} {incr chain} {
+        set bit [expr {$part * $count + $chain}]
+        set scan_in [$inst findITerm "scan_in\[$chain\]"]
+        set net [port_net $block "scan_in\[$bit\]"]
+        if {[$scan_in getNet] ne $net} {
+          $scan_in disconnect
+          $scan_in connect $net
+        }
+        set scan_out [$inst findITerm "scan_out\[$chain\]"]
+        drive_port $block "scan_out\[$bit\]" \
+          [output_net $block $scan_out "[$inst getName]__scan_out_$chain"]
+        puts $report [format "%-6d %-10s %7s  %s" $bit $block_master - [$inst getName]]
+      }
+    }
+  }
+}
+close $report
+
+# Scan enable tree
+# Repair strings buffers along a net this wide one after another, so the
+# scan enables are clustered by place, eight to a buffer, level by level.
+proc split_groups {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide >= $tall ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_groups [lrange $sorted $half end] $size]]
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set sinks {}
+foreach iterm [$scan_enable getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+}
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set level 0
+while {[llength $sinks] > 8} {
+  set next {}
+  set index 0
+  foreach group [split_groups $sinks 8] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
+    set name scan_en_tree_${level}_$index
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm X] connect $net
+    foreach item $group {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend next [list [$buffer findITerm A] $x $y]
+    incr index
+  }
+  set sinks $next
+  incr level
+}
+foreach item $sinks {
+  set iterm [lindex $item 0]
+  $iterm disconnect
+  $iterm connect $scan_enable
+}
+global_connect
+utl::info FLW 933 "scan enable tree of $level levels"
