@@ -1,0 +1,54 @@
+// Deliberate bad input for the flat timing check: twenty delay cells inside the
+// partition put about 12.8 ns between a top register and the partition's register,
+// so setup fails by about 3 ns at the slow corner
+module tile (clk, rst_n, d, q);
+ input clk;
+ input rst_n;
+ input d;
+ output q;
+ wire w0;
+ wire w1;
+ wire w2;
+ wire w3;
+ wire w4;
+ wire w5;
+ wire w6;
+ wire w7;
+ wire w8;
+ wire w9;
+ wire w10;
+ wire w11;
+ wire w12;
+ wire w13;
+ wire w14;
+ wire w15;
+ wire w16;
+ wire w17;
+ wire w18;
+ wire w19;
+ wire w20;
+ wire last;
+ sg13g2_buf_1 input1 (.A(d), .X(w0));
+ sg13g2_dlygate4sd3_1 delay1 (.A(w0), .X(w1));
+ sg13g2_dlygate4sd3_1 delay2 (.A(w1), .X(w2));
+ sg13g2_dlygate4sd3_1 delay3 (.A(w2), .X(w3));
+ sg13g2_dlygate4sd3_1 delay4 (.A(w3), .X(w4));
+ sg13g2_dlygate4sd3_1 delay5 (.A(w4), .X(w5));
+ sg13g2_dlygate4sd3_1 delay6 (.A(w5), .X(w6));
+ sg13g2_dlygate4sd3_1 delay7 (.A(w6), .X(w7));
+ sg13g2_dlygate4sd3_1 delay8 (.A(w7), .X(w8));
+ sg13g2_dlygate4sd3_1 delay9 (.A(w8), .X(w9));
+ sg13g2_dlygate4sd3_1 delay10 (.A(w9), .X(w10));
+ sg13g2_dlygate4sd3_1 delay11 (.A(w10), .X(w11));
+ sg13g2_dlygate4sd3_1 delay12 (.A(w11), .X(w12));
+ sg13g2_dlygate4sd3_1 delay13 (.A(w12), .X(w13));
+ sg13g2_dlygate4sd3_1 delay14 (.A(w13), .X(w14));
+ sg13g2_dlygate4sd3_1 delay15 (.A(w14), .X(w15));
+ sg13g2_dlygate4sd3_1 delay16 (.A(w15), .X(w16));
+ sg13g2_dlygate4sd3_1 delay17 (.A(w16), .X(w17));
+ sg13g2_dlygate4sd3_1 delay18 (.A(w17), .X(w18));
+ sg13g2_dlygate4sd3_1 delay19 (.A(w18), .X(w19));
+ sg13g2_dlygate4sd3_1 delay20 (.A(w19), .X(w20));
+ sg13g2_dfrbpq_1 capture_q (.CLK(clk), .RESET_B(rst_n), .D(w20), .Q(last));
+ sg13g2_buf_1 output1 (.A(last), .X(q));
+endmodule
