@@ -1,0 +1,156 @@
+# Checks of our own beside the sign-off command, with the tool command lines they need
+
+KIT ?= $(PDK_ROOT)/ihp-sg13g2
+SIM ?= poppy
+PNR ?= laypnr
+
+CHECKS := build/checks
+CHECK_THREADS := 2
+
+# Tool command lines
+SCAN_SIMULATE := $(SIM) sim --top scan_tb --seed 1 --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -f
+# -nospecify leaves out the timing checks of the kit's cell models, which mean
+# nothing in a run without delays.
+XPROP_SIMULATE := $(SIM) sim --top xprop_tb --seed 1 -nospecify --threads $(CHECK_THREADS) \
+    --build-threads $(CHECK_THREADS) -f
+CHECK_PNR := $(PNR) -exit -no_init -threads $(CHECK_THREADS)
+
+# Kit views
+CHECK_STDCELL := $(KIT)/libs.ref/sg13g2_stdcell
+CHECK_SRAM := $(KIT)/libs.ref/sg13g2_sram
+CHECK_BANK := RM_IHPSG13_1P_1024x64_c2_bm_bist
+CHECK_STORE := RM_IHPSG13_1P_256x64_c2_bm_bist
+CHECK_TYP_LIB := $(CHECK_STDCELL)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CHECK_SLOW_LIBS := $(CHECK_STDCELL)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(CHECK_SRAM)/lib/$(CHECK_BANK)_slow_1p08V_125C.lib $(CHECK_SRAM)/lib/$(CHECK_STORE)_slow_1p08V_125C.lib
+CHECK_FAST_LIBS := $(CHECK_STDCELL)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(CHECK_SRAM)/lib/$(CHECK_BANK)_fast_1p32V_m55C.lib $(CHECK_SRAM)/lib/$(CHECK_STORE)_fast_1p32V_m55C.lib
+CHECK_TECH_LEFS := $(CHECK_STDCELL)/lef/sg13g2_tech.lef $(CHECK_STDCELL)/lef/sg13g2_stdcell.lef
+
+# Layout databases, latest stage first
+# $(call latest_layout,LEVEL,STAGES,FLOW_STAGES)
+latest_layout = $(firstword $(wildcard $(foreach stage,$2,build/$1/$(stage).odb) \
+    $(foreach stage,$3,build/$1/flow/results/ihp-sg13g2/$1/base/$(stage).odb)))
+placed_layout = $(call latest_layout,$1,final routed cts placed,6_final 5_route 4_cts 3_place)
+repaired_layout = $(call latest_layout,$1,final routed cts,6_final 5_route 4_cts)
+routed_layout = $(call latest_layout,$1,final routed,6_final 5_route)
+
+SCAN_CONVERTER_DB ?= $(call placed_layout,converter)
+SCAN_HALIBUT_DB ?= $(call placed_layout,halibut)
+HOLD_CONVERTER_DB ?= $(call repaired_layout,converter)
+HOLD_HALIBUT_DB ?= $(call repaired_layout,halibut)
+FLAT_CONVERTER_DB ?= $(call routed_layout,converter)
+FLAT_HALIBUT_DB ?= $(call routed_layout,halibut)
+FLAT_CONVERTER_SPEF ?= $(firstword $(wildcard build/converter/final.spef \
+    build/converter/flow/results/ihp-sg13g2/converter/base/6_final.spef))
+FLAT_HALIBUT_SPEF ?= $(firstword $(wildcard build/halibut/final.spef \
+    build/halibut/flow/results/ihp-sg13g2/halibut/base/6_final.spef))
+TM2_LAYOUT ?= $(firstword $(wildcard build/halibut/final.gds build/halibut/flow/results/ihp-sg13g2/halibut/base/6_final.gds \
+    build/halibut/final.def build/halibut/routed.def build/halibut/cts.def build/halibut/placed.def))
+TM2_LEFS ?= $(CHECK_TECH_LEFS) $(CHECK_SRAM)/lef/$(CHECK_STORE).lef build/converter/abstract/converter.lef
+
+# A layout database written out as Verilog
+# $(call write_netlist,DATABASE,NETLIST)
+define write_netlist
+@test -n "$1" || { echo "$@: FAIL, no layout database of $(basename $(notdir $2))"; exit 1; }
+@mkdir -p $(dir $2)
+@printf 'read_db %s\nwrite_verilog %s\n' $(abspath $1) $(abspath $2) > $(basename $2).tcl
+@$(CHECK_PNR) $(basename $2).tcl > $(basename $2).log 2>&1 || { tail -20 $(basename $2).log; exit 1; }
+endef
+
+.PHONY: check-scan check-xprop check-hold-area check-tm2 check-flat-timing test-checks
+
+check-scan:
+	$(call write_netlist,$(SCAN_CONVERTER_DB),$(CHECKS)/scan/converter.v)
+	$(call write_netlist,$(SCAN_HALIBUT_DB),$(CHECKS)/scan/halibut.v)
+	@echo "scan chains of $(SCAN_HALIBUT_DB) with $(SCAN_CONVERTER_DB)"
+	@python3 scripts/checks/scan_chains.py --top halibut \
+	    --netlist $(CHECKS)/scan/halibut.v --netlist $(CHECKS)/scan/converter.v \
+	    --liberty $(CHECK_TYP_LIB) --memory-models $(CHECK_SRAM)/verilog \
+	    --simulate "$(SCAN_SIMULATE)" --work $(CHECKS)/scan/run
+
+check-xprop:
+	@tclsh scripts/checks/xprop.tcl -simulate "$(XPROP_SIMULATE)" -work $(CHECKS)/xprop
+
+# Hold repair runs with the tree, so a placed database has nothing to judge
+check-hold-area:
+	@mkdir -p $(CHECKS); failed=0; \
+	for level in converter:$(HOLD_CONVERTER_DB) halibut:$(HOLD_HALIBUT_DB); do \
+	    name=$${level%%:*}; layout=$${level#*:}; \
+	    if [ -z "$$layout" ]; then \
+	        echo "check-hold-area: FAIL, no database of $$name after hold repair"; failed=1; continue; \
+	    fi; \
+	    echo "hold buffers in $$layout"; \
+	    status=0; HOLD_LAYOUT=$$layout HOLD_LEFS="$(CHECK_TECH_LEFS)" \
+	        HOLD_NETLIST=$$(ls build/$$name/synth/$$name.v 2> /dev/null || true) \
+	        $(CHECK_PNR) scripts/checks/hold_area.tcl > $(CHECKS)/hold_$$name.log 2>&1 || status=$$?; \
+	    grep -q '^design ' $(CHECKS)/hold_$$name.log || tail -20 $(CHECKS)/hold_$$name.log; \
+	    sed -n '/^design /,$$p' $(CHECKS)/hold_$$name.log; \
+	    grep -q '^check-hold-area: PASS' $(CHECKS)/hold_$$name.log && [ $$status -eq 0 ] || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
+
+check-tm2:
+	@test -n "$(TM2_LAYOUT)" || { echo "check-tm2: FAIL, no GDS or DEF of halibut"; exit 1; }
+	@mkdir -p $(CHECKS)
+	@echo "TopMetal2 spacing of $(TM2_LAYOUT)"
+	@python3 scripts/checks/tm2_spacing.py $(TM2_LAYOUT) \
+	    $(if $(filter %.def,$(TM2_LAYOUT)),$(addprefix --lef ,$(wildcard $(TM2_LEFS)))) \
+	    --markers $(CHECKS)/tm2_markers.lyrdb
+
+check-flat-timing:
+	@test -n "$(FLAT_CONVERTER_SPEF)" || { echo "check-flat-timing: FAIL, no SPEF of converter"; exit 1; }
+	@test -n "$(FLAT_HALIBUT_SPEF)" || { echo "check-flat-timing: FAIL, no SPEF of halibut"; exit 1; }
+	$(call write_netlist,$(FLAT_CONVERTER_DB),$(CHECKS)/flat/converter.v)
+	$(call write_netlist,$(FLAT_HALIBUT_DB),$(CHECKS)/flat/halibut.v)
+	@echo "flat timing of $(FLAT_HALIBUT_DB) with $(FLAT_CONVERTER_DB)"
+	@status=0; FLAT_TOP=halibut FLAT_NETLISTS="$(CHECKS)/flat/halibut.v $(CHECKS)/flat/converter.v" \
+	    FLAT_LIBS_slow="$(CHECK_SLOW_LIBS)" FLAT_LIBS_fast="$(CHECK_FAST_LIBS)" \
+	    FLAT_SPEF="halibut $(FLAT_HALIBUT_SPEF) converter $(FLAT_CONVERTER_SPEF)" \
+	    FLAT_MODES="func constraints/halibut_func.sdc shift constraints/halibut_shift.sdc" \
+	    FLAT_REPORTS=$(CHECKS)/flat/reports \
+	    $(CHECK_PNR) scripts/checks/flat_timing.tcl > $(CHECKS)/flat/timing.log 2>&1 || status=$$?; \
+	    grep -E '^(drivers|scene|func|shift|check-flat-timing)|VIOLATED' $(CHECKS)/flat/timing.log || true; \
+	    grep -q '^check-flat-timing: PASS' $(CHECKS)/flat/timing.log && [ $$status -eq 0 ]
+
+# Each script on inputs kept for the purpose: the deliberate bad ones must fail
+# for the reason they were made for, and the good ones must pass.
+CASES := tests/cases
+TESTS := $(CHECKS)/tests
+
+scan_case = python3 scripts/checks/scan_chains.py --top scan_case --netlist $(CASES)/$1.v \
+    --liberty $(CHECK_TYP_LIB) --simulate "$(SCAN_SIMULATE)" --work $(TESTS)/$1
+xprop_case = tclsh scripts/checks/xprop.tcl -simulate "$(XPROP_SIMULATE)" -work $(TESTS)/$1 $2
+hold_case = HOLD_LAYOUT=$(CASES)/$1.def HOLD_LEFS="$(CHECK_TECH_LEFS)" $(CHECK_PNR) scripts/checks/hold_area.tcl
+tm2_case = python3 scripts/checks/tm2_spacing.py $(CASES)/$1 --lef $(CHECK_STDCELL)/lef/sg13g2_tech.lef
+flat_case = FLAT_TOP=flat_top FLAT_NETLISTS="$(CASES)/flat_timing/top.v $(CASES)/flat_timing/tile_$1.v" \
+    FLAT_LIBS_slow="$(CHECK_SLOW_LIBS)" FLAT_LIBS_fast="$(CHECK_FAST_LIBS)" \
+    FLAT_SPEF="flat_top $(CASES)/flat_timing/top.spef tile $(CASES)/flat_timing/tile_$1.spef" \
+    FLAT_MODES="func $(CASES)/flat_timing/func.sdc" FLAT_REPORTS=$(TESTS)/flat_$1 \
+    $(CHECK_PNR) scripts/checks/flat_timing.tcl
+
+# $(call expect,NAME,pass or fail,PATTERN IN ITS LOG,COMMAND)
+define expect
+if $4 > $(TESTS)/$1.log 2>&1; then outcome=pass; else outcome=fail; fi; \
+if [ $$outcome = $2 ] && grep -q -E '$3' $(TESTS)/$1.log; then \
+    echo "ok   $1 $2ed as expected"; passed=$$((passed + 1)); \
+else \
+    echo "FAIL $1 should $2 with '$3':"; tail -15 $(TESTS)/$1.log; failed=$$((failed + 1)); \
+fi;
+endef
+
+test-checks:
+	@mkdir -p $(TESTS); passed=0; failed=0; \
+	$(call expect,scan_good,pass,check-scan: PASS,$(call scan_case,scan_good)) \
+	$(call expect,scan_bad,fail,through .*chain 0 stops after 1 flop,$(call scan_case,scan_bad)) \
+	$(call expect,scan_bad_enable,fail,chain 1 of 2 flops failed,$(call scan_case,scan_bad_enable)) \
+	$(call expect,xprop_rtl,pass,check-xprop: PASS,$(call xprop_case,xprop_rtl)) \
+	$(call expect,xprop_bad,fail,beam_ready is x,$(call xprop_case,xprop_bad,-netlist $(CASES)/xprop_bad_halibut.v)) \
+	$(call expect,hold_good,pass,check-hold-area: PASS,$(call hold_case,hold_good)) \
+	$(call expect,hold_bad,fail,hold buffers take 43,$(call hold_case,hold_bad)) \
+	$(call expect,tm2_good,pass,check-tm2: PASS,$(call tm2_case,tm2_good.def)) \
+	$(call expect,tm2_bad_def,fail,gap of 4.000 um,$(call tm2_case,tm2_bad.def)) \
+	$(call expect,tm2_bad_gds,fail,gap of 3.000 um,$(call tm2_case,tm2_bad.gds)) \
+	$(call expect,flat_good,pass,check-flat-timing: PASS,$(call flat_case,good)) \
+	$(call expect,flat_bad,fail,capture_q/D .*VIOLATED,$(call flat_case,bad)) \
+	echo "test-checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
