@@ -37,9 +37,13 @@ module converter_access (
   logic [6:0] word_q;
   logic [4:0] timer_q;
 
+  // The gate also opens in reset, so that the write data is zero during the bank
+  // clear. A register on a gated clock otherwise takes its asynchronous reset only
+  // at an edge of rst_n, which a simulation that starts in reset never shows. The
+  // other gated registers of the partition open in reset for the same reason.
   clock_gate u_access_gate (
     .clk       (clk),
-    .enable    (acc_valid),
+    .enable    (acc_valid | !rst_n),
     .scan_en   (scan_en),
     .gated_clk (access_clk)
   );

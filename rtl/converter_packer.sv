@@ -126,7 +126,7 @@ module converter_packer (
 
     clock_gate u_fields_gate (
       .clk       (clk),
-      .enable    (reserve_here),
+      .enable    (reserve_here | !rst_n),
       .scan_en   (scan_en),
       .gated_clk (fields_clk)
     );
@@ -151,7 +151,7 @@ module converter_packer (
 
       clock_gate u_lane_gate (
         .clk       (clk),
-        .enable    (token_pixel & fill_here & (token_lane == 3'(i))),
+        .enable    ((token_pixel & fill_here & (token_lane == 3'(i))) | !rst_n),
         .scan_en   (scan_en),
         .gated_clk (lane_clk)
       );
@@ -189,7 +189,7 @@ module converter_packer (
 
   clock_gate u_output_gate (
     .clk       (clk),
-    .enable    (pop),
+    .enable    (pop | !rst_n),
     .scan_en   (scan_en),
     .gated_clk (output_clk)
   );

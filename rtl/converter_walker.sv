@@ -102,7 +102,7 @@ module converter_walker (
   // the same values.
   clock_gate u_config_gate (
     .clk       (clk),
-    .enable    (config_load),
+    .enable    (config_load | !rst_n),
     .scan_en   (scan_en),
     .gated_clk (config_clk)
   );
@@ -129,7 +129,7 @@ module converter_walker (
 
   clock_gate u_stage_gate (
     .clk       (clk),
-    .enable    (stage_load),
+    .enable    (stage_load | !rst_n),
     .scan_en   (scan_en),
     .gated_clk (stage_clk)
   );
@@ -140,12 +140,21 @@ module converter_walker (
       theta0 <= '0;
       inv_pitch <= '0;
       background <= '0;
-      run_tag <= 1'b0;
     end else begin
       radial_scale <= cfg_radial_scale;
       theta0 <= cfg_theta0;
       inv_pitch <= cfg_inv_pitch;
       background <= cfg_background;
+    end
+  end
+
+  // The tag stays on the free-running clock. A register on a gated clock takes
+  // its asynchronous reset only at an edge of rst_n, which a simulation that
+  // starts in reset never shows, and a stale tag would stop the first frame.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_tag <= 1'b0;
+    end else if (stage_load) begin
       run_tag <= cfg_tag;
     end
   end

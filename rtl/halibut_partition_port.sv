@@ -71,10 +71,12 @@ module halibut_partition_port (
     cfg_geometry <= geometry;
   end
 
-  always_ff @(posedge frame_clk or negedge rst_n) begin
+  // the tag stays on the free-running clock, like the partition's own, so that
+  // its reset holds from power-up
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_tag <= 1'b0;
-    end else begin
+    end else if (frame_load) begin
       cfg_tag <= frame_tag;
     end
   end
