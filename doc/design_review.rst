@@ -30,7 +30,7 @@ bench run (named by its ``+test`` plusarg) or flow run that covers it.
    * - Ring reset during a configuration transfer. The core took defaults, or a mix of old and new bits.
      - serious
      - A transfer copy and request that the ring reset does not clear, a next configuration in the core, and status through a snapshot that the core reset does not clear.
-     - ``resets`` with a ring reset in each cycle of a transfer and a core reset in each cycle of a status transfer
+     - ``ring_reset`` with a ring reset in every cycle of a configuration transfer, and ``core_reset`` with a core reset in every phase of a status transfer
    * - Width changed during frame N. Partition 0 started frame N+1 with the new width while partition 2 still finished frame N.
      - serious
      - Next and frame configurations, taken at each partition's first row, and a frame tag.
@@ -38,7 +38,7 @@ bench run (named by its ``+test`` plusarg) or flow run that covers it.
    * - Core reset in mid-beam. A flag set at the beam's first write let later quads blend with the cleared zeros.
      - minor
      - Persistence is bypassed for a beam until its quads 0 to 111 were accepted in order (see the in-order row below).
-     - ``persist`` with a core reset in mid-beam and two frames after it
+     - ``core_reset`` with a reset in mid-traffic while a beam is half written, then its rewrite checked unblended
    * - Apex at column 256, row 10. In row 0 the boundary lines cross, so partitions 1 and 2 got negative spans and 0 and 3 both wrote columns 252 to 259.
      - minor
      - Each partition computes all three boundaries and clamps each to the one before it and to the width.
@@ -62,7 +62,7 @@ bench run (named by its ``+test`` plusarg) or flow run that covers it.
    * - Partitions 0 and 3 finish the last band of frame N early, start frame N+1 and load configuration A. Configuration B arrives, partitions 1 and 2 load it, and row 0 of frame N+1 no longer tiles.
      - serious
      - The top chooses one configuration per frame when it grants the frame's band 0, and only once all four partitions run on the current frame tag. A later transfer applies to the following frame.
-     - ``config`` with a commit while the partitions are in different bands
+     - ``config`` with commits landing at random points of running frames, so that the partitions are often in different bands
    * - A frame starts between the width write and the apex write and is drawn with half-updated geometry.
      - serious
      - Register writes go to staging registers, and ``COMMIT`` copies them all at once into the registers that feed the transfer.
@@ -74,7 +74,7 @@ bench run (named by its ``+test`` plusarg) or flow run that covers it.
    * - The ring reset clears the configuration registers bit by bit while the unreset transfer copy samples them, so the core can take a mix.
      - serious
      - Configuration, staging and status registers and the status counters clear synchronously on their own domain's synchronized reset.
-     - ``resets``, and the sign-off crossing check
+     - ``ring_reset`` and ``core_reset`` transfer sweeps, and the sign-off crossing check
    * - Beams -1, 128 and 129 hold zeros, so uniform beams of 200 read 212 at beam coordinate 0.5 and 100 at 127.5, and the sector's right edge is undefined.
      - minor
      - The sector is beam coordinates 0 to 127 inclusive. The lateral filter replaces beam -1 by beam 0, and beams 128 and 129 by beam 127.
