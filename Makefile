@@ -1,0 +1,132 @@
+# Halibut-DSC build: cell list, synthesis, equivalence and the CI checks
+#
+# The tool commands and the recipes that call them are in tools/tools.mk, the
+# layout stages in tools/layout.mk and the checks of our own in tools/checks.mk.
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := help
+
+KIT := $(PDK_ROOT)/ihp-sg13g2
+CELLS := build/cells
+BANK_MACRO := RM_IHPSG13_1P_1024x64_c2_bm_bist
+ROW_STORE_MACRO := RM_IHPSG13_1P_256x64_c2_bm_bist
+SIGNOFF := signoff
+SIGNOFF_CORES := 4
+
+# RTL, as the design descriptions list it
+# A pattern stands for its matches in sorted order, as the sign-off command reads it.
+design_list = $(shell python3 -c 'import glob, json, sys; \
+    names = json.load(open(sys.argv[1]))[sys.argv[2]]; \
+    print(" ".join(f for n in names for f in ([n] if glob.os.path.exists(n) else sorted(glob.glob(n)))))' $1 $2)
+CONVERTER_RTL := $(call design_list,designs/converter.json,files)
+HALIBUT_RTL := $(call design_list,designs/halibut.json,files)
+
+# Content stamps
+# Each stage keeps a sha256 of its inputs and settings beside its outputs, and rewrites
+# it only when that changes, so a stage redoes on new content and never on a date alone.
+# $(call content_stamp,STAMP,FILES,SETTINGS)
+define content_stamp
+@mkdir -p $(dir $1)
+@{ sha256sum $2; echo '$(strip $3)'; } > $1.next
+@if cmp -s $1.next $1; then rm $1.next; else mv $1.next $1; fi
+endef
+
+FORCE:
+
+# Constraints that the layout reads
+CONVERTER_SDC := constraints/converter_func.sdc
+HALIBUT_SDC := constraints/halibut_func.sdc
+
+include tools/tools.mk
+-include tools/layout.mk
+-include tools/checks.mk
+
+CONVERTER_PLACED_ODB ?= build/converter/placed.odb
+CONVERTER_PLACED_DEF ?= build/converter/placed.def
+
+.PHONY: help cells synth-converter synth-halibut lec-converter lec-halibut check-cells early ci-bench test-cells ci
+
+help:
+	@echo "targets: cells synth-converter synth-halibut lec-converter lec-halibut check-cells early ci-bench test-cells ci"
+
+# Approved cells
+CELL_SOURCES := scripts/approved_cells.tcl $(sort $(wildcard $(KIT)/libs.ref/sg13g2_stdcell/lib/*.lib)) \
+    $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+$(CELLS)/inputs.sha256: FORCE
+	$(call content_stamp,$@,$(CELL_SOURCES),$(KIT))
+
+$(CELLS)/approved.txt $(CELLS)/dont_use.txt $(CELLS)/clock_cells.txt &: $(CELLS)/inputs.sha256
+	@tclsh scripts/approved_cells.tcl -kit $(KIT) -out $(CELLS)
+
+cells: $(CELLS)/approved.txt
+
+# Synthesis and equivalence
+synth-converter: $(CONVERTER_SYNTH)/converter.v
+
+synth-halibut: $(HALIBUT_SYNTH)/halibut.v
+
+lec-converter: build/converter/synth/lec/verdict.txt
+
+lec-halibut: build/halibut/synth/lec/verdict.txt
+
+# Cell check of every netlist and layout built so far
+CHECK_CELLS_FILES = $(wildcard $(CONVERTER_SYNTH)/converter.v $(HALIBUT_SYNTH)/halibut.v \
+    build/converter/*.def build/converter/*.odb build/halibut/*.def build/halibut/*.odb)
+
+check-cells: $(CELLS)/approved.txt
+	@tclsh scripts/check_cells.tcl -list $(CELLS)/approved.txt -clock $(CELLS)/clock_cells.txt \
+	    -allow 'RM_IHPSG13_*' -allow converter \
+	    -reader $(CHECK_CELLS_READER) $(CHECK_CELLS_FILES)
+
+# Cell check on inputs kept for the purpose, two of them deliberately bad
+test-cells: $(CELLS)/approved.txt
+	@passed=0; failed=0; \
+	if tclsh scripts/check_cells.tcl -list $(CELLS)/approved.txt tests/cases/bad_cells.v > $(CELLS)/test_bad.log; then \
+	    echo "FAIL bad_cells.v passed the cell check"; failed=$$((failed + 1)); \
+	elif grep -q sg13g2_nand4_1 $(CELLS)/test_bad.log && grep -q sg13g2_dlygate4sd3_1 $(CELLS)/test_bad.log; then \
+	    echo "ok   bad_cells.v fails on its four-input NAND and its delay cell"; passed=$$((passed + 1)); \
+	else \
+	    echo "FAIL bad_cells.v failed for another reason:"; cat $(CELLS)/test_bad.log; failed=$$((failed + 1)); \
+	fi; \
+	if tclsh scripts/check_cells.tcl -list $(CELLS)/approved.txt tests/cases/bad_clock.def > $(CELLS)/test_clock.log; then \
+	    echo "FAIL bad_clock.def passed the cell check"; failed=$$((failed + 1)); \
+	elif grep -q 'clock nets hold sg13g2_buf_2 (1)' $(CELLS)/test_clock.log; then \
+	    echo "ok   bad_clock.def fails on its drive-2 clock buffer"; passed=$$((passed + 1)); \
+	else \
+	    echo "FAIL bad_clock.def failed for another reason:"; cat $(CELLS)/test_clock.log; failed=$$((failed + 1)); \
+	fi; \
+	if tclsh scripts/check_cells.tcl -list $(CELLS)/approved.txt -allow 'RM_IHPSG13_*' tests/cases/good_cells.v; then \
+	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "test-cells: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# Constraints before routing, on a placed DEF or else the synthesized netlist
+EARLY_CONVERTER ?= $(CONVERTER_SYNTH)/converter.v
+EARLY_HALIBUT ?= $(HALIBUT_SYNTH)/halibut.v
+
+early: $(EARLY_CONVERTER) $(EARLY_HALIBUT)
+	$(SIGNOFF) run signoff/converter.toml --early $(EARLY_CONVERTER) -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/halibut.toml --early $(EARLY_HALIBUT) -j $(SIGNOFF_CORES)
+
+# Design description and testbench on the RTL, for both levels
+ci-bench:
+	$(SIGNOFF) run signoff/converter.toml --only lock,design,bench --out build/signoff/converter.bench -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/halibut.toml --only lock,design,bench --out build/signoff/halibut.bench -j $(SIGNOFF_CORES)
+
+# Everything that CI runs, in order; the first failure stops it
+CI_STEPS := tools test-cells ci-bench synth-converter synth-halibut place-converter lec-placed check-cells \
+    early-placed check-floorplan
+
+ci:
+	@done=0; for step in $(CI_STEPS); do \
+	    case $$step in \
+	    lec-placed) $(MAKE) --no-print-directory lec-converter LEC_NETLIST=$(CONVERTER_PLACED_ODB) ;; \
+	    early-placed) $(MAKE) --no-print-directory early EARLY_CONVERTER=$(CONVERTER_PLACED_DEF) ;; \
+	    *) $(MAKE) --no-print-directory $$step ;; \
+	    esac || { echo "ci: stopped at $$step"; echo "ci: $$done passed, 1 failed"; exit 1; }; \
+	    done=$$((done + 1)); \
+	done; \
+	echo "ci: $$done passed, 0 failed"

@@ -1,0 +1,54 @@
+# Converter partition, functional mode
+
+# Clock
+create_clock -name clk -period 10.0 [get_ports clk]
+set_clock_uncertainty -setup 0.3 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test pins
+# Sign-off holds scan_en low in this mode. The layout leaves it free, so that the
+# shift paths into scan data pins get hold repair too.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    # scan_en is low in functional operation, so scan data pins and clock gate test pins are idle
+    set_case_analysis 0 [get_ports scan_en]
+}
+# scan_mode is low in functional operation, so registers take their resets from the synchronizer
+set_case_analysis 0 [get_ports scan_mode]
+
+# Drivers and loads at the partition pins
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# Every signal between the top and a partition is registered on both sides. The top's
+# register sits in the spine beside the partition and ours next to the east-edge pins,
+# so the inside of a port path is a pin buffer, a short wire and a setup time, or a
+# clock-to-output time and an output buffer, about 1 ns at the slow corner. We keep
+# 3.0 ns of the 10 ns period inside (0.3 ns of it uncertainty) and leave 7.0 ns outside
+# for the top's register, the wire across the channel and its repeaters.
+set outside 7.0
+
+# Inputs from the top
+set_input_delay {*}$core -max $outside [all_inputs -no_clocks]
+set_input_delay {*}$core -min 0.0 [all_inputs -no_clocks]
+
+# Outputs to the top
+set_output_delay {*}$core -max $outside [all_outputs]
+set_output_delay {*}$core -min 0.0 [all_outputs]
+
+# Reset assertion
+# rst_n asserts asynchronously and is released through our own two-flop synchronizer,
+# so we bound it instead of timing it to an edge. The bound keeps the 3.0 ns inside
+# that every other port gets.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 10.0
+# removal against rst_n is left to the synchronizer
+set_false_path -hold -from [get_ports rst_n]

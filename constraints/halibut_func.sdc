@@ -1,0 +1,103 @@
+# Halibut top level, functional mode
+
+# Clocks
+create_clock -name clk -period 10.0 [get_ports clk]
+create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
+set_clock_uncertainty -setup 0.3 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test pins
+# Sign-off holds scan_en low in this mode. The layout leaves it free, so that the
+# shift paths into scan data pins get hold repair too.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    # scan_en is low in functional operation, so scan data pins and clock gate test pins are idle
+    set_case_analysis 0 [get_ports scan_en]
+}
+# scan_mode is low in functional operation, so registers take their resets from the synchronizers
+set_case_analysis 0 [get_ports scan_mode]
+
+# Board drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# Beam port
+set beam_inputs [get_ports {beam_valid beam_data* beam_index* beam_quad*}]
+set_input_delay {*}$core -max 4.0 $beam_inputs
+set_input_delay {*}$core -min 0.0 $beam_inputs
+set_output_delay {*}$core -max 4.0 [get_ports beam_ready]
+set_output_delay {*}$core -min 0.0 [get_ports beam_ready]
+
+# Pixel port
+set_input_delay {*}$core -max 5.0 [get_ports pix_ready]
+set_input_delay {*}$core -min 0.0 [get_ports pix_ready]
+set pixel_outputs [get_ports {pix_valid pix_data* pix_first pix_last}]
+set_output_delay {*}$core -max 5.0 $pixel_outputs
+set_output_delay {*}$core -min 0.0 $pixel_outputs
+
+# Pass-through bus
+set_input_delay {*}$core -max 5.0 [get_ports pt_in*]
+set_input_delay {*}$core -min 0.0 [get_ports pt_in*]
+set_output_delay {*}$core -max 4.5 [get_ports pt_out*]
+set_output_delay {*}$core -min 0.0 [get_ports pt_out*]
+
+# Register ring
+set_input_delay {*}$ring -max 20.0 [get_ports ring_in*]
+set_input_delay {*}$ring -min 0.0 [get_ports ring_in*]
+set_output_delay {*}$ring -max 20.0 [get_ports ring_out*]
+set_output_delay {*}$ring -min 0.0 [get_ports ring_out*]
+
+# Resets, test pins and scan chains at a quarter of their clock period
+# Chains 0 to 19 shift on clk and chain 20 on ring_clk.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 20} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_quarter [get_ports [concat rst_n scan_en scan_mode $core_scan_in]]
+set_input_delay {*}$core -max 2.5 $core_quarter
+set_input_delay {*}$core -min 0.0 $core_quarter
+set_output_delay {*}$core -max 2.5 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0.0 [get_ports $core_scan_out]
+set ring_quarter [get_ports {ring_rst_n scan_in[20]}]
+set_input_delay {*}$ring -max 12.5 $ring_quarter
+set_input_delay {*}$ring -min 0.0 $ring_quarter
+set_output_delay {*}$ring -max 12.5 [get_ports {scan_out[20]}]
+set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[20]}]
+
+# Reset assertion
+# Both resets assert asynchronously and are released through two-flop synchronizers,
+# so we bound them instead of timing them to an edge. A bound counts from the same
+# origin as the port's input delay and leaves 7.5 ns after it for the wire to every
+# synchronizer, including those inside the partitions, which take rst_n directly.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 10.0
+# removal against rst_n is left to its synchronizers
+set_false_path -hold -from [get_ports rst_n]
+# ring_rst_n after its 12.5 ns budget, bounded alike
+set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 20.0
+# removal against ring_rst_n is left to its synchronizer
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# Crossings between clk and ring_clk
+# The clocks are asynchronous. Requests and acknowledges cross through two-flop
+# synchronizers, and the transfer copy and status snapshot they qualify are held for
+# the whole handshake, which takes at least two cycles of the receiving clock.
+# Bounding every crossing path to one core period keeps the data ahead of its request.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 10.0
+# ring to core, bounded alike
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 10.0
+# hold across the crossing has no meaning for asynchronous clocks
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# the same for ring to core
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

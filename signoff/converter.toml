@@ -1,0 +1,58 @@
+# Halibut-DSC converter partition
+include = "signoff/converter.limits.toml"
+design = "designs/converter.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/converter_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/converter_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# The top's row stores, for the testbench of the level above
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Port budgets of the partition: the top registers every signal beside the partition,
+# so 70% of the period is left outside (see the functional constraints)
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 70.0]
+output_pct = [0.0, 70.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL ties scan_out low and the layout swaps in scan flip-flops and stitches the chains"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asserts asynchronously and is released through the partition's own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the synchronizer, and the pin is held inactive while the chains shift"
+
+[files]
+synth = "build/converter/synth/converter.v"
+def = "build/converter/final.def"
+gds = "build/converter/final.gds"
