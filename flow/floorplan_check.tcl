@@ -281,7 +281,7 @@ if {$level eq "halibut"} {
   set stores [instances_of $block RM_IHPSG13_1P_256x64_*]
   check "partitions" [expr {[llength $partitions] == 4 && [llength $stores] == 2}] \
     "[llength $partitions] partitions, [llength $stores] row stores"
-  check "die size" [expr {[near [um [$die dx]] 4440 444] && [near [um [$die dy]] 3380 338]}] \
+  check "die size" [expr {[near [um [$die dx]] 4440 25] && [near [um [$die dy]] 3380 338]}] \
     [format "%.1f x %.1f um, planned about 4440 x 3380" [um [$die dx]] [um [$die dy]]]
 
   foreach inst $partitions index {0 1 2 3} orientation {R0 MY R0 MY} {
@@ -300,14 +300,32 @@ if {$level eq "halibut"} {
   set spine_left [um [$north xMax]]
   set spine_right [um [[[lindex $partitions 1] getBBox] xMin]]
   set spine [expr {$spine_right - $spine_left}]
-  check "spine" [near $spine 1000 50] [format "%.1f um wide, planned about 1000" $spine]
+  check "spine" [near $spine 1130 50] [format "%.1f um wide, planned about 1130" $spine]
 
+  # Signal pins of the partitions on one side of the channel
+  proc pin_span {insts} {
+    set low inf
+    set high -inf
+    foreach inst $insts {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          set low [expr {min($low, [um [[$iterm getBBox] yMin]])}]
+          set high [expr {max($high, [um [[$iterm getBBox] yMax]])}]
+        }
+      }
+    }
+    return [list $low $high]
+  }
+  set north_pins [pin_span [lrange $partitions 0 1]]
+  set south_pins [pin_span [lrange $partitions 2 3]]
   foreach store $stores index {0 1} orientation {R0 MX} {
     set box [$store getBBox]
     set west [expr {[um [$box xMin]] - $spine_left}]
     set east [expr {$spine_right - [um [$box xMax]]}]
-    check "row store $index" [expr {[$store getOrient] eq $orientation && $west >= 100 && $east >= 100}] \
-      [format "%s, corridors of %.1f and %.1f um, expected %s and at least 100" [$store getOrient] $west $east $orientation]
+    set beyond [expr {$index == 0 ? [um [$box yMin]] >= [lindex $north_pins 1] : [um [$box yMax]] <= [lindex $south_pins 0]}]
+    check "row store $index" [expr {[$store getOrient] eq $orientation && $west >= 150 && $east >= 150 && $beyond}] \
+      [format "%s, corridors of %.1f and %.1f um, %s the partitions' pin band, expected %s, at least 150 and beyond" \
+        [$store getOrient] $west $east [expr {$beyond ? "beyond" : "within"}] $orientation]
   }
 
   if {$stage eq "floorplan"} {
@@ -322,10 +340,11 @@ if {$level eq "halibut"} {
     check_pins $block pt_out* north $spine_left $spine_right {Metal2 Metal4}
     check_soft_blockage $block "west channel" 0 $channel_bottom $spine_left $channel_top
     check_soft_blockage $block "east channel" $spine_right $channel_bottom $die_width $channel_top
-    set first [[lindex $stores 0] getBBox]
-    set second [[lindex $stores 1] getBBox]
-    check_soft_blockage $block "west corridor" $spine_left [um [$second yMin]] [um [$first xMin]] [um [$first yMax]]
-    check_soft_blockage $block "east corridor" [um [$first xMax]] [um [$second yMin]] $spine_right [um [$first yMax]]
+    foreach store $stores index {0 1} {
+      set box [$store getBBox]
+      check_soft_blockage $block "west corridor $index" $spine_left [um [$box yMin]] [um [$box xMin]] [um [$box yMax]]
+      check_soft_blockage $block "east corridor $index" [um [$box xMax]] [um [$box yMin]] $spine_right [um [$box yMax]]
+    }
 
     # TopMetal2 lines over 5 um wide need 5 um beside each other over 50 um
     set lines {}
@@ -422,6 +441,7 @@ if {$stage eq "placed"} {
     return {}
   }
 
+  set unknown [unknown_after_reset $block]
   set expected [expr {$level eq "converter" ? "clk:4:0" : "clk:4:16 ring_clk:1:20"}]
   check "chain settings" [expr {$::env(SCAN_CHAINS) eq $expected}] "SCAN_CHAINS $::env(SCAN_CHAINS), planned $expected"
   set chained [dict create]
@@ -444,9 +464,16 @@ if {$stage eq "placed"} {
         set net [[$flop findITerm Q] getNet]
       }
       set domains [lsort -unique [lmap flop $flops {dict get $domain_of $flop}]]
-      set last_ok [expr {[llength $flops] > 0 && ![may_be_first_stage [lindex $flops end] $domain_of]}]
+      set tail [lindex $flops end]
+      set last_ok [expr {[llength $flops] > 0 && [may_end_chain $tail $domain_of $unknown]}]
       set ok [expr {$end eq "scan_out\[$bit\]" && $domains eq $domain && $last_ok}]
-      set last [expr {$last_ok ? "an ordinary flop" : "a possible synchronizer stage"}]
+      if {$last_ok} {
+        set last "a flop known after reset"
+      } elseif {[llength $flops] > 0 && [dict exists $unknown $tail]} {
+        set last "a flop that can be unknown after reset"
+      } else {
+        set last "a possible synchronizer stage"
+      }
       check "chain $bit" $ok "[llength $flops] flops on $domains, ends at '$end', last on $last"
       incr good $ok
     }

@@ -12,3 +12,6 @@ tee -append -file $::env(REPORTS_DIR)/3_place_timing.rpt {
   report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
     -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 3
 }
+
+source [file join [file dirname [info script]] stage_report.tcl]
+report_stage placed $::env(REPORTS_DIR)/stage_place.rpt

@@ -1,9 +1,22 @@
-# Constraints again once the tree exists
+# Memory branch, constraints again and repair over the tree
+
+source [file join [file dirname [info script]] scan_util.tcl]
+source [file join [file dirname [info script]] place_util.tcl]
+source [file join [file dirname [info script]] early_clock.tcl]
 
 # The tree step leaves port budgets on ideal clocks, so the constraints are
-# read again and the timing repaired against the propagated tree.
+# read again over the propagated tree.
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+build_early_branch [ord::get_db_block]
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+source [file join [file dirname [info script]] stage_report.tcl]
+estimate_parasitics -placement
+report_stage cts $::env(REPORTS_DIR)/stage_cts.rpt

@@ -73,3 +73,8 @@ foreach inst [$block getInsts] {
 }
 
 utl::info FLW 911 "$swapped flops swapped for scan flops, $inverters inverters for Q_N"
+
+# scan_en is held by case analysis in every mode of sign-off, so its setup
+# paths are left out of the layout's repair. Its hold paths into the scan
+# pins are still repaired.
+set_false_path -setup -from [get_ports scan_en]

@@ -1,15 +1,9 @@
 # Scan chains stitched by location, one clock domain at a time
 
 source [file join [file dirname [info script]] scan_util.tcl]
+source [file join [file dirname [info script]] place_util.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# First placement
-# The pins are fixed in the floorplan, so the flow skips this placement.
-# The chains need one to order their flops by.
-global_placement -density [place_density_with_lb_addon] \
-  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
-  -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 
 proc port_net {block name} {
   set bterm [$block findBTerm $name]
@@ -68,6 +62,32 @@ proc drive_port {block name net} {
   $bterm connect $net
 }
 
+# Every scan port meets a buffer at its pin. The port buffers of the flow
+# are in place before the chains exist, and repair would take these out
+# again where they cost setup slack.
+proc port_buffer {block bterm name input output} {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $inst setLocation {*}[nearest_row_point $block \
+    [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  $inst setPlacementStatus PLACED
+  set_dont_touch [get_cells $name]
+}
+
+proc buffered_input {block name bit} {
+  set net [odb::dbNet_create $block scan_in_buffered_$bit]
+  port_buffer $block [$block findBTerm $name] scan_in_buffer_$bit [port_net $block $name] $net
+  return $net
+}
+
+proc buffered_output {block name bit net} {
+  set output [odb::dbNet_create $block scan_out_buffered_$bit]
+  port_buffer $block [$block findBTerm $name] scan_out_buffer_$bit $net $output
+  drive_port $block $name $output
+}
+
 proc output_net {block iterm name} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -87,6 +107,8 @@ foreach inst [$block getInsts] {
     dict lappend flops_of $domain $inst
   }
 }
+
+set unknown [unknown_after_reset $block]
 
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 puts $report [format "%-6s %-10s %7s  %s" chain domain flops "last flop"]
@@ -124,25 +146,25 @@ foreach spec $::env(SCAN_CHAINS) {
 
     set last [expr {[llength $members] - 1}]
     for {set index $last} {$index >= 0} {incr index -1} {
-      if {![may_be_first_stage [lindex $members $index] $domain_of]} {
+      if {[may_end_chain [lindex $members $index] $domain_of $unknown]} {
         break
       }
     }
     if {$index < 0} {
-      utl::error FLW 932 "chain $chain of $domain has only possible synchronizer stages"
+      utl::error FLW 932 "chain $chain of $domain has no flop known after reset that may end it"
     }
     set tail [lindex $members $index]
     set members [concat [lreplace $members $index $index] [list $tail]]
 
     set bit [expr {$first_bit + $chain}]
-    set previous [port_net $block "scan_in\[$bit\]"]
+    set previous [buffered_input $block "scan_in\[$bit\]" $bit]
     foreach flop $members {
       set scan_data [$flop findITerm SCD]
       $scan_data disconnect
       $scan_data connect $previous
       set previous [output_net $block [$flop findITerm Q] "[$flop getName]__q"]
     }
-    drive_port $block "scan_out\[$bit\]" $previous
+    buffered_output $block "scan_out\[$bit\]" $bit $previous
     puts $report [format "%-6d %-10s %7d  %s" $bit $domain [llength $members] [$tail getName]]
   }
 }
@@ -162,13 +184,14 @@ if {[info exists ::env(SCAN_BLOCKS)]} {
       for {set chain 0} {$chain < $count} {incr chain} {
         set bit [expr {$part * $count + $chain}]
         set scan_in [$inst findITerm "scan_in\[$chain\]"]
-        set net [port_net $block "scan_in\[$bit\]"]
-        if {[$scan_in getNet] ne $net} {
-          $scan_in disconnect
-          $scan_in connect $net
+        set old [$scan_in getNet]
+        $scan_in disconnect
+        $scan_in connect [buffered_input $block "scan_in\[$bit\]" $bit]
+        if {$old ne "NULL"} {
+          remove_unloaded $old
         }
         set scan_out [$inst findITerm "scan_out\[$chain\]"]
-        drive_port $block "scan_out\[$bit\]" \
+        buffered_output $block "scan_out\[$bit\]" $bit \
           [output_net $block $scan_out "[$inst getName]__scan_out_$chain"]
         puts $report [format "%-6d %-10s %7s  %s" $bit $block_master - [$inst getName]]
       }
@@ -211,7 +234,7 @@ while {[llength $sinks] > 8} {
     set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
     set name scan_en_tree_${level}_$index
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set buffer [odb::dbInst_create $block $buffer_master scan_en_buffer_${level}_$index]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block $name]

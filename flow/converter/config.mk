@@ -7,15 +7,18 @@ export DESIGN_FLOW_DIR = $(FLOW_SCRIPTS)/converter
 include $(FLOW_SCRIPTS)/common.mk
 
 # Libraries and corners
+# The memories' Liberty comes from a run-time copy (tools/layout.mk), which
+# gives their read data's load limit of 64 fF in the library's unit.
+MEMORY_VIEWS ?= $(abspath $(FLOW_SCRIPTS)/../build/memory_views)
 BANK = RM_IHPSG13_1P_1024x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(KIT_DIR)/lef/$(BANK).lef
 export ADDITIONAL_GDS = $(KIT_DIR)/gds/$(BANK).gds
 export SLOW_LIB_FILES = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                        $(KIT_DIR)/lib/$(BANK)_slow_1p08V_125C.lib
+                        $(MEMORY_VIEWS)/$(BANK)_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                        $(KIT_DIR)/lib/$(BANK)_fast_1p32V_m55C.lib
+                        $(MEMORY_VIEWS)/$(BANK)_fast_1p32V_m55C.lib
 export TYP_LIB_FILES = $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                       $(KIT_DIR)/lib/$(BANK)_typ_1p20V_25C.lib
+                       $(MEMORY_VIEWS)/$(BANK)_typ_1p20V_25C.lib
 
 # Floorplan
 # The core takes its shape from the plan's 1.70 by 1.65 mm and its size from

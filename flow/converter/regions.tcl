@@ -87,6 +87,44 @@ while {[llength $queue] > 0} {
   }
 }
 
+# Logic that feeds shared logic before the next register goes to the
+# middle too, although one bank alone reaches it. Otherwise the lateral
+# filter's products of one bank's radial result and a weight sit in that
+# bank's strip, and the weights and sums cross the band twice a cycle.
+set shared [dict create]
+set queue {}
+dict for {inst labels} $inst_labels {
+  if {[llength $labels] > 1} {
+    lappend queue $inst
+  }
+}
+while {[llength $queue] > 0} {
+  set inst [lindex $queue end]
+  set queue [lreplace $queue end end]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[is_register [$inst getMaster]] && [[$iterm getMTerm] getName] ne "D"} {
+      continue
+    }
+    foreach source [[$iterm getNet] getITerms] {
+      if {![$source isOutputSignal]} {
+        continue
+      }
+      set feeder [$source getInst]
+      if {![dict exists $inst_labels $feeder] || [llength [dict get $inst_labels $feeder]] > 1
+          || [dict exists $shared $feeder]} {
+        continue
+      }
+      dict set shared $feeder 1
+      if {![is_register [$feeder getMaster]]} {
+        lappend queue $feeder
+      }
+    }
+  }
+}
+
 # Groups, leaving out cells that drive a port
 set groups [dict create]
 set group_area [dict create]
@@ -100,7 +138,7 @@ dict for {inst labels} $inst_labels {
   if {$drives_port} {
     continue
   }
-  set name [expr {[llength $labels] == 1 ? "bank_$labels" : "middle"}]
+  set name [expr {[llength $labels] == 1 && ![dict exists $shared $inst] ? "bank_$labels" : "middle"}]
   dict lappend groups $name $inst
   set master [$inst getMaster]
   dict incr group_area $name [expr {[$master getWidth] * [$master getHeight]}]
@@ -118,6 +156,10 @@ proc make_region {block name box members} {
 }
 
 # Strip along each bank's pin edge, deep enough for its group
+# The bank's pins are on Metal2 and escape through the strip, which is
+# therefore filled to 60% of the placement density, not 80%. At 80% the
+# global route kept a track of overflow at a pin edge.
+set strip_density [expr {0.6 * $::env(PLACE_DENSITY)}]
 set keepout [expr {round($::env(BANK_KEEPOUT) * $dbu)}]
 foreach bank $banks {
   lassign $bank index inst
@@ -127,7 +169,7 @@ foreach bank $banks {
   }
   set box [$inst getBBox]
   set width [expr {[$box xMax] - [$box xMin]}]
-  set depth [expr {max(round(30.0 * $dbu), round([dict get $group_area $name] / $region_density / $width))}]
+  set depth [expr {max(round(30.0 * $dbu), round([dict get $group_area $name] / $strip_density / $width))}]
   if {[$inst getOrient] eq "R0"} {
     set top [expr {[$box yMin] - $keepout}]
     set strip [list [$box xMin] [expr {$top - $depth}] [$box xMax] $top]

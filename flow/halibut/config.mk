@@ -7,27 +7,32 @@ export DESIGN_FLOW_DIR = $(FLOW_SCRIPTS)/halibut
 include $(FLOW_SCRIPTS)/common.mk
 
 # Libraries and corners, with the partition's own views
+# The row stores' Liberty is a run-time copy, as in the partition.
+MEMORY_VIEWS ?= $(abspath $(FLOW_SCRIPTS)/../build/memory_views)
 STORE = RM_IHPSG13_1P_256x64_c2_bm_bist
 CONVERTER_VIEWS ?= $(abspath $(FLOW_SCRIPTS)/../build/converter/abstract)
+CONVERTER_GDS ?= $(abspath $(FLOW_SCRIPTS)/../build/converter/final.gds)
 export ADDITIONAL_LEFS = $(KIT_DIR)/lef/$(STORE).lef $(CONVERTER_VIEWS)/converter.lef
-export ADDITIONAL_GDS = $(KIT_DIR)/gds/$(STORE).gds
+export ADDITIONAL_GDS = $(KIT_DIR)/gds/$(STORE).gds $(CONVERTER_GDS)
 export SLOW_LIB_FILES = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                        $(KIT_DIR)/lib/$(STORE)_slow_1p08V_125C.lib \
+                        $(MEMORY_VIEWS)/$(STORE)_slow_1p08V_125C.lib \
                         $(CONVERTER_VIEWS)/converter_slow.lib
 export FAST_LIB_FILES = $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                        $(KIT_DIR)/lib/$(STORE)_fast_1p32V_m55C.lib \
+                        $(MEMORY_VIEWS)/$(STORE)_fast_1p32V_m55C.lib \
                         $(CONVERTER_VIEWS)/converter_fast.lib
 export TYP_LIB_FILES = $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                       $(KIT_DIR)/lib/$(STORE)_typ_1p20V_25C.lib \
+                       $(MEMORY_VIEWS)/$(STORE)_typ_1p20V_25C.lib \
                        $(CONVERTER_VIEWS)/converter_typ.lib
 
 # Floorplan
-# The top's own logic, some 400,000 um2 with scan, sits between the row
-# stores across the 980 um of the spine at about 60%, which takes 680 um.
+# The plan's die is 4.44 mm wide. The partitions came out narrower than
+# planned, so the spine takes the rest: 1,130 um, with corridors of about
+# 170 um beside each row store. The row stores sit just beyond the
+# partitions' pin bands, so that no interface wire has to pass them.
 export PARTITION_EDGE = 20
-export SPINE_WIDTH = 1000
+export SPINE_WIDTH = 1130
 export CHANNEL_WIDTH = 40
-export STORE_GAP = 350
+export STORE_CLEARANCE = 20
 export CORE_MARGIN = 10
 export MACRO_KEEPOUT = 10
 export PRE_FLOORPLAN_TCL = $(DESIGN_FLOW_DIR)/size.tcl
@@ -38,8 +43,14 @@ export MACRO_ROWS_HALO_X = $(MACRO_KEEPOUT)
 export MACRO_ROWS_HALO_Y = $(MACRO_KEEPOUT)
 export PDN_TCL = $(DESIGN_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(DESIGN_FLOW_DIR)/sources.tcl
+# The top's logic is sparse, so Metal2 and Metal4 give the global route more
+# of their tracks than in the partition.
+export ROUTING_ADJUSTMENTS = Metal2 0.4 Metal3 0.5 Metal4 0.05 Metal5 0.15
 
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_FLOW_DIR)/regions.tcl
 export SCAN_CHAINS = clk:4:16 ring_clk:1:20
 export SCAN_BLOCKS = converter:4
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/antennas.tcl

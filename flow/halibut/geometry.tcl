@@ -21,3 +21,14 @@ proc partition_slots {block} {
     spine_left [expr {$west_x + $width}] spine_right $east_x \
     channel_bottom [expr {$south_y + $height}] channel_top $north_y]
 }
+
+# Corridor columns beside the row stores, which stand centred in the spine
+proc corridor_columns {block} {
+  set slots [partition_slots $block]
+  set master [[ord::get_db] findMaster RM_IHPSG13_1P_256x64_c2_bm_bist]
+  set store_width [expr {[$master getWidth] / double([$block getDbUnitsPerMicron])}]
+  set spine_left [dict get $slots spine_left]
+  set spine_right [dict get $slots spine_right]
+  set store_x [expr {floor(($spine_left + $spine_right - $store_width) / 2 / 0.48 + 1e-6) * 0.48}]
+  return [list [list $spine_left $store_x] [list [expr {$store_x + $store_width}] $spine_right]]
+}

@@ -43,13 +43,38 @@ foreach inst $partitions place [list \
   place $inst {*}$place
 }
 
-# Row stores on either side of the channel's axis, pins towards it, so the
-# gather and stream sit between them
+# Row stores beyond the partitions' pin bands, pins towards the middle of
+# the spine. Between the bands the spine's logic then meets every partition
+# interface without passing a row store, and only the pass-through bus and
+# the pins at the die's ends cross the stores' bands.
 set spine_left [dict get $slots spine_left]
 set spine_right [dict get $slots spine_right]
 set channel_bottom [dict get $slots channel_bottom]
 set channel_top [dict get $slots channel_top]
-set axis [expr {($channel_bottom + $channel_top) / 2}]
+
+proc pin_band {inst} {
+  set low inf
+  set high -inf
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set low [expr {min($low, [$box yMin])}]
+    set high [expr {max($high, [$box yMax])}]
+  }
+  return [list $low $high]
+}
+set north_band_top -inf
+set south_band_bottom inf
+foreach inst $partitions index {0 1 2 3} {
+  lassign [pin_band $inst] low high
+  if {$index < 2} {
+    set north_band_top [expr {max($north_band_top, $high / double($dbu))}]
+  } else {
+    set south_band_bottom [expr {min($south_band_bottom, $low / double($dbu))}]
+  }
+}
 
 set stores [indexed_instances $block RM_IHPSG13_1P_256x64_*]
 if {[llength $stores] != 2} {
@@ -58,22 +83,24 @@ if {[llength $stores] != 2} {
 set store_master [[lindex $stores 0] getMaster]
 set store_width [expr {[$store_master getWidth] / double($dbu)}]
 set store_height [expr {[$store_master getHeight] / double($dbu)}]
-set store_x [on_grid [expr {($spine_left + $spine_right - $store_width) / 2}] 0.48]
-set store_top [on_grid [expr {$axis + $::env(STORE_GAP)}] 0.42]
-set store_bottom [on_grid [expr {$axis - $::env(STORE_GAP) - $store_height}] 0.42]
+set store_x [lindex [corridor_columns $block] 0 1]
+set clearance [expr {$::env(STORE_CLEARANCE) + $::env(MACRO_KEEPOUT)}]
+set store_top [expr {ceil(($north_band_top + $clearance) / 0.42) * 0.42}]
+set store_bottom [on_grid [expr {$south_band_bottom - $clearance - $store_height}] 0.42]
 place [lindex $stores 0] $store_x $store_top R0
 place [lindex $stores 1] $store_x $store_bottom MX
 
 # Channels and the corridors beside the row stores carry repeaters only
 # Global placement reads a soft blockage as free room, so each also gets a
 # density cap that keeps logic out before legalization.
-set corridor_bottom $store_bottom
-set corridor_top [expr {$store_top + $store_height}]
-foreach lane [list \
-    [list 0 $channel_bottom $spine_left $channel_top] \
-    [list $spine_right $channel_bottom $die_width $channel_top] \
-    [list $spine_left $corridor_bottom $store_x $corridor_top] \
-    [list [expr {$store_x + $store_width}] $corridor_bottom $spine_right $corridor_top]] {
+set lanes [list \
+  [list 0 $channel_bottom $spine_left $channel_top] \
+  [list $spine_right $channel_bottom $die_width $channel_top]]
+foreach y [list $store_bottom $store_top] {
+  lappend lanes [list $spine_left $y $store_x [expr {$y + $store_height}]] \
+    [list [expr {$store_x + $store_width}] $y $spine_right [expr {$y + $store_height}]]
+}
+foreach lane $lanes {
   create_blockage -soft -region $lane
   create_blockage -max_density 1 -region $lane
 }

@@ -1,9 +1,9 @@
-# Placement regions in the spine: pass-through stages, partition
-# interfaces and the core between the row stores
+# Placement regions in the spine: pass-through stages and partition
+# interfaces
 
 # Registers are sorted by what they connect to: a pass-through port, a
-# partition's pins, or neither. Each group gets a region in the spine where
-# its wires are shortest, and the logic between registers follows them.
+# partition's pins, or neither. The first two kinds get regions in the spine
+# where their wires are shortest.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -26,6 +26,15 @@ proc output_nets {inst} {
     }
   }
   return $nets
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
 }
 
 proc input_nets {inst} {
@@ -119,19 +128,84 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Every other cell (gather, stream, beam port, persistence, scheduler, ring
-# and all logic between registers) goes between the row stores, level with
-# the channel's pins. Left free, the logic spreads past the row stores and
-# its wires cross them where only a few Metal4 tracks run.
-set grouped [dict create]
-foreach inst [concat {*}[dict values $groups]] {
-  dict set grouped $inst 1
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "BLOCK" && ![dict exists $grouped $inst]} {
-    dict lappend groups core $inst
+# Logic whose every load is in one partition interface, such as the load
+# multiplexers of the frame configuration, goes with that interface's
+# registers. Each such bit otherwise runs from the interface to the middle of
+# the spine and back.
+set label_of [dict create]
+dict for {group members} $groups {
+  if {[string match partition_* $group]} {
+    foreach inst $members {
+      dict set label_of $inst $group
+    }
   }
 }
+set loads_of [dict create]
+set queue {}
+foreach inst [$block getInsts] {
+  if {[is_register $inst] || [[$inst getMaster] getType] eq "BLOCK"} {
+    lappend queue $inst
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$bterm getIoType] eq "OUTPUT"} {
+    set driver [driver_of $net]
+    if {$driver ne "NULL" && ![is_register [$driver getInst]]} {
+      dict set loads_of [$driver getInst] core 1
+      lappend queue [$driver getInst]
+    }
+  }
+}
+while {[llength $queue] > 0} {
+  set inst [lindex $queue end]
+  set queue [lreplace $queue end end]
+  if {[dict exists $partition_index $inst]} {
+    set labels partition_[dict get $partition_index $inst]
+  } elseif {[is_register $inst] || [[$inst getMaster] getType] eq "BLOCK"} {
+    set labels [expr {[dict exists $label_of $inst] ? [dict get $label_of $inst] : "core"}]
+  } else {
+    set labels [dict keys [dict get $loads_of $inst]]
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "CLK"
+        || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set feeder [$driver getInst]
+    if {[is_register $feeder] || [[$feeder getMaster] getType] eq "BLOCK"} {
+      continue
+    }
+    set changed 0
+    foreach label $labels {
+      if {![dict exists $loads_of $feeder $label]} {
+        dict set loads_of $feeder $label 1
+        set changed 1
+      }
+    }
+    if {$changed} {
+      lappend queue $feeder
+    }
+  }
+}
+set following 0
+dict for {inst labels} $loads_of {
+  set names [dict keys $labels]
+  if {[llength $names] == 1 && [string match partition_* $names]} {
+    dict lappend groups $names $inst
+    incr following
+  }
+}
+utl::info FLW 961 "$following cells of logic go with the interface registers that they feed"
+
+# Every other cell (gather, stream, beam port, persistence, scheduler and
+# ring) stays free. Regions are fences, which the buffers of later repairs
+# may not enter: with the rest of the spine in one region they piled up in
+# its few gaps and overflowed the global route there.
 
 proc group_area {members} {
   set area 0.0
@@ -142,15 +216,17 @@ proc group_area {members} {
   return $area
 }
 
-proc make_region {block name box members} {
+proc make_region {block name boxes members} {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[lmap value $box {expr {round($value)}}]
+  foreach box $boxes {
+    odb::dbBox_create $region {*}[lmap value $box {expr {round($value)}}]
+  }
   set group [odb::dbGroup_create $region $name]
   foreach inst $members {
     $group addInst $inst
   }
-  utl::info FLW 960 "region $name: [llength $members] cells in [lmap v $box {expr {round($v) / 1000.0}}] um"
+  utl::info FLW 960 "region $name: [llength $members] cells in [lmap box $boxes {lmap v $box {expr {round($v) / 1000.0}}}] um"
 }
 
 # Spine edges from the partitions' places
@@ -168,33 +244,119 @@ set spine_width [expr {$spine_right - $spine_left}]
 set keepout [expr {$::env(MACRO_KEEPOUT) * $dbu}]
 
 # Each partition's interface registers along the spine's edge, level with
-# its pins
+# its pins, in slices of the strip about 100 um high. A register goes to the
+# slice of its pin, with the logic that feeds it alone, and the rest of the
+# group to the slice nearest the channel. In one strip they all gathered at
+# the end nearest the middle of the spine, and their wires to the pins
+# overflowed the global route there. The strip is filled to half the
+# placement density.
+set strip_density [expr {0.5 * $::env(PLACE_DENSITY)}]
+set channel_axis [expr {([$die yMin] + [$die yMax]) / 2}]
+
+proc slice_of {y low height count} {
+  return [expr {max(0, min($count - 1, int(($y - $low) / $height)))}]
+}
+
 set partition_depth 0
+set strips {}
 dict for {inst index} $partition_index {
-  if {![dict exists $groups partition_$index]} {
+  set name partition_$index
+  if {![dict exists $groups $name]} {
     continue
   }
+  set members [dict get $groups $name]
+  set member_of [dict create]
+  foreach member $members {
+    dict set member_of $member 1
+  }
+
+  # Pin heights of the interface registers
   set low [$die yMax]
   set high [$die yMin]
+  set height_of [dict create]
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
     set box [$iterm getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set low [expr {min($low, [$box yMin])}]
     set high [expr {max($high, [$box yMax])}]
+    set found {}
+    if {[$iterm isInputSignal]} {
+      set driver [driver_of $net]
+      for {set step 0} {$step < 10 && $driver ne "NULL" && [is_repeater [$driver getInst]]} {incr step} {
+        set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+      }
+      if {$driver ne "NULL"} {
+        lappend found [$driver getInst]
+      }
+    } else {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend found [$load getInst]
+        }
+      }
+    }
+    foreach register $found {
+      if {[dict exists $member_of $register] && [is_register $register]} {
+        dict set height_of $register $y
+      }
+    }
   }
-  set members [dict get $groups partition_$index]
-  set depth [expr {max(30.0 * $dbu, [group_area $members] / $region_density / ($high - $low))}]
+
+  # The logic of the group that feeds one of those registers follows it
+  set queue [dict keys $height_of]
+  while {[llength $queue] > 0} {
+    set cell [lindex $queue end]
+    set queue [lreplace $queue end end]
+    foreach net [input_nets $cell] {
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set feeder [$driver getInst]
+      if {[dict exists $member_of $feeder] && ![is_register $feeder] && ![dict exists $height_of $feeder]} {
+        dict set height_of $feeder [dict get $height_of $cell]
+        lappend queue $feeder
+      }
+    }
+  }
+
+  set count [expr {max(1, round(($high - $low) / (100.0 * $dbu)))}]
+  set slice_height [expr {($high - $low) / double($count)}]
+  set rest [slice_of [expr {min(max($channel_axis, $low), $high)}] $low $slice_height $count]
+  set slices [lrepeat $count {}]
+  foreach member $members {
+    set slice [expr {[dict exists $height_of $member]
+      ? [slice_of [dict get $height_of $member] $low $slice_height $count] : $rest}]
+    lset slices $slice [concat [lindex $slices $slice] [list $member]]
+  }
+  set depth [expr {30.0 * $dbu}]
+  foreach part $slices {
+    set depth [expr {max($depth, [group_area $part] / $strip_density / $slice_height)}]
+  }
   set partition_depth [expr {max($partition_depth, $depth)}]
+  lappend strips [list $index $low $slice_height $slices]
+}
+
+foreach strip $strips {
+  lassign $strip index low slice_height slices
   if {$index % 2 == 0} {
-    set inner [expr {$spine_left + $keepout}]
-    set box [list $inner $low [expr {$inner + $depth}] $high]
+    set left [expr {$spine_left + $keepout}]
   } else {
-    set inner [expr {$spine_right - $keepout}]
-    set box [list [expr {$inner - $depth}] $low $inner $high]
+    set left [expr {$spine_right - $keepout - $partition_depth}]
   }
-  make_region $block partition_$index $box $members
+  set slice 0
+  foreach part $slices {
+    set bottom [expr {$low + $slice * $slice_height}]
+    if {[llength $part] > 0} {
+      make_region $block partition_${index}_$slice \
+        [list [list $left $bottom [expr {$left + $partition_depth}] [expr {$bottom + $slice_height}]]] $part
+    }
+    incr slice
+  }
 }
 
 # Pass-through stages a third and two thirds of the way up, half the bits
@@ -220,17 +382,7 @@ foreach stage {1 2} {
     set left [expr {$side eq "west" ? $west_edge : $store_right}]
     set right [expr {$side eq "west" ? $store_left : $east_edge}]
     set height [expr {max(20.0 * $dbu, [group_area $part] / $region_density / ($right - $left))}]
-    make_region $block pass_${stage}_$side [list $left [expr {$center_y - $height / 2}] \
-      $right [expr {$center_y + $height / 2}]] $part
+    make_region $block pass_${stage}_$side [list [list $left [expr {$center_y - $height / 2}] \
+      $right [expr {$center_y + $height / 2}]]] $part
   }
-}
-
-# The core of the top between the row stores, across the spine
-if {[dict exists $groups core] && [llength $stores] == 2} {
-  set first [[lindex $stores 0] getBBox]
-  set second [[lindex $stores 1] getBBox]
-  set bottom [expr {min([$first yMax], [$second yMax]) + $keepout}]
-  set top [expr {max([$first yMin], [$second yMin]) - $keepout}]
-  set box [list [expr {$spine_left + $keepout}] $bottom [expr {$spine_right - $keepout}] $top]
-  make_region $block core $box [dict get $groups core]
 }
