@@ -4,6 +4,10 @@ LAYPNR ?= /usr/local/bin/laypnr
 LAYOUT_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
+# laypnr's own options for the clock tree: buffers alone, and no copies of
+# the clock gates
+LAYPNR_CTS_ARGS := -no_inverters -no_gate_clones
+
 CONVERTER_NETLIST ?= build/converter/synth/converter.v
 CONVERTER_SDC ?= constraints/converter_func.sdc
 HALIBUT_NETLIST ?= build/halibut/synth/halibut.v
@@ -11,9 +15,24 @@ HALIBUT_SDC ?= constraints/halibut_func.sdc
 
 CONVERTER_VIEWS := $(abspath build/converter/abstract)
 
+# Memory views
+# The kit gives the memories' read data a load limit of "6.4e-14" in a
+# library whose unit is the picofarad, which no wire meets, so repair buffers
+# every read bit. The copies state it as 0.064 pF.
+MEMORY_VIEWS := build/memory_views
+MEMORY_LIBS := $(foreach macro,RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist, \
+  $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(MEMORY_VIEWS)/$(macro)_$(corner).lib))
+
+$(MEMORY_VIEWS)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	mkdir -p $(@D)
+	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@.new
+	grep -q 'max_capacitance : 0.064' $@.new
+	mv $@.new $@
+
 # Stage inputs, by level
-FLOORPLAN_SCRIPTS := flow/common.mk flow/tracks.tcl flow/fastroute.tcl flow/rows.tcl flow/scan_replace.tcl
-PLACE_SCRIPTS := flow/scan_stitch.tcl flow/scan_util.tcl flow/place_report.tcl
+FLOORPLAN_SCRIPTS := flow/common.mk flow/tracks.tcl flow/fastroute.tcl flow/rows.tcl flow/scan_replace.tcl \
+  $(MEMORY_LIBS)
+PLACE_SCRIPTS := flow/scan_stitch.tcl flow/scan_util.tcl flow/place_report.tcl flow/stage_report.tcl
 converter_FLOORPLAN_INPUTS = $(CONVERTER_NETLIST) $(CONVERTER_SDC) flow/converter/config.mk \
   $(FLOORPLAN_SCRIPTS) $(addprefix flow/converter/,size.tcl pins.tcl macros.tcl pdn.tcl)
 converter_PLACE_INPUTS = build/converter/floorplan.sum $(PLACE_SCRIPTS) flow/converter/regions.tcl
@@ -21,18 +40,30 @@ halibut_FLOORPLAN_INPUTS = $(HALIBUT_NETLIST) $(HALIBUT_SDC) flow/halibut/config
   $(FLOORPLAN_SCRIPTS) $(addprefix flow/halibut/,size.tcl geometry.tcl pins.tcl macros.tcl pdn.tcl sources.tcl) \
   build/converter/abstract.sum
 halibut_PLACE_INPUTS = build/halibut/floorplan.sum $(PLACE_SCRIPTS) flow/halibut/regions.tcl
-converter_ABSTRACT_INPUTS = build/converter/place.sum flow/abstract.tcl $(CONVERTER_SDC)
+CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/early_clock.tcl flow/place_util.tcl flow/stage_report.tcl
+converter_CTS_INPUTS = build/converter/place.sum $(CTS_SCRIPTS)
+halibut_CTS_INPUTS = build/halibut/place.sum $(CTS_SCRIPTS)
+converter_CTS_SETTINGS = $(LAYPNR_CTS_ARGS)
+halibut_CTS_SETTINGS = $(LAYPNR_CTS_ARGS)
+converter_GRT_INPUTS = build/converter/cts.sum flow/post_grt.tcl
+halibut_GRT_INPUTS = build/halibut/cts.sum flow/post_grt.tcl flow/halibut/antennas.tcl flow/place_util.tcl
+converter_ROUTE_INPUTS = build/converter/grt.sum
+halibut_ROUTE_INPUTS = build/halibut/grt.sum
+converter_FINAL_INPUTS = build/converter/route.sum flow/post_final.tcl
+halibut_FINAL_INPUTS = build/halibut/route.sum flow/post_final.tcl build/converter/final.gds
+converter_ABSTRACT_INPUTS = build/converter/final.sum flow/abstract.tcl $(CONVERTER_SDC)
 
 converter_NETLIST = $(CONVERTER_NETLIST)
 converter_SDC = $(CONVERTER_SDC)
 halibut_NETLIST = $(HALIBUT_NETLIST)
 halibut_SDC = $(HALIBUT_SDC)
 
-# A stamp holds the checksums of a stage's inputs and is rewritten only when
-# they change, so stages follow content, not dates.
+# A stamp holds the checksums of a stage's inputs, and any settings given,
+# and is rewritten only when they change, so stages follow content, not dates.
+# $(call stamp,FILES,SETTINGS)
 define stamp
 	@mkdir -p $(@D)
-	@md5sum $(1) > $@.new
+	@{ md5sum $(1); echo '$(strip $(2))'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -49,12 +80,12 @@ $(1)_OBJECTS := $$($(1)_WORK)/objects/ihp-sg13g2/$(1)/base
 # its own synthesis over it.
 $(1)_FLOW = $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$$($(1)_WORK) \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_THREADS) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_THREADS) CTS_TOOL_ARGS="$(LAYPNR_CTS_ARGS)" \
   SYNTH_NETLIST_FILES=$$(abspath $$($(1)_NETLIST)) SDC_FILE=$$(abspath $$($(1)_SDC)) \
   LAYOUT_SDC=$$(abspath $$($(1)_SDC)) CONVERTER_VIEWS=$(CONVERTER_VIEWS) \
   -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
-build/$(1)/floorplan.sum: layout-force $$($(1)_NETLIST)
+build/$(1)/floorplan.sum: layout-force $$($(1)_NETLIST) $(MEMORY_LIBS)
 	$$(call stamp,$$($(1)_FLOORPLAN_INPUTS))
 
 build/$(1)/place.sum: layout-force
@@ -72,11 +103,53 @@ build/$(1)/floorplan.odb: build/$(1)/floorplan.sum
 
 build/$(1)/placed.odb: build/$(1)/place.sum build/$(1)/floorplan.odb
 	rm -f $$($(1)_RESULTS)/3_*
-	$$($(1)_FLOW) -o $$($(1)_RESULTS)/2_floorplan.odb -o $$($(1)_RESULTS)/2_floorplan.sdc place
+	$$(call timed_stage,$(1),place,$$($(1)_FLOW) -o $$($(1)_RESULTS)/2_floorplan.odb -o $$($(1)_RESULTS)/2_floorplan.sdc place)
 	cp $$($(1)_RESULTS)/3_place.odb $$@
 	cp $$($(1)_REPORTS)/3_place_timing.rpt $$($(1)_REPORTS)/scan_chains.rpt build/$(1)/
+	cp $$($(1)_REPORTS)/stage_place.rpt build/$(1)/place_timing.rpt
 	LAYOUT_ODB=$$(abspath $$@) LAYOUT_DEF=$$(abspath build/$(1)/placed.def) \
 	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/def.tcl > build/$(1)/placed_def.log
+	$$(call progress,$(1),place,build/$(1)/place_timing.rpt,)
+
+# Clock tree, global route, detailed route with fill, and the final views.
+# Each stage starts from the database that the one before saved, and its
+# figures go to layout_progress.txt.
+build/$(1)/cts.sum build/$(1)/grt.sum build/$(1)/route.sum build/$(1)/final.sum: layout-force
+	$$(call stamp,$$($(1)_$$(call stage_key,$$(@F))_INPUTS),$$($(1)_$$(call stage_key,$$(@F))_SETTINGS))
+
+build/$(1)/cts.odb: build/$(1)/cts.sum build/$(1)/placed.odb
+	rm -f $$($(1)_RESULTS)/4_* $$($(1)_RESULTS)/5_* $$($(1)_RESULTS)/6_*
+	cp build/$(1)/placed.odb $$($(1)_RESULTS)/3_place.odb
+	$$(call timed_stage,$(1),cts,$$($(1)_FLOW) -o $$($(1)_RESULTS)/3_place.odb -o $$($(1)_RESULTS)/3_place.sdc cts)
+	cp $$($(1)_RESULTS)/4_cts.odb $$@
+	cp $$($(1)_REPORTS)/stage_cts.rpt build/$(1)/cts_timing.rpt
+	$$(call progress,$(1),cts,build/$(1)/cts_timing.rpt,)
+
+build/$(1)/grt.odb: build/$(1)/grt.sum build/$(1)/cts.odb
+	rm -f $$($(1)_RESULTS)/5_* $$($(1)_RESULTS)/6_*
+	cp build/$(1)/cts.odb $$($(1)_RESULTS)/4_cts.odb
+	$$(call timed_stage,$(1),grt,$$($(1)_FLOW) -o $$($(1)_RESULTS)/4_cts.odb -o $$($(1)_RESULTS)/4_cts.sdc grt)
+	cp $$($(1)_RESULTS)/5_1_grt.odb $$@
+	cp $$($(1)_REPORTS)/stage_grt.rpt build/$(1)/grt_timing.rpt
+	$$(call progress,$(1),grt,build/$(1)/grt_timing.rpt,$$(call overflow,$(1)))
+
+build/$(1)/routed.odb: build/$(1)/route.sum build/$(1)/grt.odb
+	rm -f $$($(1)_RESULTS)/5_2_* $$($(1)_RESULTS)/5_3_* $$($(1)_RESULTS)/5_route.* $$($(1)_RESULTS)/6_*
+	cp build/$(1)/grt.odb $$($(1)_RESULTS)/5_1_grt.odb
+	$$(call timed_stage,$(1),route,$$($(1)_FLOW) -o $$($(1)_RESULTS)/5_1_grt.odb -o $$($(1)_RESULTS)/5_1_grt.sdc route)
+	cp $$($(1)_RESULTS)/5_route.odb $$@
+	$$(call progress,$(1),route,,$$(call router_markers,$(1)))
+
+build/$(1)/final.odb: build/$(1)/final.sum build/$(1)/routed.odb
+	rm -f $$($(1)_RESULTS)/6_*
+	cp build/$(1)/routed.odb $$($(1)_RESULTS)/5_route.odb
+	$$(call timed_stage,$(1),final,$$($(1)_FLOW) -o $$($(1)_RESULTS)/5_route.odb -o $$($(1)_RESULTS)/5_route.sdc finish)
+	for kind in def v spef gds sdc; do cp $$($(1)_RESULTS)/6_final.$$$$kind build/$(1)/final.$$$$kind; done
+	cp $$($(1)_REPORTS)/stage_final.rpt build/$(1)/final_timing.rpt
+	cp $$($(1)_RESULTS)/6_final.odb $$@
+	$$(call progress,$(1),final,build/$(1)/final_timing.rpt,)
+
+build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.gds: build/$(1)/final.odb
 
 build/$(1)/vars.sh: build/$(1)/floorplan.sum
 	$$($(1)_FLOW) vars
@@ -98,11 +171,42 @@ build/$(1)/placed.png: build/$(1)/placed.odb build/$(1)/vars.sh flow/picture.tcl
 	  LAYOUT_PNG=$$(abspath $$@) \
 	  openroad -exit -no_init -gui flow/picture.tcl" > build/$(1)/picture.log 2>&1
 
-.PHONY: floorplan-$(1) place-$(1) picture-$(1)
+build/$(1)/final.png: build/$(1)/final.odb build/$(1)/vars.sh flow/picture.tcl
+	bash -c ". build/$(1)/vars.sh && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$$(abspath build/$(1)/final.def) \
+	  LAYOUT_PNG=$$(abspath $$@) \
+	  openroad -exit -no_init -gui flow/picture.tcl" > build/$(1)/final_picture.log 2>&1
+
+.PHONY: floorplan-$(1) place-$(1) picture-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1)
 floorplan-$(1): build/$(1)/floorplan.odb
 place-$(1): build/$(1)/placed.odb
 picture-$(1): build/$(1)/placed.png
+cts-$(1): build/$(1)/cts.odb
+grt-$(1): build/$(1)/grt.odb
+route-$(1): build/$(1)/routed.odb
+final-$(1): build/$(1)/final.odb build/$(1)/final.png
 endef
+
+stage_key = $(patsubst cts.sum,CTS,$(patsubst grt.sum,GRT,$(patsubst route.sum,ROUTE,$(patsubst final.sum,FINAL,$(1)))))
+
+# Figures of a stage
+PROGRESS := build/layout_progress.txt
+
+# $(call timed_stage,LEVEL,STAGE,COMMAND)
+define timed_stage
+	start=$$(date +%s); $(3); echo $$(( $$(date +%s) - start )) > build/$(1)/$(2).seconds
+endef
+
+# $(call progress,LEVEL,STAGE,REPORT,EXTRA)
+define progress
+	{ printf '%s %s: ' $(1) $(2); \
+	  if [ -n "$(3)" ]; then awk '$$1 ~ /_(ns|pct|um2)$$|^hold_buffers$$/ {printf "%s %s, ", $$1, $$2}' $(3); fi; \
+	  printf '%s run %s s\n' "$(4)" "$$(cat build/$(1)/$(2).seconds)"; } >> $(PROGRESS)
+endef
+
+overflow = overflow $$(grep -h -A40 'Final congestion report' $($(1)_WORK)/logs/ihp-sg13g2/$(1)/base/5_1_grt.log \
+  | awk '$$1 == "Total" {print $$NF; exit}'),
+router_markers = router markers $$(grep -h 'Number of violations' $($(1)_WORK)/logs/ihp-sg13g2/$(1)/base/5_2_route.log \
+  | tail -1 | awk '{sub(/\.$$/, "", $$NF); print $$NF}'),
 
 $(eval $(call level_rules,converter))
 $(eval $(call level_rules,halibut))
@@ -111,11 +215,12 @@ $(eval $(call level_rules,halibut))
 build/converter/abstract.sum: layout-force
 	$(call stamp,$(converter_ABSTRACT_INPUTS))
 
-build/converter/abstract/converter.lef: build/converter/abstract.sum build/converter/placed.odb
+build/converter/abstract/converter.lef: build/converter/abstract.sum build/converter/final.odb
 	mkdir -p $(@D)
 	grep -v set_driving_cell $(CONVERTER_SDC) > $(@D)/views.sdc
 	for corner in slow fast typ; do \
-	  bash -c ". build/converter/vars.sh && VIEW_CORNER=$$corner LAYOUT_ODB=$(abspath build/converter/placed.odb) \
+	  bash -c ". build/converter/vars.sh && VIEW_CORNER=$$corner LAYOUT_ODB=$(abspath build/converter/final.odb) \
+	    LAYOUT_SPEF=$(abspath build/converter/final.spef) \
 	    VIEW_SDC=$(abspath $(@D)/views.sdc) VIEW_DIR=$(abspath $(@D)) \
 	    $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/abstract.tcl" \
 	    > $(@D)/$$corner.log 2>&1 || exit 1; \
@@ -132,9 +237,17 @@ build/converter/abstract/converter.lef: build/converter/vars.sh
 
 # Stamps that read other stamps come after them
 build/converter/place.sum: build/converter/floorplan.sum
-build/converter/abstract.sum: build/converter/place.sum
+build/converter/cts.sum: build/converter/place.sum
+build/converter/grt.sum: build/converter/cts.sum
+build/converter/route.sum: build/converter/grt.sum
+build/converter/final.sum: build/converter/route.sum
+build/converter/abstract.sum: build/converter/final.sum
 build/halibut/floorplan.sum: build/converter/abstract.sum
 build/halibut/place.sum: build/halibut/floorplan.sum
+build/halibut/cts.sum: build/halibut/place.sum
+build/halibut/grt.sum: build/halibut/cts.sum
+build/halibut/route.sum: build/halibut/grt.sum
+build/halibut/final.sum: build/halibut/route.sum build/converter/final.odb
 
 # The floorplan check must fail on a floorplan with known faults, and on
 # exactly those
@@ -151,10 +264,11 @@ build/converter/check_test.log: build/converter/floorplan.odb build/converter/va
 	mv $@.new $@
 
 .PHONY: abstract-converter check-floorplan check-floorplan-converter check-floorplan-halibut \
-  test-floorplan-check pictures
+  test-floorplan-check pictures layout
 abstract-converter: build/converter/abstract/converter.lef
 check-floorplan: check-floorplan-converter check-floorplan-halibut
 check-floorplan-converter: build/converter/check.log
 check-floorplan-halibut: build/halibut/check.log
 test-floorplan-check: build/converter/check_test.log
 pictures: build/converter/placed.png build/halibut/placed.png
+layout: build/converter/final.png build/halibut/final.png
