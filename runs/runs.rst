@@ -1,0 +1,57 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner for
+setup and the fast corner for hold, in ns, from the flow's own reports
+unless the row says sign-off. Area is standard-cell area without the SRAMs.
+Each run's record is the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 8 8 8 10 8 12
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - ``01-first-synthesis``
+     - converter
+     - synthesis
+     - -1.307
+     - --
+     - --
+     - --
+     - --
+     - 18,327 cells
+   * - ``01-first-synthesis``
+     - halibut
+     - synthesis
+     - +0.641
+     - --
+     - --
+     - --
+     - --
+     - 12,277 cells
+   * - ``02-first-placement``
+     - converter
+     - placement
+     - -1.075
+     - -12.5
+     - -0.158
+     - 16 edges
+     - --
+     - 328,000
+   * - ``02-first-placement``
+     - halibut
+     - global route
+     - -0.835
+     - -53.8
+     - +0.016
+     - 45,739
+     - --
+     - --
