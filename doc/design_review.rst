@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and saw only the requirements and the plan. They worked concrete cases
 through it and reported the faults that they could show, and a second reading
-added the last five rows. Each fault that held is below with its fix and the
-bench run (named by its ``+test`` plusarg) or flow run that covers it.
+added the next five rows. The last row was found by the first global route
+of the top, and its fix changed the floorplan, so it is listed with the rest.
+Each fault that held is below with its fix and the bench run (named by its
+``+test`` plusarg) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -79,3 +81,7 @@ bench run (named by its ``+test`` plusarg) or flow run that covers it.
      - minor
      - The sector is beam coordinates 0 to 127 inclusive. The lateral filter replaces beam -1 by beam 0, and beams 128 and 129 by beam 127.
      - ``frames`` with uniform beams, pixels at beam coordinates 0 to 0.5 and 126.5 to 127
+   * - The top's first global route overflowed on 45,739 edges. About 850 north-south wires crossed each row store's band, because the count of 450 had left out the four copies of the frame configuration.
+     - serious
+     - The row stores stand at the spine's north and south ends, beyond the partitions' pin bands, so that only the pass-through bus passes them, and the spine is 1,130 um wide within the planned die width.
+     - run 02 and run 04: global route with no overflow at both levels

@@ -337,18 +337,31 @@ scan-enabled latch cell, with its test enable on ``scan_en``.
 Floorplan and clocking
 ----------------------
 
-The top is about 4.44 by 3.38 mm. The partitions sit two by two, west and
-east of a north-south spine of about 1,000 um, with channels of at most 40 um
-between them. The spine holds the two row stores, the gather and stream, the
-two pass-through stages a third and two thirds of the way up, and the top's
-registers of each partition interface beside that partition. Beam and ring
-pins are on the west edge at the channel's mouth, pixel pins on the east
-edge, pass-through input, clock, reset and scan on the south edge and
-pass-through output on the north edge.
+The top is 4,443 by 3,263 um. The partitions sit two by two, west and east of
+a north-south spine of 1,130 um, with a channel of 39.5 um between the north
+and south pairs and about 20 um to the die edge. The spine holds the two row
+stores at its north and south ends (R0 and MX, in their normal orientation,
+so that their Metal4 supply pins cross the Metal5 straps), the top's
+registers of each partition interface level with that partition's pins, and
+the gather, stream, persistence and ring logic between them. With the stores
+beyond the partitions' pin bands, only the pass-through bus passes them, in
+the 172 um corridors beside each store. Beam and ring pins are on the west
+edge at the channel's mouth, pixel pins on the east edge, pass-through input,
+clock, reset and scan on the south edge and pass-through output on the north
+edge.
 
-A partition is about 1.7 by 1.65 mm at 53% starting utilization. Banks 0 and
-1 are on the north edge and banks 2 and 3 on the south edge, with their pins
-facing the logic band between them. Each bank's read registers and radial
-filter sit at its pin strip, and all partition pins are on the edge that faces
-the spine, at the band's height. The bank read (7.3 to 7.6 ns at the slow
-corner) binds, so the banks are clocked from an early branch of the tree.
+A partition is 1,633 by 1,588 um, sized for 53% starting utilization (cell
+and macro area over core area). Banks 0 and 1 are on the north edge (R0) and
+banks 2 and 3 on the south edge (MX), with their pins facing the logic band
+between them. Each bank's read registers and radial filter sit at its pin
+strip, the lateral filter and packer in the middle of the band, and all
+partition pins on the east edge at the band's height, on Metal3 and Metal5.
+Instances on the east side of the spine are mirrored (MY) and use the same
+abstract.
+
+The bank read (7.3 to 7.6 ns at the slow corner) binds, so every memory is
+clocked from an early branch of the tree, about 0.5 to 0.75 ns ahead of the
+registers that drive it. The same lead pays for hold on the memory inputs,
+which binds at the slow corner (about 1.0 ns on ``A_DIN`` and ``A_BM``).
+A partition's read-back returns ``acc_rvalid`` 20 cycles after ``acc_valid``
+reaches its pins.
