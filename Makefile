@@ -47,10 +47,10 @@ include tools/tools.mk
 CONVERTER_PLACED_ODB ?= build/converter/placed.odb
 CONVERTER_PLACED_DEF ?= build/converter/placed.def
 
-.PHONY: help cells synth-converter synth-halibut lec-converter lec-halibut check-cells early ci-bench test-cells ci
+.PHONY: help cells synth-converter synth-halibut lec-converter lec-halibut check-cells early ci-bench test-cells ci signoff
 
 help:
-	@echo "targets: cells synth-converter synth-halibut lec-converter lec-halibut check-cells early ci-bench test-cells ci"
+	@echo "targets: cells synth-converter synth-halibut lec-converter lec-halibut check-cells early ci-bench test-cells ci signoff"
 
 # Approved cells
 CELL_SOURCES := scripts/approved_cells.tcl $(sort $(wildcard $(KIT)/libs.ref/sg13g2_stdcell/lib/*.lib)) \
@@ -111,13 +111,29 @@ early: $(EARLY_CONVERTER) $(EARLY_HALIBUT)
 	$(SIGNOFF) run signoff/converter.toml --early $(EARLY_CONVERTER) -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/halibut.toml --early $(EARLY_HALIBUT) -j $(SIGNOFF_CORES)
 
-# Design description and testbench on the RTL, for both levels
+# Design description, testbench and mutants on the RTL, for both levels side by side
 ci-bench:
-	$(SIGNOFF) run signoff/converter.toml --only lock,design,bench --out build/signoff/converter.bench -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/halibut.toml --only lock,design,bench --out build/signoff/halibut.bench -j $(SIGNOFF_CORES)
+	mkdir -p build/signoff
+	$(SIGNOFF) run signoff/converter.toml --only lock,design,bench,mutants --out build/signoff/converter.bench \
+	    -j $(SIGNOFF_CORES) > build/signoff/converter.bench.log 2>&1 & converter=$$!; \
+	$(SIGNOFF) run signoff/halibut.toml --only lock,design,bench,mutants --out build/signoff/halibut.bench \
+	    -j $(SIGNOFF_CORES) > build/signoff/halibut.bench.log 2>&1 & halibut=$$!; \
+	status=0; wait $$converter || status=1; wait $$halibut || status=1; \
+	tail -n 25 build/signoff/converter.bench.log build/signoff/halibut.bench.log; exit $$status
+
+# Every level from the committed files to GDS, then the whole sign-off and our own checks
+signoff: final-converter final-halibut
+	$(SIGNOFF) run signoff/converter.toml --out build/signoff/converter -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/halibut.toml --out build/signoff/halibut -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory check-cells check-floorplan check-scan check-xprop check-hold-area \
+	    check-tm2 check-flat-timing
+
+# The README's picture, made from the routed top's picture
+doc/halibut_layout.png: build/halibut/final.png
+	convert $< -resize 640x -colors 64 $@
 
 # Everything that CI runs, in order; the first failure stops it
-CI_STEPS := tools test-cells ci-bench synth-converter synth-halibut place-converter lec-placed check-cells \
+CI_STEPS := tools test-cells test-checks ci-bench synth-converter synth-halibut place-converter lec-placed check-cells \
     early-placed check-floorplan
 
 ci:

@@ -52,6 +52,13 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the synchronizer, and the pin is held inactive while the chains shift"
 
+# The partition's 35 beams span less than 64, so the bank and slot follow from
+# the beam's low six bits; the interface carries the full beam index.
+[[allow]]
+what = "unread_input"
+names = ["acc_beam[6]"]
+reason = "bank and slot depend only on acc_beam[5:0], since a partition holds 35 consecutive beams"
+
 [files]
 synth = "build/converter/synth/converter.v"
 def = "build/converter/final.def"
