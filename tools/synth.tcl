@@ -103,4 +103,5 @@ puts $channel "other_registers $plain_flops"
 puts $channel "worst_slack_ns [format %.3f [worst_slack -max]]"
 close $channel
 
-write_netlist [file join $out $top.v]
+# The netlist takes its place only once it is whole, since layout runs may read it.
+write_netlist [file join $out $top.v.next]

@@ -48,10 +48,11 @@ $(HALIBUT_SYNTH)/halibut.v: $(HALIBUT_SYNTH)/inputs.sha256
 
 # The helper that the constraints source for port budgets lives with the sign-off command.
 define synthesize
-@rm -f $@
 @echo "synthesis of $(notdir $(basename $@))"
+@rm -f $@.next
 @$(SYNTH) tools/synth.tcl $1 -out $(@D) -- $2 > $(@D)/synth.log 2>&1 \
     || { tail -30 $(@D)/synth.log; exit 1; }
+@mv $@.next $@
 @grep -h -E '^Note: \[FLOW-04[0-4]\]' $(@D)/synth.log | sed 's/^Note: //' > $(@D)/estimate.txt
 @cat $(@D)/counts.txt $(@D)/estimate.txt
 endef
