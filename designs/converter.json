@@ -65,7 +65,9 @@
       "+test=ring_reset +seed=1",
       "+test=config +seed=1",
       "+test=persist +seed=1",
-      "+test=stress +seed=1"
+      "+test=stress +seed=1",
+      "+test=zoom +seed=1",
+      "+test=boundary +seed=1"
     ]
   },
   "spec": "doc/spec.rst",
