@@ -111,12 +111,12 @@ early: $(EARLY_CONVERTER) $(EARLY_HALIBUT)
 	$(SIGNOFF) run signoff/converter.toml --early $(EARLY_CONVERTER) -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/halibut.toml --early $(EARLY_HALIBUT) -j $(SIGNOFF_CORES)
 
-# Design description, testbench and mutants on the RTL, for both levels side by side
+# Design description, testbench, coverage and mutants on the RTL, for both levels side by side
 ci-bench:
 	mkdir -p build/signoff
-	$(SIGNOFF) run signoff/converter.toml --only lock,design,bench,mutants --out build/signoff/converter.bench \
+	$(SIGNOFF) run signoff/converter.toml --only lock,design,bench,coverage,mutants --out build/signoff/converter.bench \
 	    -j $(SIGNOFF_CORES) > build/signoff/converter.bench.log 2>&1 & converter=$$!; \
-	$(SIGNOFF) run signoff/halibut.toml --only lock,design,bench,mutants --out build/signoff/halibut.bench \
+	$(SIGNOFF) run signoff/halibut.toml --only lock,design,bench,coverage,mutants --out build/signoff/halibut.bench \
 	    -j $(SIGNOFF_CORES) > build/signoff/halibut.bench.log 2>&1 & halibut=$$!; \
 	status=0; wait $$converter || status=1; wait $$halibut || status=1; \
 	tail -n 25 build/signoff/converter.bench.log build/signoff/halibut.bench.log; exit $$status

@@ -12,6 +12,9 @@ pixel per cycle. The core clock is 100 MHz. Ports and registers are listed in
 the interface description (*Halibut-DSC interface*); this document says what
 the design computes and when.
 
+The RTL is frozen at commit b34b051. A later change to it needs a reason from
+a report, a review or a failing test.
+
 Normal operation
 ----------------
 

@@ -55,3 +55,39 @@ Each run's record is the file named in the first column.
      - 45,739
      - --
      - --
+   * - ``02-first-placement``
+     - converter
+     - placement
+     - +0.501
+     - 0
+     - --
+     - --
+     - --
+     - 325,491
+   * - ``04-route-both-levels``
+     - converter
+     - routed
+     - +1.324
+     - 0
+     - +0.063
+     - 0
+     - 0 markers
+     - 338,676
+   * - ``04-route-both-levels``
+     - halibut
+     - routed
+     - +2.311
+     - 0
+     - +0.097
+     - 0
+     - 0 markers
+     - 445,134
+   * - ``05-signoff-converter``
+     - converter
+     - sign-off
+     - +1.170
+     - 0
+     - +0.053
+     - --
+     - 0 (DRC)
+     - 338,676
