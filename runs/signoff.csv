@@ -1,0 +1,15 @@
+name,figure,value
+converter,bench_pixels_per_kcycle,948.8
+converter,cell_area_um2,338676
+converter,core_area_um2,2.56262e+06
+converter,die_area_um2,2.60401e+06
+converter,excepted_endpoints,4744
+converter,exceptions,8
+converter,hold_slack_ns,0.053313
+converter,max_delays_ns,46
+converter,period_ns,10
+converter,power_mw,43.4067
+converter,setup_slack_ns,1.17
+converter,synth_cells,18375
+converter,timed_endpoints,15375
+converter,wire_length_um,1.28607e+06
