@@ -69,7 +69,7 @@ set_keep_registers
 if {[llength $resets]} { set_reset_inputs $resets }
 
 # Design
-# The constraints source the sign-off command's helper for their port budgets.
+# The constraints source the sign-off command's SDC procedures for their port budgets.
 read_rtl -top $top {*}[concat {*}[lmap module $blackboxes { list -blackbox $module }]] {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 

@@ -46,7 +46,7 @@ $(CONVERTER_SYNTH)/converter.v: $(CONVERTER_SYNTH)/inputs.sha256
 $(HALIBUT_SYNTH)/halibut.v: $(HALIBUT_SYNTH)/inputs.sha256
 	$(call synthesize,$(halibut_synth_words),$(HALIBUT_RTL))
 
-# The helper that the constraints source for port budgets lives with the sign-off command.
+# The SDC procedures that the constraints source for port budgets live with the sign-off command.
 define synthesize
 @echo "synthesis of $(notdir $(basename $@))"
 @rm -f $@.next
