@@ -128,9 +128,12 @@ signoff: final-converter final-halibut
 	$(MAKE) --no-print-directory check-cells check-floorplan check-scan check-xprop check-hold-area \
 	    check-tm2 check-flat-timing
 
-# The README's picture, made from the routed top's picture
+# The README's pictures, made from the routed levels' pictures
 doc/halibut_layout.png: build/halibut/final.png
 	convert $< -resize 640x -colors 64 $@
+
+doc/converter_layout.png: build/converter/final.png
+	convert $< -resize 480x -colors 64 $@
 
 # Everything that CI runs, in order; the first failure stops it
 CI_STEPS := tools test-cells test-checks ci-bench synth-converter synth-halibut place-converter lec-placed check-cells \

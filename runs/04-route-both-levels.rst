@@ -52,3 +52,12 @@ equivalence of both routed netlists with the RTL, the scan shift of all 21
 chains, the four-state check, hold-buffer area (0.92% in the partition, 0.31%
 at the top), TopMetal2 spacing and flat timing across both levels (setup
 +0.949 ns, hold +0.041 ns). The whole sign-off on these layouts is run 05.
+
+Pictures of the routed levels, made by ``make doc/halibut_layout.png
+doc/converter_layout.png`` from the flow's own pictures:
+
+.. image:: ../doc/converter_layout.png
+   :alt: routed partition: banks in the corners, logic band between them
+
+.. image:: ../doc/halibut_layout.png
+   :alt: routed top: partitions beside the spine, row stores at its ends
