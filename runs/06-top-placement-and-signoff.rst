@@ -26,9 +26,33 @@ Whole sign-off
 --------------
 
 A whole run on the routed top of run 04 (``signoff run signoff/halibut.toml``,
-without the kit's extra DRC rules) had passed lock, design, size, structure,
-placement, grid, equivalence, antenna, parasitics, electrical, slack (45 of
-45 items) and corners when this record was written. Its first crossing check
-stopped where ``rst_n`` enters the hardened partitions, whose synchronizers
-it cannot see; the configuration now names those four pins with that
-reason, and a run of ``crossings`` alone then passed.
+without the kit's extra DRC rules) took 80 minutes, 60 of them in DRC.
+Verdict: ``SIGNOFF FAIL halibut (not signed off): 25 passed; failed:
+mutants, crossings, drc, lvs, levels, record``.
+
+=================== =====================================================
+figure              value
+=================== =====================================================
+setup               +1.480 ns (worst over modes and corners)
+hold                +0.098 ns at the fast corner
+clock               skew 0.22 ns, port skew 0.098 ns
+power, IR drop      20.9 mW for the top's own cells, 0.07% from the TopMetal2 feed points
+DRC                 16,384 markers of ``metal1_pin_Offgrid``
+gate simulation     every run passes on both netlists
+=================== =====================================================
+
+The failures and what followed:
+
+* ``crossings`` stopped where ``rst_n`` enters the hardened partitions,
+  whose synchronizers it cannot see. The configuration now names those four
+  pins with that reason, and a run of ``crossings`` alone then passed.
+* ``mutants`` passed (26 of 30). It failed only on a pending row that the
+  new bench runs had made stale, which was removed.
+* ``drc`` found Metal1 pins off the 5 nm grid inside ``u_converter_1``, first
+  at (4348.07, 2931.60). The mirrored (MY) partitions are placed at an origin
+  that puts their mirrored shapes off the grid. The fix is to choose the MY
+  partitions' origin so that the mirrored die stays on the grid, then route
+  and check again. It is open.
+* ``lvs`` and ``levels`` need a passing run of the partition on the same
+  GDS, and the partition's run is open on mutants (run 05).
+* ``record``: the run was not made with ``--record``.

@@ -91,3 +91,21 @@ Each run's record is the file named in the first column.
      - --
      - 0 (DRC)
      - 338,676
+   * - ``06-top-placement-and-signoff``
+     - halibut
+     - placement, repaired
+     - +1.944
+     - 0
+     - --
+     - --
+     - --
+     - --
+   * - ``06-top-placement-and-signoff``
+     - halibut
+     - sign-off
+     - +1.480
+     - 0
+     - +0.098
+     - --
+     - 16,384 (DRC)
+     - 445,134
