@@ -1,19 +1,7 @@
 # Setup and hold across the hierarchy, each partition by its own netlist and parasitics
 
-proc setting {name {default ""}} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    if {$default eq ""} {
-        fail "$name is not set"
-    }
-    return $default
-}
-
-proc fail {message} {
-    puts "check-flat-timing: FAIL, $message"
-    exit 1
-}
+set check check-flat-timing
+source [file join [file dirname [info script]] setting.tcl]
 
 set top [setting FLAT_TOP]
 set corners [setting FLAT_CORNERS "slow fast"]
