@@ -58,7 +58,7 @@ define write_netlist
 @$(CHECK_PNR) $(basename $2).tcl > $(basename $2).log 2>&1 || { tail -20 $(basename $2).log; exit 1; }
 endef
 
-.PHONY: check-scan check-xprop check-hold-area check-tm2 check-flat-timing test-checks
+.PHONY: check-scan check-xprop check-hold-area check-tm2 check-flat-timing check-clocks test-checks
 
 check-scan:
 	$(call write_netlist,$(SCAN_CONVERTER_DB),$(CHECKS)/scan/converter.v)
@@ -113,6 +113,36 @@ check-flat-timing:
 	    grep -E '^(drivers|scene|func|shift|check-flat-timing)|VIOLATED' $(CHECKS)/flat/timing.log || true; \
 	    grep -q '^check-flat-timing: PASS' $(CHECKS)/flat/timing.log && [ $$status -eq 0 ]
 
+# Insertion delay and skew at the registers, each level alone and the top with its
+# partitions, one corner a session
+CLOCK_STDCELL_slow := $(CHECK_STDCELL)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CLOCK_STDCELL_fast := $(CHECK_STDCELL)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+CLOCK_SRAM_slow := slow_1p08V_125C
+CLOCK_SRAM_fast := fast_1p32V_m55C
+clock_libs = $(CLOCK_STDCELL_$1) $(foreach macro,$(CHECK_BANK) $(CHECK_STORE),$(CHECK_SRAM)/lib/$(macro)_$(CLOCK_SRAM_$1).lib)
+
+# $(call clock_report,NAME,TOP,NETLISTS,SPEF PAIRS,SDC,CORNER)
+define clock_report
+CLOCK_TOP=$2 CLOCK_NETLISTS="$3" CLOCK_SPEF="$4" CLOCK_SDC=$5 CLOCK_CORNER=$6 \
+    CLOCK_LIBS="$(call clock_libs,$6)" CLOCK_TABLE=$(CHECKS)/clocks/$1_$6.txt \
+    $(CHECK_PNR) scripts/checks/clock_report.tcl > $(CHECKS)/clocks/$1_$6.log 2>&1 || status=1; \
+cat $(CHECKS)/clocks/$1_$6.txt 2> /dev/null || true; \
+grep -E '^check-clocks' $(CHECKS)/clocks/$1_$6.log || { tail -5 $(CHECKS)/clocks/$1_$6.log; status=1; };
+endef
+
+check-clocks:
+	@test -n "$(FLAT_CONVERTER_SPEF)" || { echo "check-clocks: FAIL, no SPEF of converter"; exit 1; }
+	@test -n "$(FLAT_HALIBUT_SPEF)" || { echo "check-clocks: FAIL, no SPEF of halibut"; exit 1; }
+	$(call write_netlist,$(FLAT_CONVERTER_DB),$(CHECKS)/flat/converter.v)
+	$(call write_netlist,$(FLAT_HALIBUT_DB),$(CHECKS)/flat/halibut.v)
+	@mkdir -p $(CHECKS)/clocks
+	@status=0; \
+	$(foreach corner,slow fast,$(call clock_report,converter,converter,$(CHECKS)/flat/converter.v,\
+	    converter $(FLAT_CONVERTER_SPEF),constraints/converter_func.sdc,$(corner))) \
+	$(foreach corner,slow fast,$(call clock_report,halibut,halibut,$(CHECKS)/flat/halibut.v $(CHECKS)/flat/converter.v,\
+	    halibut $(FLAT_HALIBUT_SPEF) converter $(FLAT_CONVERTER_SPEF),constraints/halibut_func.sdc,$(corner))) \
+	exit $$status
+
 # Each script on inputs kept for the purpose: the deliberate bad ones must fail
 # for the reason they were made for, and the good ones must pass.
 CASES := tests/cases
@@ -123,6 +153,10 @@ scan_case = python3 scripts/checks/scan_chains.py --top scan_case --netlist $(CA
 xprop_case = tclsh scripts/checks/xprop.tcl -simulate "$(XPROP_SIMULATE)" -work $(TESTS)/$1 $2
 hold_case = HOLD_LAYOUT=$(CASES)/$1.def HOLD_LEFS="$(CHECK_TECH_LEFS)" $(CHECK_PNR) scripts/checks/hold_area.tcl
 tm2_case = python3 scripts/checks/tm2_spacing.py $(CASES)/$1 --lef $(CHECK_STDCELL)/lef/sg13g2_tech.lef
+clock_case = CLOCK_TOP=flat_top CLOCK_NETLISTS="$(CASES)/flat_timing/top.v $(CASES)/$1" \
+    CLOCK_SPEF="flat_top $(CASES)/flat_timing/top.spef" CLOCK_SDC=$(CASES)/flat_timing/func.sdc \
+    CLOCK_CORNER=slow CLOCK_LIBS="$(CLOCK_STDCELL_slow)" CLOCK_TABLE=$(TESTS)/clock.txt \
+    $(CHECK_PNR) scripts/checks/clock_report.tcl
 flat_case = FLAT_TOP=flat_top FLAT_NETLISTS="$(CASES)/flat_timing/top.v $(CASES)/flat_timing/tile_$1.v" \
     FLAT_LIBS_slow="$(CHECK_SLOW_LIBS)" FLAT_LIBS_fast="$(CHECK_FAST_LIBS)" \
     FLAT_SPEF="flat_top $(CASES)/flat_timing/top.spef tile $(CASES)/flat_timing/tile_$1.spef" \
@@ -153,4 +187,6 @@ test-checks:
 	$(call expect,tm2_bad_gds,fail,gap of 3.000 um,$(call tm2_case,tm2_bad.gds)) \
 	$(call expect,flat_good,pass,check-flat-timing: PASS,$(call flat_case,good)) \
 	$(call expect,flat_bad,fail,capture_q/D .*VIOLATED,$(call flat_case,bad)) \
+	$(call expect,clock_good,pass,check-clocks: PASS,$(call clock_case,clock_tree/tile_buffered.v)) \
+	$(call expect,clock_bad,fail,the clock has no tree,$(call clock_case,flat_timing/tile_good.v)) \
 	echo "test-checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
