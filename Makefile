@@ -126,7 +126,7 @@ signoff: final-converter final-halibut
 	$(SIGNOFF) run signoff/converter.toml --out build/signoff/converter -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/halibut.toml --out build/signoff/halibut -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory check-cells check-floorplan check-scan check-xprop check-hold-area \
-	    check-tm2 check-flat-timing check-clocks
+	    check-tm2 check-flat-timing check-clocks check-macro-markers
 
 # The README's pictures, made from the routed levels' pictures
 doc/halibut_layout.png: build/halibut/final.png
