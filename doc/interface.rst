@@ -100,6 +100,12 @@ cycles after ``acc_valid`` arrives, the same for every access, and the top
 takes the data with ``acc_rvalid``. An access that arrives before ``ready``
 is not allowed; the top sends none.
 
+On a band-end marker ``seg_word`` and ``seg_row`` carry no meaning. Bytes
+outside ``seg_mask`` keep whatever an earlier word left, and the top writes
+only the masked bytes. ``run_tag`` changes when the partition starts the
+frame's first band, which may be before the previous frame's last words have
+left its queue.
+
 Ring
 ----
 

@@ -337,6 +337,27 @@ partition, four core chains and one ring chain in the top. ``scan_mode``
 makes the reset pins drive the registers directly. Clock gates use the
 scan-enabled latch cell, with its test enable on ``scan_en``.
 
+Verification
+------------
+
+Two self-checking testbenches compare every pixel with the reference model
+(``model/halibut_model_pkg.sv``). The top-level bench (``tb/halibut_tb.sv``)
+drives the beam port, the ring and the pixel port, and its nine runs cover
+whole frames, the sustained workload, each reset alone and in mid-traffic,
+configuration changes, persistence, a stalling pixel port, zoom and the
+partition boundaries. In the top the lowest partition is served first, so a
+partition's segment credits come back within a few cycles and its output
+queue never fills.
+
+The partition bench (``tb/converter_tb.sv``) drives one ``converter`` alone.
+It fills the banks through the access port, grants bands, and either returns
+each credit a few cycles after its word, as the top does, or holds all four
+back for tens to a few hundred cycles, so that the queue fills and stays full
+while the walker keeps issuing. It checks each word's row, word, mask and
+pixels, the word count of every band, that no word leaves without a credit,
+and the read-back data and latency. Runs use partitions 0 to 3 and three of
+the top bench's geometries.
+
 Floorplan and clocking
 ----------------------
 
