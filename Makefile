@@ -122,11 +122,23 @@ ci-bench:
 	tail -n 25 build/signoff/converter.bench.log build/signoff/halibut.bench.log; exit $$status
 
 # Every level from the committed files to GDS, then the whole sign-off and our own checks
+# Each step runs even when one before it fails, and the target fails at the end.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_WHOLE_CORES := 8
+SIGNOFF_FLAGS ?=
+OWN_CHECKS := check-cells check-floorplan check-scan check-xprop check-hold-area check-tm2 check-flat-timing \
+    check-clocks check-macro-markers
+
 signoff: final-converter final-halibut
-	$(SIGNOFF) run signoff/converter.toml --out build/signoff/converter -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/halibut.toml --out build/signoff/halibut -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory check-cells check-floorplan check-scan check-xprop check-hold-area \
-	    check-tm2 check-flat-timing check-clocks check-macro-markers
+	@status=0; \
+	$(SIGNOFF) run signoff/converter.toml --out build/signoff/converter -j $(SIGNOFF_WHOLE_CORES) $(SIGNOFF_FLAGS) \
+	    || status=1; \
+	$(SIGNOFF) run signoff/halibut.toml --out build/signoff/halibut -j $(SIGNOFF_WHOLE_CORES) $(SIGNOFF_FLAGS) \
+	    || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # The README's pictures, made from the routed levels' pictures
 doc/halibut_layout.png: build/halibut/final.png
