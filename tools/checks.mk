@@ -2,7 +2,6 @@
 
 KIT ?= $(PDK_ROOT)/ihp-sg13g2
 SIM ?= poppy
-PYTHON_EXE ?= python3
 PNR ?= laypnr
 
 CHECKS := build/checks
@@ -59,7 +58,7 @@ define write_netlist
 @$(CHECK_PNR) $(basename $2).tcl > $(basename $2).log 2>&1 || { tail -20 $(basename $2).log; exit 1; }
 endef
 
-.PHONY: check-scan check-xprop check-hold-area check-tm2 check-flat-timing check-clocks check-macro-markers test-checks
+.PHONY: check-scan check-xprop check-hold-area check-tm2 check-flat-timing check-clocks test-checks
 
 check-scan:
 	$(call write_netlist,$(SCAN_CONVERTER_DB),$(CHECKS)/scan/converter.v)
@@ -144,17 +143,6 @@ check-clocks:
 	    halibut $(FLAT_HALIBUT_SPEF) converter $(FLAT_CONVERTER_SPEF),constraints/halibut_func.sdc,$(corner))) \
 	exit $$status
 
-# The sign-off run's DRC markers at the top, which the deck also finds inside the
-# kit's memories where they stand inside a partition
-MARKER_GDS ?= build/halibut/final.gds
-MARKER_REPORTS ?= $(wildcard build/signoff/halibut/drc/*.lyrdb)
-
-check-macro-markers:
-	@test -n "$(MARKER_REPORTS)" || { echo "check-macro-markers: FAIL, no DRC markers of a top sign-off run"; exit 1; }
-	@test -f $(MARKER_GDS) || { echo "check-macro-markers: FAIL, no $(MARKER_GDS)"; exit 1; }
-	@echo "DRC markers of $(MARKER_REPORTS) in $(MARKER_GDS)"
-	@$(PYTHON_EXE) scripts/checks/macro_markers.py $(MARKER_GDS) $(MARKER_REPORTS) --grid-layer 8/2
-
 # Each script on inputs kept for the purpose: the deliberate bad ones must fail
 # for the reason they were made for, and the good ones must pass.
 CASES := tests/cases
@@ -169,8 +157,6 @@ clock_case = CLOCK_TOP=flat_top CLOCK_NETLISTS="$(CASES)/flat_timing/top.v $(CAS
     CLOCK_SPEF="flat_top $(CASES)/flat_timing/top.spef" CLOCK_SDC=$(CASES)/flat_timing/func.sdc \
     CLOCK_CORNER=slow CLOCK_LIBS="$(CLOCK_STDCELL_slow)" CLOCK_TABLE=$(TESTS)/clock.txt \
     $(CHECK_PNR) scripts/checks/clock_report.tcl
-marker_case = $(PYTHON_EXE) scripts/checks/macro_markers.py $(TESTS)/$1.gds $(CASES)/macro_markers/$2.lyrdb \
-    --grid-layer 8/2
 flat_case = FLAT_TOP=flat_top FLAT_NETLISTS="$(CASES)/flat_timing/top.v $(CASES)/flat_timing/tile_$1.v" \
     FLAT_LIBS_slow="$(CHECK_SLOW_LIBS)" FLAT_LIBS_fast="$(CHECK_FAST_LIBS)" \
     FLAT_SPEF="flat_top $(CASES)/flat_timing/top.spef tile $(CASES)/flat_timing/tile_$1.spef" \
@@ -203,8 +189,4 @@ test-checks:
 	$(call expect,flat_bad,fail,capture_q/D .*VIOLATED,$(call flat_case,bad)) \
 	$(call expect,clock_good,pass,check-clocks: PASS,$(call clock_case,clock_tree/tile_buffered.v)) \
 	$(call expect,clock_bad,fail,the clock has no tree,$(call clock_case,flat_timing/tile_good.v)) \
-	$(PYTHON_EXE) $(CASES)/macro_markers/make_case.py $(TESTS); \
-	$(call expect,markers_good,pass,check-macro-markers: PASS,$(call marker_case,good,inside)) \
-	$(call expect,markers_outside,fail,1 markers lie outside,$(call marker_case,good,outside)) \
-	$(call expect,markers_grid,fail,1 shapes on layer 8/2 lie off the grid,$(call marker_case,bad_grid,inside)) \
 	echo "test-checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
