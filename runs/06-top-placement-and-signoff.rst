@@ -53,6 +53,10 @@ The failures and what followed:
   that puts their mirrored shapes off the grid. The fix is to choose the MY
   partitions' origin so that the mirrored die stays on the grid, then route
   and check again. It is open.
+  This diagnosis was wrong. The markers lie in all four partitions, inside
+  the kit's own memory layout, which the top's run checked only because the
+  partition had no passing run yet. The partitions' origins are on the grid
+  (run 07).
 * ``lvs`` and ``levels`` need a passing run of the partition on the same
   GDS, and the partition's run is open on mutants (run 05).
 * ``record``: the run was not made with ``--record``.

@@ -109,3 +109,21 @@ Each run's record is the file named in the first column.
      - --
      - 16,384 (DRC)
      - 445,134
+   * - ``07-signoff-both-levels``
+     - converter
+     - sign-off, PASS
+     - +1.170
+     - 0
+     - +0.053
+     - 0
+     - 0 (DRC)
+     - 338,676
+   * - ``07-signoff-both-levels``
+     - halibut
+     - sign-off, PASS
+     - +1.480
+     - 0
+     - +0.098
+     - 0
+     - 0 (DRC)
+     - 445,134
