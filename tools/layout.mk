@@ -51,7 +51,6 @@ converter_ROUTE_INPUTS = build/converter/grt.sum
 halibut_ROUTE_INPUTS = build/halibut/grt.sum
 converter_FINAL_INPUTS = build/converter/route.sum flow/post_final.tcl
 halibut_FINAL_INPUTS = build/halibut/route.sum flow/post_final.tcl build/converter/final.gds
-converter_ABSTRACT_INPUTS = build/converter/final.sum flow/abstract.tcl $(CONVERTER_SDC)
 
 converter_NETLIST = $(CONVERTER_NETLIST)
 converter_SDC = $(CONVERTER_SDC)
@@ -211,20 +210,26 @@ router_markers = router markers $$(grep -h 'Number of violations' $($(1)_WORK)/l
 $(eval $(call level_rules,converter))
 $(eval $(call level_rules,halibut))
 
-# Partition views for the top, one session per corner
-build/converter/abstract.sum: layout-force
-	$(call stamp,$(converter_ABSTRACT_INPUTS))
+# Timing views and abstracts of a level, one session per corner
+# The partition's serve the top's layout, the top's go to the chip.
+define view_rules
+build/$(1)/abstract.sum: layout-force
+	$$(call stamp,build/$(1)/final.sum flow/abstract.tcl $(2))
 
-build/converter/abstract/converter.lef: build/converter/abstract.sum build/converter/final.odb
-	mkdir -p $(@D)
-	grep -v set_driving_cell $(CONVERTER_SDC) > $(@D)/views.sdc
+build/$(1)/abstract/$(1).lef: build/$(1)/abstract.sum build/$(1)/final.odb build/$(1)/vars.sh
+	mkdir -p $$(@D)
+	grep -v set_driving_cell $(2) > $$(@D)/views.sdc
 	for corner in slow fast typ; do \
-	  bash -c ". build/converter/vars.sh && VIEW_CORNER=$$corner LAYOUT_ODB=$(abspath build/converter/final.odb) \
-	    LAYOUT_SPEF=$(abspath build/converter/final.spef) \
-	    VIEW_SDC=$(abspath $(@D)/views.sdc) VIEW_DIR=$(abspath $(@D)) \
+	  bash -c ". build/$(1)/vars.sh && VIEW_CORNER=$$$$corner LAYOUT_ODB=$$(abspath build/$(1)/final.odb) \
+	    LAYOUT_SPEF=$$(abspath build/$(1)/final.spef) \
+	    VIEW_SDC=$$(abspath $$(@D)/views.sdc) VIEW_DIR=$$(abspath $$(@D)) \
 	    $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/abstract.tcl" \
-	    > $(@D)/$$corner.log 2>&1 || exit 1; \
+	    > $$(@D)/$$$$corner.log 2>&1 || exit 1; \
 	done
+endef
+
+$(eval $(call view_rules,converter,$(CONVERTER_SDC)))
+$(eval $(call view_rules,halibut,$(HALIBUT_SDC)))
 
 build/halibut/floorplan.odb: build/converter/abstract/converter.lef
 
@@ -233,7 +238,6 @@ build/halibut/power_sources.toml: build/halibut/floorplan.odb
 	cp $(halibut_REPORTS)/power_sources.toml $@
 
 floorplan-halibut: build/halibut/power_sources.toml
-build/converter/abstract/converter.lef: build/converter/vars.sh
 
 # Stamps that read other stamps come after them
 build/converter/place.sum: build/converter/floorplan.sum
@@ -242,6 +246,7 @@ build/converter/grt.sum: build/converter/cts.sum
 build/converter/route.sum: build/converter/grt.sum
 build/converter/final.sum: build/converter/route.sum
 build/converter/abstract.sum: build/converter/final.sum
+build/halibut/abstract.sum: build/halibut/final.sum
 build/halibut/floorplan.sum: build/converter/abstract.sum
 build/halibut/place.sum: build/halibut/floorplan.sum
 build/halibut/cts.sum: build/halibut/place.sum
@@ -263,9 +268,10 @@ build/converter/check_test.log: build/converter/floorplan.odb build/converter/va
 	test "$$(grep -c '^FAIL' $@.new)" = 3 && grep -q '^FAIL bank 2:' $@.new && grep -q '^FAIL pins \*:' $@.new
 	mv $@.new $@
 
-.PHONY: abstract-converter check-floorplan check-floorplan-converter check-floorplan-halibut \
+.PHONY: abstract-converter abstract-halibut check-floorplan check-floorplan-converter check-floorplan-halibut \
   test-floorplan-check pictures layout
 abstract-converter: build/converter/abstract/converter.lef
+abstract-halibut: build/halibut/abstract/halibut.lef
 check-floorplan: check-floorplan-converter check-floorplan-halibut
 check-floorplan-converter: build/converter/check.log
 check-floorplan-halibut: build/halibut/check.log
