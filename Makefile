@@ -47,10 +47,11 @@ include tools/tools.mk
 CONVERTER_PLACED_ODB ?= build/converter/placed.odb
 CONVERTER_PLACED_DEF ?= build/converter/placed.def
 
-.PHONY: help cells synth-converter synth-halibut lec-converter lec-halibut check-cells early ci-bench test-cells ci signoff
+.PHONY: help cells synth-converter synth-halibut lec-converter lec-halibut check-cells early ci-bench test-cells ci signoff \
+    handoff
 
 help:
-	@echo "targets: cells synth-converter synth-halibut lec-converter lec-halibut check-cells early ci-bench test-cells ci signoff"
+	@echo "targets: cells synth-converter synth-halibut lec-converter lec-halibut check-cells early ci-bench test-cells ci signoff handoff"
 
 # Approved cells
 CELL_SOURCES := scripts/approved_cells.tcl $(sort $(wildcard $(KIT)/libs.ref/sg13g2_stdcell/lib/*.lib)) \
@@ -139,6 +140,22 @@ signoff: final-converter final-halibut
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# Views that chip integration takes from each level, with their checksums
+# LEVEL.sdc is the functional constraints as the layout wrote them out, with
+# every command resolved. The mode files are the sources of both modes.
+HANDOFF := build/handoff
+
+handoff: build/converter/abstract/converter.lef build/halibut/abstract/halibut.lef
+	rm -rf $(HANDOFF)
+	for level in converter halibut; do \
+	    mkdir -p $(HANDOFF)/$$level; \
+	    for kind in gds v spef sdc; do cp build/$$level/final.$$kind $(HANDOFF)/$$level/$$level.$$kind; done; \
+	    cp build/$$level/abstract/$$level.lef build/$$level/abstract/$${level}_*.lib $(HANDOFF)/$$level/; \
+	    cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
+	done
+	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+	@cat $(HANDOFF)/SHA256SUMS | awk '{print $$2}'
 
 # The README's pictures, made from the routed levels' pictures
 doc/halibut_layout.png: build/halibut/final.png
