@@ -128,7 +128,7 @@ ci-bench:
 SIGNOFF_WHOLE_CORES := 8
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-cells check-floorplan check-scan check-xprop check-hold-area check-tm2 check-flat-timing \
-    check-clocks
+    check-clocks check-antenna
 
 signoff: final-converter final-halibut
 	@status=0; \
