@@ -2,6 +2,7 @@
 
 KIT ?= $(PDK_ROOT)/ihp-sg13g2
 SIM ?= poppy
+PYTHON_EXE ?= python3
 PNR ?= laypnr
 
 CHECKS := build/checks
@@ -58,7 +59,7 @@ define write_netlist
 @$(CHECK_PNR) $(basename $2).tcl > $(basename $2).log 2>&1 || { tail -20 $(basename $2).log; exit 1; }
 endef
 
-.PHONY: check-scan check-xprop check-hold-area check-tm2 check-flat-timing check-clocks test-checks
+.PHONY: check-scan check-xprop check-hold-area check-tm2 check-flat-timing check-clocks check-antenna test-checks
 
 check-scan:
 	$(call write_netlist,$(SCAN_CONVERTER_DB),$(CHECKS)/scan/converter.v)
@@ -143,6 +144,14 @@ check-clocks:
 	    halibut $(FLAT_HALIBUT_SPEF) converter $(FLAT_CONVERTER_SPEF),constraints/halibut_func.sdc,$(corner))) \
 	exit $$status
 
+# Antennas across the partitions' edges, which the sign-off's check cannot see
+# inside an abstract, by a stricter copy of the kit's deck on the top's whole GDS
+ANTENNA_GDS ?= build/halibut/final.gds
+
+check-antenna:
+	@echo "antenna ratios of $(ANTENNA_GDS)"
+	@$(PYTHON_EXE) scripts/checks/antenna_strict.py $(ANTENNA_GDS) --top halibut --work $(CHECKS)/antenna
+
 # Each script on inputs kept for the purpose: the deliberate bad ones must fail
 # for the reason they were made for, and the good ones must pass.
 CASES := tests/cases
@@ -157,6 +166,7 @@ clock_case = CLOCK_TOP=flat_top CLOCK_NETLISTS="$(CASES)/flat_timing/top.v $(CAS
     CLOCK_SPEF="flat_top $(CASES)/flat_timing/top.spef" CLOCK_SDC=$(CASES)/flat_timing/func.sdc \
     CLOCK_CORNER=slow CLOCK_LIBS="$(CLOCK_STDCELL_slow)" CLOCK_TABLE=$(TESTS)/clock.txt \
     $(CHECK_PNR) scripts/checks/clock_report.tcl
+antenna_case = $(PYTHON_EXE) scripts/checks/antenna_strict.py $(TESTS)/$1.gds --top antenna_case --work $(TESTS)/$1
 flat_case = FLAT_TOP=flat_top FLAT_NETLISTS="$(CASES)/flat_timing/top.v $(CASES)/flat_timing/tile_$1.v" \
     FLAT_LIBS_slow="$(CHECK_SLOW_LIBS)" FLAT_LIBS_fast="$(CHECK_FAST_LIBS)" \
     FLAT_SPEF="flat_top $(CASES)/flat_timing/top.spef tile $(CASES)/flat_timing/tile_$1.spef" \
@@ -189,4 +199,7 @@ test-checks:
 	$(call expect,flat_bad,fail,capture_q/D .*VIOLATED,$(call flat_case,bad)) \
 	$(call expect,clock_good,pass,check-clocks: PASS,$(call clock_case,clock_tree/tile_buffered.v)) \
 	$(call expect,clock_bad,fail,the clock has no tree,$(call clock_case,flat_timing/tile_good.v)) \
+	$(PYTHON_EXE) $(CASES)/antenna/make_case.py $(TESTS); \
+	$(call expect,antenna_good,pass,check-antenna: PASS,$(call antenna_case,antenna_good)) \
+	$(call expect,antenna_bad,fail,6 markers over a ratio of 220,$(call antenna_case,antenna_bad)) \
 	echo "test-checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
