@@ -127,3 +127,12 @@ Each run's record is the file named in the first column.
      - 0
      - 0 (DRC)
      - 445,134
+   * - ``08-signoff-again-and-antennas``
+     - both
+     - sign-off, PASS
+     - as 07
+     - 0
+     - as 07
+     - 0
+     - 0 (DRC), 0 (antenna)
+     - as 07
