@@ -16,9 +16,10 @@ HALIBUT_SDC ?= constraints/halibut_func.sdc
 CONVERTER_VIEWS := $(abspath build/converter/abstract)
 
 # Memory views
-# The kit gives the memories' read data a load limit of "6.4e-14" in a
-# library whose unit is the picofarad, which no wire meets, so repair buffers
-# every read bit. The copies state it as 0.064 pF.
+# The flow platform's copy of the memories' Liberty gives the read data a load
+# limit of "6.4e-14" in a library whose unit is the picofarad, which no wire
+# meets, so repair buffers every read bit. The kit's reference Liberty and
+# these copies state it as 0.064 pF.
 MEMORY_VIEWS := build/memory_views
 MEMORY_LIBS := $(foreach macro,RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist, \
   $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(MEMORY_VIEWS)/$(macro)_$(corner).lib))
