@@ -48,10 +48,10 @@ CONVERTER_PLACED_ODB ?= build/converter/placed.odb
 CONVERTER_PLACED_DEF ?= build/converter/placed.def
 
 .PHONY: help cells synth-converter synth-halibut lec-converter lec-halibut check-cells early ci-bench test-cells ci signoff \
-    handoff
+    handoff release
 
 help:
-	@echo "targets: cells synth-converter synth-halibut lec-converter lec-halibut check-cells early ci-bench test-cells ci signoff handoff"
+	@echo "targets: cells synth-converter synth-halibut lec-converter lec-halibut check-cells early ci-bench test-cells ci signoff release handoff"
 
 # Approved cells
 CELL_SOURCES := scripts/approved_cells.tcl $(sort $(wildcard $(KIT)/libs.ref/sg13g2_stdcell/lib/*.lib)) \
@@ -124,38 +124,81 @@ ci-bench:
 
 # Every level from the committed files to GDS, then the whole sign-off and our own checks
 # Each step runs even when one before it fails, and the target fails at the end.
-# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv. The top's run
+# reads the partition's verdict from its run folder, so the partition goes first.
 SIGNOFF_WHOLE_CORES := 8
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-cells check-floorplan check-scan check-xprop check-hold-area check-tm2 check-flat-timing \
     check-clocks check-antenna
 
+# $(call signoff_levels,FOLDER SUFFIX,FLAGS)
+define signoff_levels
+@status=0; \
+for level in converter halibut; do \
+    $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level$1 -j $(SIGNOFF_WHOLE_CORES) $2 || status=1; \
+done; \
+exit $$status
+endef
+
+.PHONY: signoff-whole signoff-release own-checks release
+
+signoff-whole: final-converter final-halibut
+	$(call signoff_levels,,$(SIGNOFF_FLAGS))
+
+signoff-release: final-converter final-halibut
+	$(call signoff_levels,.release,--release $(SIGNOFF_FLAGS))
+
+own-checks: final-converter final-halibut
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "own-checks: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# Each step runs even when one before it fails, and the target fails at the end
 signoff: final-converter final-halibut
 	@status=0; \
-	$(SIGNOFF) run signoff/converter.toml --out build/signoff/converter -j $(SIGNOFF_WHOLE_CORES) $(SIGNOFF_FLAGS) \
-	    || status=1; \
-	$(SIGNOFF) run signoff/halibut.toml --out build/signoff/halibut -j $(SIGNOFF_WHOLE_CORES) $(SIGNOFF_FLAGS) \
-	    || status=1; \
-	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	for step in signoff-whole own-checks; do \
+	    $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; \
+	done; \
+	exit $$status
+
+release: final-converter final-halibut
+	@status=0; \
+	for step in signoff-release own-checks handoff; do \
+	    $(MAKE) --no-print-directory $$step || { echo "release: $$step failed"; status=1; }; \
 	done; \
 	exit $$status
 
 # Views that chip integration takes from each level, with their checksums
 # LEVEL.sdc is the functional constraints as the layout wrote them out, with
-# every command resolved. The mode files are the sources of both modes.
+# every command resolved. The mode files are the sources of both modes. The
+# cell check covers every netlist and layout database of the level, the routed
+# one with its fill, antenna diodes and hold buffers.
 HANDOFF := build/handoff
+HANDOFF_STAGES := floorplan placed cts grt routed final
 
-handoff: build/converter/abstract/converter.lef build/halibut/abstract/halibut.lef
+handoff: build/converter/abstract/converter.lef build/halibut/abstract/halibut.lef $(CELLS)/approved.txt
 	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/cells
+	cp scripts/approved_cells.tcl scripts/check_cells.tcl $(CELLS)/approved.txt $(CELLS)/dont_use.txt \
+	    $(CELLS)/clock_cells.txt $(CELLS)/report.txt $(HANDOFF)/cells/
 	for level in converter halibut; do \
 	    mkdir -p $(HANDOFF)/$$level; \
-	    for kind in gds v spef sdc; do cp build/$$level/final.$$kind $(HANDOFF)/$$level/$$level.$$kind; done; \
+	    for kind in gds odb v spef sdc; do cp build/$$level/final.$$kind $(HANDOFF)/$$level/$$level.$$kind; done; \
 	    cp build/$$level/abstract/$$level.lef build/$$level/abstract/$${level}_*.lib $(HANDOFF)/$$level/; \
 	    cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
+	    layouts=""; \
+	    for stage in $(HANDOFF_STAGES); do for kind in def odb; do \
+	        [ ! -e build/$$level/$$stage.$$kind ] || layouts="$$layouts build/$$level/$$stage.$$kind"; \
+	    done; done; \
+	    tclsh scripts/check_cells.tcl -list $(CELLS)/approved.txt -clock $(CELLS)/clock_cells.txt \
+	        -allow 'RM_IHPSG13_*' -allow converter -reader $(CHECK_CELLS_READER) \
+	        build/$$level/synth/$$level.v build/$$level/final.v $$layouts > $(HANDOFF)/$$level/cell_check.txt \
+	        || { cat $(HANDOFF)/$$level/cell_check.txt; exit 1; }; \
 	done
 	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
-	@cat $(HANDOFF)/SHA256SUMS | awk '{print $$2}'
+	@awk '{print $$2}' $(HANDOFF)/SHA256SUMS
 
 # The README's pictures, made from the routed levels' pictures
 doc/halibut_layout.png: build/halibut/final.png
