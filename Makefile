@@ -125,18 +125,19 @@ ci-bench:
 # Every level from the committed files to GDS, then the whole sign-off and our own checks
 # Each step runs even when one before it fails, and the target fails at the end.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv. The top's run
-# reads the partition's verdict from its run folder, so the partition goes first.
+# reads the partition's verdict, so the partition goes first.
 SIGNOFF_WHOLE_CORES := 8
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-cells check-floorplan check-scan check-xprop check-hold-area check-tm2 check-flat-timing \
     check-clocks check-antenna
 
 # $(call signoff_levels,FOLDER SUFFIX,FLAGS)
+# The top reads the partition's verdict from the partition's run of the same kind.
 define signoff_levels
 @status=0; \
-for level in converter halibut; do \
-    $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level$1 -j $(SIGNOFF_WHOLE_CORES) $2 || status=1; \
-done; \
+$(SIGNOFF) run signoff/converter.toml --out build/signoff/converter$1 -j $(SIGNOFF_WHOLE_CORES) $2 || status=1; \
+$(SIGNOFF) run signoff/halibut.toml --out build/signoff/halibut$1 -j $(SIGNOFF_WHOLE_CORES) $2 \
+    -D partition_run=build/signoff/converter$1 || status=1; \
 exit $$status
 endef
 
