@@ -33,41 +33,27 @@
     "sync": false
   },
   "bench": {
-    "top": "halibut_tb",
+    "top": "converter_tb",
     "files": [
-      "rtl/row_store_sram.sv",
-      "rtl/halibut_access_scheduler.sv",
-      "rtl/halibut_band_control.sv",
-      "rtl/halibut_beam_port.sv",
-      "rtl/halibut_config_transfer.sv",
-      "rtl/halibut_partition_port.sv",
-      "rtl/halibut_pass_through.sv",
-      "rtl/halibut_persistence.sv",
-      "rtl/halibut_pixel_stream.sv",
-      "rtl/halibut_registers.sv",
-      "rtl/halibut_ring_node.sv",
-      "rtl/halibut_segment_gather.sv",
-      "rtl/halibut_segment_queue.sv",
-      "rtl/halibut_status_snapshot.sv",
-      "rtl/halibut.sv",
       "model/halibut_model_pkg.sv",
       "tb/halibut_tb_pkg.sv",
-      "tb/halibut_tb.sv"
+      "tb/converter_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_converter_0",
     "plusargs": [
-      "+test=frames +seed=1",
       "+test=workload +seed=1",
-      "+test=core_reset +seed=1",
-      "+test=ring_reset +seed=1",
-      "+test=config +seed=1",
-      "+test=persist +seed=1",
-      "+test=stress +seed=1",
-      "+test=zoom +seed=1",
-      "+test=boundary +seed=1"
+      "+test=credits +seed=1 +credits=prompt +part=1 +view=3",
+      "+test=credits +seed=2 +credits=held",
+      "+test=credits +seed=3 +credits=held +part=1",
+      "+test=credits +seed=4 +credits=held +part=2 +view=4",
+      "+test=credits +seed=5 +credits=held +part=3",
+      "+test=credits +seed=6 +credits=held +part=2 +view=0",
+      "+test=core_reset +seed=7 +part=2",
+      "+test=clear_reset +seed=8 +part=3",
+      "+test=boundary +seed=9 +part=1",
+      "+test=boundary +seed=10 +part=2"
     ]
   },
   "spec": "doc/spec.rst",

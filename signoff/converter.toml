@@ -10,19 +10,10 @@ sdc = ["constraints/converter_func.sdc"]
 name = "shift"
 sdc = ["constraints/converter_shift.sdc"]
 
-# The partition alone, with the segment credits held back for up to a few hundred
-# cycles so that its output queue fills, and pixels compared with the reference model
-[[extra_bench]]
-top = "converter_tb"
-files = ["model/halibut_model_pkg.sv", "tb/halibut_tb_pkg.sv", "tb/converter_tb.sv"]
-plusargs = [
-  "+seed=1 +credits=prompt",
-  "+seed=2 +credits=held",
-  "+seed=3 +credits=held +part=1",
-  "+seed=4 +credits=held +part=2 +view=4",
-  "+seed=5 +credits=held +part=3",
-  "+seed=6 +credits=held +part=2 +view=0",
-]
+# Power from the frames of the workload run, leaving out the bank fill before them
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
