@@ -85,3 +85,30 @@ Each fault that held is below with its fix and the bench run (named by its
      - serious
      - The row stores stand at the spine's north and south ends, beyond the partitions' pin bands, so that only the pass-through bus passes them, and the spine is 1,130 um wide within the planned die width.
      - run 02 and run 04: global route with no overflow at both levels
+
+A reading of runs 01 to 08 against the release bars added the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - A release counts only a design's own bench. The partition was tested where it stands, through the top-level bench, which caught 25 of 30 mutants (26 needed) and 18 of 20 in control logic, because the top never holds a partition's segment credits back.
+     - serious
+     - The partition bench, with workload, reset, clear and boundary runs added, is the partition's own bench (27 of 30 and 20 of 20). The top keeps the top-level bench and every run of it.
+     - run 09, both levels under ``--release``
+   * - The status gave the IR drop of each level against its own share (1% and 2%), but the requirement is 3% per rail with the levels' drops adding.
+     - minor
+     - The worst drop of each rail at each level and their sum are stated: 0.238% on ``VDD`` and 0.245% on ``VSS`` against 3%.
+     - run 09, the sign-off's IR items of both levels
+   * - The west third of the partition's logic band holds almost no cells, and the wires of banks 0 and 2 run east, although each bank's read registers and radial filter are meant to sit at its pin strip.
+     - minor
+     - None needed. Each bank's group does fill the strip along its pin edge, and the band is empty because the ungrouped logic gathers at the east pins. The specification's floorplan section now explains it from the placement. Routing has no overflow and setup keeps over 1 ns.
+     - run 09 placement, with the cells counted by region
+   * - Hold margins of +0.053 ns in the partition and +0.041 ns flat leave little room, and a later fix could eat them.
+     - minor
+     - No layout change was made for the release, so the margins stand. The partition's timing views are written one corner a session, so the fast view keeps the fast clock-to-output.
+     - run 09, sign-off slack and ``make check-flat-timing``

@@ -349,14 +349,41 @@ partition boundaries. In the top the lowest partition is served first, so a
 partition's segment credits come back within a few cycles and its output
 queue never fills.
 
-The partition bench (``tb/converter_tb.sv``) drives one ``converter`` alone.
-It fills the banks through the access port, grants bands, and either returns
-each credit a few cycles after its word, as the top does, or holds all four
-back for tens to a few hundred cycles, so that the queue fills and stays full
-while the walker keeps issuing. It checks each word's row, word, mask and
-pixels, the word count of every band, that no word leaves without a credit,
-and the read-back data and latency. Runs use partitions 0 to 3 and three of
-the top bench's geometries.
+The partition bench (``tb/converter_tb.sv``) drives one ``converter`` alone
+and is the bench that signs off the partition, since the top-level bench
+never fills a partition's queue and reaches its resets and boundaries only
+as the top drives them. The partition bench fills the banks through the access port, grants bands, and
+either returns each credit a few cycles after its word, as the top does, or
+holds all four back for tens to a few hundred cycles, so that the queue
+fills and stays full while the walker keeps issuing. It checks each word's
+row, word, mask and pixels against the model, the word count of every band,
+that no word leaves without a credit, and the read-back data and latency.
+Its eleven runs are:
+
+=============== ===========================================================
+run             what it covers
+=============== ===========================================================
+``workload``    ten frames with prompt credits, each band granted while the
+                previous one runs and accesses at the top's rate; at least
+                937.5 pixels per thousand cycles, and the activity for the
+                partition's power (the frames only, without the bank fill)
+``credits``     six runs, prompt and held credits on partitions 0 to 3 and
+                three of the top bench's geometries
+``core_reset``  ``rst_n`` for its minimum of 20 cycles in mid-traffic, with
+                words leaving, a read-back in flight and credits out; the
+                outputs drop at once, written words read back as zero, and
+                the next frames match the model
+``clear_reset`` a reset from the simulator's start state, a second one in
+                the middle of the bank clear, and a write access and the
+                first band grant in the first cycle of ``ready``
+``boundary``    two runs on partitions 1 and 2: columns moved into both
+                neighbours so that the beam coordinate is clamped on both
+                sides, bounds outside the raster, and radii of 2^15 samples
+                or more
+=============== ===========================================================
+
+The top-level bench signs off ``halibut``, with the partitions inside it as
+their RTL.
 
 Floorplan and clocking
 ----------------------
@@ -374,7 +401,7 @@ edge at the channel's mouth, pixel pins on the east edge, pass-through input,
 clock, reset and scan on the south edge and pass-through output on the north
 edge.
 
-A partition is 1,633 by 1,588 um, sized for 53% starting utilization (cell
+A partition is 1,636 by 1,591 um, sized for 53% starting utilization (cell
 and macro area over core area). Banks 0 and 1 are on the north edge (R0) and
 banks 2 and 3 on the south edge (MX), with their pins facing the logic band
 between them. Each bank's read registers and radial filter sit at its pin
@@ -382,6 +409,23 @@ strip, the lateral filter and packer in the middle of the band, and all
 partition pins on the east edge at the band's height, on Metal3 and Metal5.
 Instances on the east side of the spine are mirrored (MY) and use the same
 abstract.
+
+The placement regions group cells by the banks whose read data reach them.
+A bank's read data pins are spread over its whole 784 um width, so its group
+(1,110 to 1,149 cells: read registers, their buffers and the radial filter)
+fills a strip about 53 um deep along the whole pin edge, directly below or above
+the bank. The middle region, 476 by 288 um at the centre of the band, holds
+the 3,161 cells of the lateral filter and packer. The other 14,000 cells
+(walker, mapper, address generator, access port, output queue, and the clock
+and repair buffers) have no region, and placement pulls them toward the
+pins on the east edge. The west third of the band, between the strips of
+banks 0 and 2, therefore holds only 488 small cells (about 5,200 um2 on
+420,000 um2), and the wires that cross it run east and west: the address
+and write data of banks 0 and 2 come from the address generator and access
+port in the east half, and their radial results go to the lateral filter in
+the middle region. The empty area is what the 53% starting utilization
+leaves over. Routing has no overflow and setup keeps more than 1 ns of
+slack at the slow corner (run 09), so the regions stay as they are.
 
 The bank read (7.3 to 7.6 ns at the slow corner) binds, so every memory is
 clocked from an early branch of the tree, about 0.5 to 0.75 ns ahead of the
