@@ -1,5 +1,6 @@
 name,figure,value
-converter,bench_pixels_per_kcycle,948.8
+converter,bench_power_from_ns,167140
+converter,bench_power_to_ns,374400
 converter,cell_area_um2,338676
 converter,core_area_um2,2.56262e+06
 converter,die_area_um2,2.60401e+06
@@ -8,7 +9,7 @@ converter,exceptions,8
 converter,hold_slack_ns,0.053313
 converter,max_delays_ns,46
 converter,period_ns,10
-converter,power_mw,43.4067
+converter,power_mw,50.6214
 converter,setup_slack_ns,1.17
 converter,synth_cells,18375
 converter,timed_endpoints,15375
@@ -22,7 +23,7 @@ halibut,exceptions,20
 halibut,hold_slack_ns,0.097902
 halibut,max_delays_ns,30
 halibut,period_ns,10
-halibut,power_mw,194.572
+halibut,power_mw,223.431
 halibut,setup_slack_ns,1.47955
 halibut,synth_cells,12274
 halibut,timed_endpoints,22811
