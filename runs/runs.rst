@@ -136,3 +136,21 @@ Each run's record is the file named in the first column.
      - 0
      - 0 (DRC), 0 (antenna)
      - as 07
+   * - ``09-release-1.0``
+     - converter
+     - release sign-off, PASS
+     - +1.170
+     - 0
+     - +0.053
+     - 0
+     - 0 (DRC)
+     - 338,676
+   * - ``09-release-1.0``
+     - halibut
+     - release sign-off, PASS
+     - +1.480
+     - 0
+     - +0.098
+     - 0
+     - 0 (DRC)
+     - 445,134
