@@ -39,7 +39,9 @@ What decided the run:
   library whose unit is the picofarad, so repair buffered all 224 read bits.
   The flow reads a run-time copy that says 0.064 pF. Sign-off reads the
   kit's files, and its capacitance check passes (37.6 fF at the worst read
-  pin).
+  pin). Correction (run 09): the wrong unit is in the flow platform's copy of
+  the kit's Liberty, not in the kit's reference Liberty, which gives
+  0.064 pF. The sign-off writes corrected copies of its own.
 * Each memory is clocked from an early branch. The measured leads are 0.53,
   0.70, 0.57 and 0.75 ns for banks 0 to 3, and 0.73 and 0.70 ns for the row
   stores. Banks 0 and 2 lead by less than the planned 0.7 ns, and hold at
