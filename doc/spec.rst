@@ -364,22 +364,22 @@ Its eleven runs are:
 run             what it covers
 =============== ===========================================================
 ``workload``    ten frames with prompt credits, each band granted while the
-                previous one runs and accesses at the top's rate; at least
-                937.5 pixels per thousand cycles, and the activity for the
-                partition's power (the frames only, without the bank fill)
+                previous one runs and accesses at the top's rate. It must
+                reach 937.5 pixels per thousand cycles, and its frames,
+                without the bank fill, give the activity for power.
 ``credits``     six runs, prompt and held credits on partitions 0 to 3 and
                 three of the top bench's geometries
 ``core_reset``  ``rst_n`` for its minimum of 20 cycles in mid-traffic, with
-                words leaving, a read-back in flight and credits out; the
+                words leaving, a read-back in flight and credits out. The
                 outputs drop at once, written words read back as zero, and
-                the next frames match the model
+                the next frames match the model.
 ``clear_reset`` a reset from the simulator's start state, a second one in
                 the middle of the bank clear, and a write access and the
                 first band grant in the first cycle of ``ready``
-``boundary``    two runs on partitions 1 and 2: columns moved into both
-                neighbours so that the beam coordinate is clamped on both
-                sides, bounds outside the raster, and radii of 2^15 samples
-                or more
+``boundary``    two runs on partitions 1 and 2, with columns moved into
+                both neighbours so that the beam coordinate is clamped on
+                both sides, bounds outside the raster, and radii of 2^15
+                samples or more
 =============== ===========================================================
 
 The top-level bench signs off ``halibut``, with the partitions inside it as
