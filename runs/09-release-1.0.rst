@@ -104,6 +104,9 @@ signoff-whole`` 33, side by side on 7 sign-off threads each. Flat timing of
 the top with its partitions gave +0.949 ns of setup at the slow corner and
 +0.041 ns of hold at the fast corner.
 
+A plain ``make signoff`` on the same checkout afterwards gave the same two
+SIGNOFF PASS lines and every own check passing again, in 46 minutes.
+
 The figures below are those of the release runs. Every recorded figure lay
 within the record's 2% of the whole runs' at both levels.
 
