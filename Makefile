@@ -51,7 +51,7 @@ CONVERTER_PLACED_DEF ?= build/converter/placed.def
     handoff release
 
 help:
-	@echo "targets: cells synth-converter synth-halibut lec-converter lec-halibut check-cells early ci-bench test-cells ci signoff release handoff"
+	@echo "targets: cells synth-converter synth-halibut lec-converter lec-halibut check-cells early ci-bench test-cells ci signoff signoff-whole signoff-release own-checks release handoff"
 
 # Approved cells
 CELL_SOURCES := scripts/approved_cells.tcl $(sort $(wildcard $(KIT)/libs.ref/sg13g2_stdcell/lib/*.lib)) \
