@@ -178,6 +178,22 @@ handed-over netlists (``LEVEL.v``) are read only by the cell check that
 ``make handoff`` runs, since our flat timing writes its own netlist from
 the routed database.
 
+Surviving mutants of the top
+----------------------------
+
+Four of the top's 30 mutants survive its bench. We traced every top output
+at both clock edges with each of them against the design without it, over
+seven of the bench's runs from all-ones and random starts. Three change no
+port: ``sample_low_q`` and the status handshake's ``acknowledge`` without
+reset are reloaded at the first clock edge inside any reset of the minimum
+length, while their readers are still held in reset, and the packer lane
+whose clock gate sees an inverted clock captures the same data half a cycle
+early, which no rising edge reads. The inverted acknowledge term in the
+configuration transfer's load takes the next configuration one cycle later,
+so every later pixel word moves by one cycle. The specification leaves the
+delay of a transfer through the synchronizers open, and a correct chip shows
+the same shift at some clock phases, so no check follows from it.
+
 Not run
 -------
 
