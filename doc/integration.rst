@@ -436,9 +436,15 @@ In run 09 the partition's whole sign-off ran the kit's main and extra rules
 hour. The top takes each partition's GDS as a black box on the strength of the
 partition's own run, and the row stores as the kit's.
 
-Density and metal fill were not checked at either level. Both GDS files hold
+Density and metal fill were not checked at either level in the sign-off. Both GDS files hold
 plain filler cells and no metal fill, so fill and the density rules are left to
 the chip. Decap cells were left out because they break the kit's rule M1.b.
+
+A trial of the kit's density rules on the partition's GDS of run 09, with
+the memories read as black boxes, fails every minimum-density rule: the
+global minima of Activ, Metal1 to Metal5 (35%) and TopMetal1 and TopMetal2
+(25%), and the 25% minimum of Metal1 to Metal5 over 800 by 800 um windows.
+The chip's fill must therefore cover the blocks.
 
 The timing views are written one corner a session, from the functional
 constraints without their driving cells, and the LEF in the slow session. All

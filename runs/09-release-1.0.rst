@@ -197,7 +197,11 @@ the same shift at some clock phases, so no check follows from it.
 Not run
 -------
 
-Density and metal fill were not checked at either level. The top's runs and
+Density and metal fill were not checked at either level in the sign-off.
+A trial DRC run of the partition with the kit's density rules switched on
+(a scratch configuration that includes the partition's, not committed)
+failed 13 rules, every minimum density from Activ to TopMetal2, since the
+blocks carry no metal fill. The top's runs and
 the partition's release run leave out the kit's extra DRC rules, and the
 partition's whole run includes them. Capture cycles of scan are not timed as
 a mode. Three mutants of the partition and four of the top survive, and the
