@@ -143,7 +143,8 @@ reach the core only through ``COMMIT``; a read returns the staged value.
 address name             access reset       meaning
 ======= ================ ====== =========== ==========================================================
 0x00    ``ID``           RO     0xD5        identification
-0x01    ``CONTROL``      staged 0x00        bit 0 ``RUN``: frames start; bit 1 ``PERSIST``: blend on
+0x01    ``CONTROL``      staged 0x00        bit 0 ``RUN``: frames start; bit 1 ``PERSIST``: blend on;
+                                            bit 2 ``PEAK``: maximum hold in place of the blend (1.1)
 0x02    ``WIDTH``        staged 63          bits 5:0, ``W = 8*(WIDTH+1)``
 0x03    ``HEIGHT``       staged 127         bits 6:0, ``H = 4*(HEIGHT+1)``
 0x04    ``APEX_X_LO``    staged 0x00        ``APEX_X`` bits 7:0
@@ -171,7 +172,12 @@ address name             access reset       meaning
 0x31    ``DROPPED``      RO     0x00        quads above 111 since the core reset, saturating at 255
 0x32    ``FRAMES``       RO     0x00        frames sent on the pixel port since the core reset, modulo 256
 0x33    ``HAZARDS``      RO     0x00        waits for a repeated quad since the core reset, saturating
+0x34    ``REVISION``     RO     0x11        release of the design, 0x11 for 1.1 (1.0 reads 0 here)
 ======= ================ ====== =========== ==========================================================
+
+In release 1.0 ``CONTROL`` had bits 1:0 only, with bits 7:2 reading 0, and
+0x34 was unused. In 1.1 bits 7:3 of ``CONTROL`` read 0. ``PEAK`` is carried
+to the core with the other staged bits at ``COMMIT``.
 
 Bits 0 and 1 of ``STATUS`` and registers 0x31 to 0x33 come from the core
 through the status snapshot, so they lag the core by a few ``ring_clk``
@@ -189,6 +195,8 @@ the same quad twice, not in flight together       the second is blended with the
 two partitions write one row-store word           merged by byte mask; order free; masks never overlap
 a register write during a transfer                goes to staging; the transfer in flight is unchanged
 ``COMMIT`` during a transfer                      a new transfer follows with the configuration at that commit
+a transfer that changes ``PEAK`` while words are  each word's result uses the mode that the core holds when the
+in the blend pipeline                             result is formed; a rise of ``PEAK`` returns every beam to bypass
 ``ring_rst_n`` during a transfer                  the transfer completes with the copy it started with
 ``rst_n`` during a transfer                       the core drops it; a fresh transfer follows the reset
 a transfer during a frame                         geometry applies from the next frame that the top starts

@@ -12,8 +12,11 @@ pixel per cycle. The core clock is 100 MHz. Ports and registers are listed in
 the interface description (*Halibut-DSC interface*); this document says what
 the design computes and when.
 
-The RTL is frozen at commit b34b051. A later change to it needs a reason from
-a report, a review or a failing test.
+Release 1.0 is built from commit d0aafcc. Release 1.1 adds the maximum hold
+of persistence and a revision register to the top level alone, as a
+functional ECO of release 1.0's routed top (see *Release 1.1* below). The
+partitions are those of release 1.0, bit for bit. A later change to the RTL
+needs a reason from a report, a review or a failing test.
 
 Normal operation
 ----------------
@@ -70,6 +73,37 @@ beam advances it, and any other transfer, dropped quads included, clears it.
 Quad 111 in sequence ends the beam's bypass from the next transfer on. The
 read-back is made whether or not the blend is used, so every quad costs its
 owner three bank accesses (quad 0 two).
+
+Maximum hold
+~~~~~~~~~~~~
+
+Release 1.1 adds ``CONTROL.PEAK`` (bit 2) for contrast imaging, where each
+displayed sample keeps the largest value seen since the mode was switched on,
+so that a moving bright target leaves its track. The weight table cannot give
+this, because one weight serves a rising and a falling sample alike. With
+``PERSIST`` and ``PEAK`` both set and the beam not bypassed, the result of
+each of the four samples is ``max(new, old)``. ``PEAK`` is decided ahead of
+the weight table, so with ``WEIGHT`` at 128 or more, old 250 and new 10 still
+give 250. With ``PERSIST`` clear, or on a bypassed beam, the result is
+``new`` whatever ``PEAK`` holds, and with ``PEAK`` clear the blend is that of
+release 1.0.
+
+The hold starts when the mode is switched on. When the core receives a
+configuration in which ``PEAK`` has changed from 0 to 1, the tracker starts
+over as after a core reset: every beam returns to bypass and no beam is
+tracked, but the banks keep their contents. Each beam's next complete pass
+(quads 0 to 111 in sequence) therefore writes its new samples, and the
+maximum is taken from the following pass on. A quad accepted in the cycle
+of the change is not tracked. Switching ``PEAK`` off leaves the stored image,
+which the blend then follows, and switching it on again starts a new hold.
+
+As for the blend, the choice between the maximum, the blend and ``new`` is
+made for each word from the configuration that the core holds in the cycle
+in which the word's result is formed (its write to the owner partition), so
+a transfer never mixes two modes inside one word. Whether a quad is bypassed
+is decided when it is taken from the beam port's queue, so words that are
+already past that point when ``PEAK`` rises keep their earlier decision.
+``old`` is the stored value that the read-back returns.
 
 A quad that arrives while an earlier quad with the same beam and quad index
 is still between its read-back and its last write waits (``beam_ready`` low)
@@ -242,8 +276,8 @@ frame configuration and tag at its first row of a frame and reports the tag
 that it runs on. The band records of the gather and the stream (width, first
 and last band) are taken at the grant. Every band of a frame is therefore
 made under one configuration, and a transfer that arrives later applies to
-the next frame. ``CONTROL.PERSIST`` and the weights take effect as soon as
-the core receives them.
+the next frame. ``CONTROL.PERSIST``, ``CONTROL.PEAK`` and the weights take effect
+as soon as the core receives them.
 
 Register writes go to staging registers. A write of any value to ``COMMIT``
 copies all staging registers into the configuration registers at once, and
