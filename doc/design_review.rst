@@ -102,7 +102,7 @@ A reading of runs 01 to 08 against the release bars added the rows below.
      - run 09, both levels under ``--release``
    * - The status gave the IR drop of each level against its own share (1% and 2%), but the requirement is 3% per rail with the levels' drops adding.
      - minor
-     - The worst drop of each rail at each level and their sum are stated: 0.238% on ``VDD`` and 0.245% on ``VSS`` against 3%.
+     - The worst drop of each rail at each level and their sum are stated. Run 09 gives a sum of 0.251% on ``VDD`` and 0.257% on ``VSS`` against 3%.
      - run 09, the sign-off's IR items of both levels
    * - The west third of the partition's logic band holds almost no cells, and the wires of banks 0 and 2 run east, although each bank's read registers and radial filter are meant to sit at its pin strip.
      - minor
@@ -112,3 +112,36 @@ A reading of runs 01 to 08 against the release bars added the rows below.
      - minor
      - No layout change was made for the release, so the margins stand. The partition's timing views are written one corner a session, so the fast view keeps the fast clock-to-output.
      - run 09, sign-off slack and ``make check-flat-timing``
+
+Release 1.1 adds ``CONTROL.PEAK`` as a functional ECO of the routed top of
+release 1.0. A review of the 1.1 change plan by one reader who had no part in
+it added the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - ``CONTROL`` widened from two bits to three inside the configuration vector. Every bit of 1.0 above it moves up by one, so ``configuration[2]``, which held bit 0 of ``WIDTH``, would hold ``PEAK``. The ECO matches registers by name, and its patch would rewire 275 configuration inputs, 94 reset values and over a thousand nets of the frozen top.
+     - serious
+     - ``PEAK`` is a new bit 277 above ``WEIGHT``\ 15, decoded as bit 2 of address 0x01. Every bit of 1.0 keeps its index and its name.
+     - run 10, the patch size in its record and the figures of the sign-off's ``frozen`` check
+   * - The blend has stored 200 and ``CONTROL`` = 0x07 is committed. New samples 40, 60 and 50 then give 200 for good, where the maximum since the mode was switched on is 60. Setting ``PEAK`` to 1, 0 and 1 again keeps the old track in the same way.
+     - serious
+     - A rise of ``PEAK`` from 0 to 1 in the core returns every beam to bypass. The next in-order pass of each beam writes the new samples, and the hold starts from them.
+     - the top-level bench's maximum-hold runs, switched on over stored values above every new sample, then switched off and on again
+   * - One sign-off configuration serves both 1.0 and 1.1. The 1.1 netlist as ``files.synth`` breaks the equivalence of 1.0, and an ECO that writes the top's final database overwrites its own frozen start.
+     - serious
+     - The ECO is built in a folder of its own, from a 1.0 start kept in another. The top's 1.1 sign-off names the 1.1 synthesized netlist and the 1.0 start. The RTL in the tree is that of 1.1, and 1.0 is rebuilt from its commit (d0aafcc).
+     - both release runs of 1.1, with the ``frozen`` check passing
+   * - A clean clone checks the rebuilt 1.0 start against the checksums of release 1.0, but they exist only in a build tree. A GDS header also carries the time at which it was written.
+     - serious
+     - The checksums of release 1.0 are committed as a text list of the routed DEF, the netlist and the SPEF. The GDS is added only if it is shown to be reproducible. A mismatch stops the ECO.
+     - the ECO's first step in ``make release`` on a clean clone, which checks the start against the committed checksum list of release 1.0
+   * - ``PEAK`` is decided below the weight table's branch, so with ``WEIGHT``\ 15 at 128 or more, old 250 and new 10 give 10. A new flip-flop without reset at the end of the ring chain leaves ``scan_out[20]`` unknown.
+     - minor
+     - ``PEAK`` is decided ahead of the weight branch, and no chain ends in a new flip-flop without reset.
+     - the bench run with ``WEIGHT`` = 0x80 under ``PEAK``, and ``make check-scan``

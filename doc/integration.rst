@@ -142,8 +142,8 @@ converter VDD  0.0953% (1.14 mV) 1%    (1627.16, 699.75)
 converter VSS  0.1111% (1.33 mV) 1%    (1627.16, 702.78)
 halibut   VDD  0.1554% (1.87 mV) 2%    (2621.04, 1126.44)
 halibut   VSS  0.1457% (1.75 mV) 2%    (2658.96, 963.90)
-sum       VDD  0.2507% (3.01 mV) 3%
-sum       VSS  0.2568% (3.08 mV) 3%
+sum       VDD  0.251% (3.01 mV)  3%
+sum       VSS  0.257% (3.08 mV)  3%
 ========= ==== ================= ===== ==================
 
 Both analyses are static, with the power of each level's workload run at the

@@ -101,8 +101,9 @@ The cell check and the floorplan check passed on every netlist and layout
 database of both levels, and ``build/handoff/`` received 30 files under
 ``SHA256SUMS`` (311 MB). ``make release`` took 43 minutes and ``make
 signoff-whole`` 33, side by side on 7 sign-off threads each. Flat timing of
-the top with its partitions gave +0.949 ns of setup at the slow corner and
-+0.041 ns of hold at the fast corner.
+the top with its partitions gave +0.949 ns of setup at the slow corner in
+``func`` and +1.815 ns in ``shift``, and +0.041 ns of hold at the fast corner
+in both modes.
 
 A plain ``make signoff`` on the same checkout afterwards gave the same two
 SIGNOFF PASS lines and every own check passing again, in 46 minutes.
@@ -113,8 +114,9 @@ within the record's 2% of the whole runs' at both levels.
 ========================================== =============== ===============
 figure                                     converter       halibut
 ========================================== =============== ===============
-setup slack, slow corner (ns)              +1.170          +1.480
-hold slack, fast corner (ns)               +0.053          +0.098
+setup slack, slow corner, ``func`` (ns)    +1.170          +2.275
+setup slack, slow corner, ``shift`` (ns)   +3.134          +1.480
+hold slack, fast corner, both modes (ns)   +0.053          +0.098
 mutants caught by the own bench            27 of 30        26 of 30
 mutants in control logic                   20 of 20        18 of 20
 lines and branches covered                 100%, 99.5%     100%, 99.7%
@@ -129,14 +131,18 @@ Findings of the review of runs 01 to 08
 ---------------------------------------
 
 IR drop. The requirement is 3% of static drop on each rail, with the levels'
-drops adding. The sign-off gives, for each rail:
+drops adding. The worst drop of each rail at each level, from the release
+runs of run 09, and their sum are:
 
-===== ========= ========= ====== =====
-rail  partition top       sum    limit
-===== ========= ========= ====== =====
-VDD   0.095%    0.155%    0.251% 3%
-VSS   0.111%    0.146%    0.257% 3%
-===== ========= ========= ====== =====
+===== ================= ================= ================ =====
+rail  partition         top               sum              limit
+===== ================= ================= ================ =====
+VDD   0.0953% (1.14 mV) 0.1554% (1.87 mV) 0.251% (3.01 mV) 3%
+VSS   0.1111% (1.33 mV) 0.1457% (1.75 mV) 0.257% (3.08 mV) 3%
+===== ================= ================= ================ =====
+
+The level figures are given to four places, because rounded to three the
+``VDD`` pair (0.095% and 0.155%) appears to add to 0.250%.
 
 The two worst points lie in different places (the partition's at its
 early clock root by the east pins, the top's beside the spine), so the sum
