@@ -42,6 +42,7 @@ HALIBUT_SDC := constraints/halibut_func.sdc
 
 include tools/tools.mk
 -include tools/layout.mk
+-include tools/eco.mk
 -include tools/checks.mk
 
 CONVERTER_PLACED_ODB ?= build/converter/placed.odb
@@ -51,7 +52,7 @@ CONVERTER_PLACED_DEF ?= build/converter/placed.def
     handoff release
 
 help:
-	@echo "targets: cells synth-converter synth-halibut lec-converter lec-halibut check-cells early ci-bench test-cells ci signoff signoff-whole signoff-release own-checks release handoff"
+	@echo "targets: cells synth-converter synth-halibut lec-converter lec-halibut check-cells early ci-bench test-cells ci signoff signoff-whole signoff-release own-checks release handoff release-1.0 eco-halibut check-partition-1.0 check-frozen-list"
 
 # Approved cells
 CELL_SOURCES := scripts/approved_cells.tcl $(sort $(wildcard $(KIT)/libs.ref/sg13g2_stdcell/lib/*.lib)) \
@@ -76,7 +77,7 @@ lec-halibut: build/halibut/synth/lec/verdict.txt
 
 # Cell check of every netlist and layout built so far
 CHECK_CELLS_FILES = $(wildcard $(CONVERTER_SYNTH)/converter.v $(HALIBUT_SYNTH)/halibut.v \
-    build/converter/*.def build/converter/*.odb build/halibut/*.def build/halibut/*.odb)
+    build/converter/*.def build/converter/*.odb build/halibut/*.def build/halibut/*.odb build/halibut/eco/*.odb)
 
 check-cells: $(CELLS)/approved.txt
 	@tclsh scripts/check_cells.tcl -list $(CELLS)/approved.txt -clock $(CELLS)/clock_cells.txt \
@@ -164,9 +165,14 @@ signoff: final-converter final-halibut
 	done; \
 	exit $$status
 
+# A release checks the partition against release 1.0 and the top's frozen
+# exceptions against the ECO's patch, then signs off both levels whole and
+# under the release bars.
+RELEASE_STEPS := check-partition-1.0 check-frozen-list signoff-whole signoff-release own-checks handoff
+
 release: final-converter final-halibut
 	@status=0; \
-	for step in signoff-release own-checks handoff; do \
+	for step in $(RELEASE_STEPS); do \
 	    $(MAKE) --no-print-directory $$step || { echo "release: $$step failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -193,13 +199,23 @@ handoff: build/converter/abstract/converter.lef build/halibut/abstract/halibut.l
 	    for stage in $(HANDOFF_STAGES); do for kind in def odb; do \
 	        [ ! -e build/$$level/$$stage.$$kind ] || layouts="$$layouts build/$$level/$$stage.$$kind"; \
 	    done; done; \
+	    layouts="$$layouts $$(ls build/$$level/eco/*.odb 2>/dev/null || true)"; \
 	    tclsh scripts/check_cells.tcl -list $(CELLS)/approved.txt -clock $(CELLS)/clock_cells.txt \
 	        -allow 'RM_IHPSG13_*' -allow converter -reader $(CHECK_CELLS_READER) \
 	        build/$$level/synth/$$level.v build/$$level/final.v $$layouts > $(HANDOFF)/$$level/cell_check.txt \
 	        || { cat $(HANDOFF)/$$level/cell_check.txt; exit 1; }; \
 	done
+	cp $(ECO)/patch.txt $(ECO)/repair.txt $(HANDOFF)/halibut/
 	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
 	@awk '{print $$2}' $(HANDOFF)/SHA256SUMS
+
+# The frozen check's exceptions are committed, and must be those that the
+# ECO's patch gives
+.PHONY: check-frozen-list
+check-frozen-list: build/halibut/final.odb
+	@diff -u signoff/halibut.frozen.toml $(ECO)/frozen.toml \
+	    && echo "check-frozen-list: the committed exceptions are the patch's" \
+	    || { echo "check-frozen-list: FAIL, signoff/halibut.frozen.toml differs from the patch's $(ECO)/frozen.toml"; exit 1; }
 
 # The README's pictures, made from the routed levels' pictures
 doc/halibut_layout.png: build/halibut/final.png
