@@ -116,11 +116,12 @@ build/halibut/final.png: build/halibut/final.odb build/halibut/vars.sh flow/pict
 	  openroad -exit -no_init -gui flow/picture.tcl" > build/halibut/final_picture.log 2>&1
 
 # The floorplan of release 1.1 is release 1.0's, checked on the start's
-# databases
-build/halibut/check.log: $(START)/verified.txt build/halibut/vars.sh flow/floorplan_check.tcl flow/scan_util.tcl
-	for stage in floorplan placed; do \
-	  bash -c ". build/halibut/vars.sh 2>/dev/null && CHECK_STAGE=$$stage \
-	    CHECK_ODB=$(abspath $(START_TREE))/build/halibut/$$stage.odb \
+# floorplan database. The placement checks (chains, scan enable tree, keep-outs
+# and regions) run on the ECO's final database.
+build/halibut/check.log: $(START)/verified.txt build/halibut/final.odb build/halibut/vars.sh flow/floorplan_check.tcl \
+    flow/scan_util.tcl
+	for stage in floorplan:$(abspath $(START_TREE))/build/halibut/floorplan.odb placed:$(abspath build/halibut/final.odb); do \
+	  bash -c ". build/halibut/vars.sh 2>/dev/null && CHECK_STAGE=$${stage%%:*} CHECK_ODB=$${stage#*:} \
 	    $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/floorplan_check.tcl"; \
 	done > $@.new 2>&1 || true
 	grep -E '^(PASS|FAIL)' $@.new
