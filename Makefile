@@ -225,8 +225,10 @@ doc/converter_layout.png: build/converter/final.png
 	convert $< -resize 480x -colors 64 $@
 
 # Everything that CI runs, in order; the first failure stops it
+# The top's floorplan is release 1.0's, which only a rebuild of that release
+# gives, so CI checks the partition's and make signoff the top's.
 CI_STEPS := tools test-cells test-checks ci-bench synth-converter synth-halibut place-converter lec-placed check-cells \
-    early-placed check-floorplan
+    early-placed check-floorplan-converter
 
 ci:
 	@done=0; for step in $(CI_STEPS); do \
