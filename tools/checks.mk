@@ -202,4 +202,6 @@ test-checks:
 	$(PYTHON_EXE) $(CASES)/antenna/make_case.py $(TESTS); \
 	$(call expect,antenna_good,pass,check-antenna: PASS,$(call antenna_case,antenna_good)) \
 	$(call expect,antenna_bad,fail,6 markers over a ratio of 220,$(call antenna_case,antenna_bad)) \
+	$(call expect,sums_good,pass,view.txt: OK,$(call compare_sums,$(CASES)/checksums/good.sha256,$(CASES)/checksums)) \
+	$(call expect,sums_bad,fail,view.txt: FAILED,$(call compare_sums,$(CASES)/checksums/bad.sha256,$(CASES)/checksums)) \
 	echo "test-checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]

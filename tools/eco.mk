@@ -7,6 +7,9 @@ START_TREE := $(START)/tree
 START_SUMS := runs/release-1.0.sha256
 ECO := build/halibut/eco
 
+# $(call compare_sums,LIST,FOLDER): every file of a checksum list, taken in FOLDER
+compare_sums = grep -v '^\#' $1 | (cd $2 && sha256sum --check --strict)
+
 # Release 1.0 from the repository's history
 # The whole tree of the release commit is built in a folder of its own, and
 # the routed layouts and views must match the committed checksums, or
@@ -20,13 +23,14 @@ $(START)/verified.txt: $(START)/inputs.sha256
 	git archive $(RELEASE_1_0) | tar -x -C $(START_TREE)
 	$(MAKE) --no-print-directory -C $(START_TREE) final-converter final-halibut abstract-halibut \
 	    > $(START)/build.log 2>&1 || { tail -30 $(START)/build.log; exit 1; }
-	grep -v '^#' $(START_SUMS) | (cd $(START_TREE) && sha256sum --check --strict) > $@.new \
+	$(call compare_sums,$(START_SUMS),$(START_TREE)) > $@.new \
 	    || { cat $@.new; echo "release 1.0 rebuilt differs from $(START_SUMS)"; exit 1; }
 	mv $@.new $@
 
 # The partition of release 1.1 is release 1.0's, bit for bit
 build/converter/release-1.0.txt: build/converter/final.odb build/converter/abstract/converter.lef $(START_SUMS)
-	grep -v '^#' $(START_SUMS) | grep ' build/converter/' | sha256sum --check --strict > $@.new \
+	grep ' build/converter/' $(START_SUMS) > $(@D)/release-1.0.sha256
+	$(call compare_sums,$(abspath $(@D)/release-1.0.sha256),.) > $@.new \
 	    || { cat $@.new; echo "the partition differs from release 1.0's"; exit 1; }
 	mv $@.new $@
 
