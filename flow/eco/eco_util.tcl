@@ -138,9 +138,12 @@ proc take_off_wires {nets} {
   return $count
 }
 
-proc net_pins {block} {
+proc net_pins {block {nets {}}} {
   set pins [dict create]
-  foreach net [$block getNets] {
+  if {$nets eq {}} {
+    set nets [$block getNets]
+  }
+  foreach net $nets {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
     }

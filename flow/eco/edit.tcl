@@ -18,6 +18,25 @@ foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [[$inst getMaster] getName]
 }
 
+set start_pins [net_pins $block]
+
+# The tree's wires are set aside on nets of their own while the netlist
+# changes. A clock net that the patch touches loses its wires, and one whose
+# sinks end as they were would then be routed anew and move the clock. An
+# unplaced diode keeps each such net from being swept as unused.
+set clock_wires [dict create]
+set keeper [[ord::get_db] findMaster sg13g2_antennanp]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    set holder [odb::dbNet_create $block eco_keep_[$net getId]]
+    [[odb::dbInst_create $block $keeper eco_keep_[$net getId]] findITerm A] connect $holder
+    set wire [$net getWire]
+    $wire detach
+    $wire attach $holder
+    dict set clock_wires [$net getName] $holder
+  }
+}
+
 global_route -start_incremental
 
 # Patch
@@ -31,6 +50,9 @@ set removed {}
 set resized {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[string match eco_keep_* $name]} {
+    continue
+  }
   if {![dict exists $start_cells $name]} {
     lappend added $name
   } elseif {[dict get $start_cells $name] ne [[$inst getMaster] getName]} {
@@ -102,6 +124,24 @@ foreach flop $new_flops {
   }
   utl::info FLW 995 "clock: [$flop getName] on [$best getName] ([sinks $best] sinks) of branch $branch"
 }
+
+# The clock nets whose sinks are those of the start take their wires back
+set restored [dict create]
+dict for {name holder} $clock_wires {
+  set net [$block findNet $name]
+  set wire [$holder getWire]
+  if {$net ne "NULL" && [dict get [net_pins $block $net] $name] eq [dict get $start_pins $name]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $wire detach
+    $wire attach $net
+    dict set restored $net 1
+  }
+  odb::dbInst_destroy [$block findInst [$holder getName]]
+  odb::dbNet_destroy $holder
+}
+utl::info FLW 987 "clock: [dict size $restored] of [dict size $clock_wires] clock nets keep their wires"
 write_db $out/clock.odb
 
 # Exceptions of the frozen check: the start's gates that the patch removed,
@@ -123,6 +163,9 @@ close $file
 place_new_cells $block $added
 write_db $out/placed.odb
 
+# Nets whose pins the ECO changed, which the repair may work on
+write_lines $out/changed_nets.txt [lsort [lmap net [changed_nets $block $start_pins] {$net getName}]]
+
 # Global route of the nets that changed
 # Nets on new cells and those that the scan and clock steps rewired lose
 # their old wires, so that both routers take them afresh.
@@ -137,7 +180,7 @@ foreach name $added {
     }
   }
 }
-set rewired [take_off_wires $touched]
+set rewired [take_off_wires [lmap net $touched {expr {[dict exists $restored $net] ? [continue] : $net}}]]
 utl::info FLW 998 "global route: old wires taken off $rewired rewired nets"
 global_route -end_incremental
 write_db $out/grt.odb

@@ -1,4 +1,5 @@
-# Repair of the ECO's nets on the global route: slew, capacitance and fanout
+# Repair of the ECO's nets on the global route: slew, capacitance, fanout,
+# setup and hold
 
 source [file join [file dirname [info script]] .. stage_report.tcl]
 source [file join [file dirname [info script]] .. place_util.tcl]
@@ -27,6 +28,9 @@ foreach name [split [string trim [read [open $::env(ECO_DIR)/added.txt]]] "\n"] 
 }
 set start_cells {}
 set changed_nets [dict create]
+foreach name [split [string trim [read [open $::env(ECO_DIR)/changed_nets.txt]]] "\n"] {
+  dict set changed_nets [$block findNet $name] 1
+}
 foreach inst [$block getInsts] {
   if {![dict exists $added [$inst getName]]} {
     $inst setDoNotTouch 1
@@ -46,7 +50,8 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
-utl::info FLW 988 "repair: [dict size $changed_nets] nets on the ECO's cells may change, [llength $held_nets] others are held"
+utl::info FLW 988 "repair: [dict size $changed_nets] nets that the ECO changed or reaches may change,\
+  [llength $held_nets] others are held"
 
 global_route -start_incremental
 estimate_parasitics -global_routing
@@ -59,6 +64,8 @@ foreach inst [$block getInsts] {
 # The clock tree and every start cell stay as they are, so the repairs
 # neither move cells nor touch the tree.
 repair_design
+repair_timing -setup -skip_last_gasp -skip_cell_moves -skip_placing_again
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_last_gasp -skip_cell_moves -skip_placing_again
 
 foreach inst $start_cells {
   $inst setDoNotTouch 0
