@@ -93,9 +93,10 @@ configuration in which ``PEAK`` has changed from 0 to 1, the tracker starts
 over as after a core reset: every beam returns to bypass and no beam is
 tracked, but the banks keep their contents. Each beam's next complete pass
 (quads 0 to 111 in sequence) therefore writes its new samples, and the
-maximum is taken from the following pass on. A quad accepted in the cycle
-of the change is not tracked. Switching ``PEAK`` off leaves the stored image,
-which the blend then follows, and switching it on again starts a new hold.
+maximum is taken from the following pass on. A quad taken from the beam
+port's queue in the cycle of the change is not tracked. Switching ``PEAK``
+off leaves the stored image, which the blend then follows, and switching it
+on again starts a new hold.
 
 As for the blend, the choice between the maximum, the blend and ``new`` is
 made for each word from the configuration that the core holds in the cycle
@@ -376,10 +377,10 @@ Verification
 
 Two self-checking testbenches compare every pixel with the reference model
 (``model/halibut_model_pkg.sv``). The top-level bench (``tb/halibut_tb.sv``)
-drives the beam port, the ring and the pixel port, and its nine runs cover
+drives the beam port, the ring and the pixel port, and its twelve runs cover
 whole frames, the sustained workload, each reset alone and in mid-traffic,
-configuration changes, persistence, a stalling pixel port, zoom and the
-partition boundaries. In the top the lowest partition is served first, so a
+configuration changes, persistence, a stalling pixel port, zoom, the
+partition boundaries and the maximum hold of release 1.1 (below). In the top the lowest partition is served first, so a
 partition's segment credits come back within a few cycles and its output
 queue never fills.
 
@@ -417,7 +418,29 @@ run             what it covers
 =============== ===========================================================
 
 The top-level bench signs off ``halibut``, with the partitions inside it as
-their RTL.
+their RTL. Its three runs of release 1.1 look at quads 29 to 38 of beams 60
+to 68, across the boundary of partitions 1 and 2, and check the model's
+stored values against values worked out from the rules as well as the
+frames:
+
+=============== ===========================================================
+run             what it covers
+=============== ===========================================================
+``peak``        ``PEAK`` switched on over a stored image brighter than every
+                new sample, so the hold must start from the next pass;
+                rising, falling and equal samples in all four lanes;
+                weights of 128 and above under ``PEAK`` (old 250, new 10
+                gives 250); ``PEAK`` off and on again; ``PEAK`` with
+                ``PERSIST`` clear and on bypassed beams
+``peak_switch`` eight commits that flip ``PEAK`` while a burst of quads of
+                one beam is in the pipeline. Each frame must match one of
+                the splits of the burst into modes that the rules allow,
+                so a word with lanes of two modes fails.
+``peak_reset``  ``REVISION`` and ``CONTROL`` read-back and ignored writes,
+                a ring reset 0 to 3 ring cycles after a commit that raises
+                or lowers ``PEAK``, and a core reset during a transfer that
+                carries it
+=============== ===========================================================
 
 Floorplan and clocking
 ----------------------
@@ -467,3 +490,47 @@ registers that drive it. The same lead pays for hold on the memory inputs,
 which binds at the slow corner (about 1.0 ns on ``A_DIN`` and ``A_BM``).
 A partition's read-back returns ``acc_rvalid`` 20 cycles after ``acc_valid``
 reaches its pins.
+
+Release 1.1
+-----------
+
+Release 1.1 is made on release 1.0's routed top, not by a new layout, so
+that the chip team keeps the floorplan, pins, placement and clock tree that
+it has integrated. The partitions are those of release 1.0, bit for bit.
+
+The ECO starts from release 1.0 rebuilt from its commit (d0aafcc) in a build
+folder of its own (``make release-1.0``). The rebuilt routed DEF, netlist,
+SPEF, layout database and timing views of both levels must match the
+checksum list of release 1.0 in the repository, or the ECO stops. The GDS
+files are not in that list, because their headers carry the time at which
+they were written. The ECO then takes these steps, each of which saves a
+database in ``build/halibut/eco``:
+
+========== ==================================================================
+stage      what it does
+========== ==================================================================
+patch      The 1.1 RTL is synthesized as 1.0 was. The layout tool compares
+           that netlist with the start register by register, copies in the
+           gates whose functions are new and removes those that drive
+           nothing any more. Every register of 1.0 keeps its name.
+scan       Each new flip-flop is a scan flip-flop and goes into a chain just
+           ahead of the nearest flip-flop of its own clock branch, so it is
+           never the last of a chain.
+clock      Each new flip-flop takes the nearest leaf of its neighbour's
+           branch (under the same clock gate) that still has room under the
+           cells' fanout limit of 8. No other tree cell or sink changes.
+placement  Fillers give way around the new cells, every start cell is
+           locked, and the detailed placer legalizes the new cells alone.
+           The changed nets lose their old wires and are routed globally.
+repair     Slew, capacitance and fanout are repaired on the nets of the new
+           cells only. The start's cells and all other nets are held.
+route      The flow's detailed route, fill and final views, as in 1.0.
+========== ==================================================================
+
+The top's sign-off compares the final layout with the 1.0 start and keeps
+ports, pins and their order, outline, placement and the clock tree. The
+start's gates that the patch removed and the five new flip-flops, which join
+the tree, are its only exceptions. They are generated by the patch into
+``signoff/halibut.frozen.toml``, and ``make release`` checks that the
+committed list equals the patch's. The equivalence check compares the final
+netlist with the synthesized 1.1 netlist.
