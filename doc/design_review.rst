@@ -139,7 +139,7 @@ it added the rows below.
      - both release runs of 1.1, with the ``frozen`` check passing
    * - A clean clone checks the rebuilt 1.0 start against the checksums of release 1.0, but they exist only in a build tree. A GDS header also carries the time at which it was written.
      - serious
-     - The checksums of release 1.0 are committed as a text list of the routed DEF, the netlist and the SPEF. The GDS is added only if it is shown to be reproducible. A mismatch stops the ECO.
+     - The checksums of release 1.0 are committed as a text list of the routed DEF, netlist, SPEF and database and the timing views of both levels. The GDS is left out, because two builds of the same commit gave GDS files that differ in the write time of their headers. A mismatch stops the ECO.
      - the ECO's first step in ``make release`` on a clean clone, which checks the start against the committed checksum list of release 1.0
    * - ``PEAK`` is decided below the weight table's branch, so with ``WEIGHT``\ 15 at 128 or more, old 250 and new 10 give 10. A new flip-flop without reset at the end of the ring chain leaves ``scan_out[20]`` unknown.
      - minor

@@ -8,9 +8,49 @@ top was laid out, timed and signed off with them. The ports are described in
 the interface description (*Halibut-DSC interface*) and the function in the
 specification (*Halibut-DSC specification*).
 
-Every measured figure here comes from run 09, which built both levels from a
-clean checkout and ran the sign-off on each, both at the release bars and as a
-whole run, and every check of our own.
+This is release 1.1. Its top is release 1.0's routed top with a functional
+ECO, and its partition is release 1.0's, bit for bit. Release 1.0's figures
+come from run 09, which built both levels from a clean checkout and ran the
+sign-off on each, at the release bars and as a whole run, with every check
+of our own. Run 10 did the same for release 1.1, and a figure that the ECO
+can move (timing, clocks, IR drop, cell counts and scan) is given from it.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the maximum hold of persistence (``CONTROL.PEAK``) and the
+``REVISION`` register, which reads 0x11 (1.0 reads 0 at 0x34). Software can
+read ``REVISION`` to tell the two apart. The ports, their timing budgets and
+the constraint files are those of 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - view of ``halibut``
+     - in release 1.1
+   * - LEF
+     - identical to 1.0's, byte for byte: outline, pins, their layers,
+       shapes and order, and the obstructions
+   * - GDS, routed database, DEF
+     - the ECO's: 330 cells added and 144 removed by the patch, about 70
+       repair buffers, new wires on the nets that these touch. Every other
+       cell of 1.0 stands where it stood, and the clock tree keeps its cells
+       and its wires but for the five leaves that gained a flip-flop.
+   * - netlist, SPEF
+     - the ECO's, as above
+   * - Liberty, three corners
+     - written again from the ECO's database, with the same arcs and new
+       figures
+   * - ``halibut_func.sdc``, ``halibut_shift.sdc``
+     - unchanged
+   * - scan
+     - chains 17 and 20 are longer by two and three flip-flops (table below)
+
+The views of ``converter`` are release 1.0's, and ``make release`` checks
+them against release 1.0's checksums before it signs anything off. The
+hand-off's ``SHA256SUMS`` of both releases are committed with the run records
+(``runs/release-1.0-handoff.sha256`` and ``runs/release-1.1-handoff.sha256``).
 Lengths and coordinates are in um and times in ns unless a unit is given.
 
 Outlines and placement
@@ -243,19 +283,20 @@ Scan
 ----
 
 Every flip-flop is a scan flip-flop and no chain mixes clocks. The chains were
-stitched in the layout (run 09):
+stitched in the layout of release 1.0, and the ECO of release 1.1 put its five
+new flip-flops into chains 17 and 20 (run 10):
 
 ========= ============ ====== =================================== ==================
 level     clock        chains ports                               flops a chain
 ========= ============ ====== =================================== ==================
 converter ``clk``      4      ``scan_in[3:0]``, ``scan_out[3:0]`` 580
 halibut   partitions   16     bits 0 to 15                        580
-halibut   ``clk``      4      bits 16 to 19                       989, 990, 990, 990
-halibut   ``ring_clk`` 1      bit 20                              888
+halibut   ``clk``      4      bits 16 to 19                       989, 992, 990, 990
+halibut   ``ring_clk`` 1      bit 20                              891
 ========= ============ ====== =================================== ==================
 
 At the top, chain ``c`` of partition ``p`` comes out on bit ``4p + c``. The
-longest chain takes 990 shift cycles, which is 39.6 us at 25 MHz. The chip
+longest chain takes 992 shift cycles, which is 39.7 us at 25 MHz. The chip
 must hold the test pins as follows:
 
 ========================= =============== ===============
