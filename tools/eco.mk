@@ -80,21 +80,22 @@ $(ECO)/target.v: $(ECO)/target.sum
 	mv $@.new $@
 
 # Patch, scan, clock, placement and global route, each saved as a database
-$(ECO)/grt.odb: $(ECO)/edit.sum $(ECO)/target.v build/halibut/vars.sh
+$(ECO)/grt.odb: $(ECO)/edit.sum $(ECO)/target.v build/halibut/vars.sh build/converter/abstract/converter.lef
 	rm -f $(ECO)/*.odb
 	$(ECO_ENV) ECO_START=$(abspath $(ECO_START_ODB)) ECO_TARGET=$(abspath $(ECO)/target.v) \
 	  ECO_NEW_FLOPS=$(abspath $(ECO)/new_flops.txt) ECO_PATCH_HOOK=$(abspath tools/eco_patch.tcl) \
 	  $(call ECO_PNR,flow/eco/edit.tcl)
 	grep -h -E '^\[INFO (ECO|FLW)-' $(ECO)/edit.log | tee $(ECO)/patch.txt
 
-$(ECO)/repaired.odb: $(ECO)/repair.sum $(ECO)/grt.odb
+$(ECO)/repaired.odb: $(ECO)/repair.sum $(ECO)/grt.odb build/converter/abstract/converter.lef
 	$(ECO_ENV) $(call ECO_PNR,flow/eco/repair.tcl)
 	grep -h -E '^\[INFO (RSZ|FLW)-' $(ECO)/repair.log | tee $(ECO)/repair.txt
 
 # Detailed route, fill and the final views by the flow's own steps, as in
 # release 1.0, with the constraints as release 1.0's layout wrote them out
 # behind its clock tree
-build/halibut/final.odb: $(ECO)/final.sum $(ECO)/repaired.odb build/converter/final.gds
+build/halibut/final.odb: $(ECO)/final.sum $(ECO)/repaired.odb build/converter/final.gds \
+    build/converter/abstract/converter.lef
 	rm -rf $(halibut_RESULTS)
 	mkdir -p $(halibut_RESULTS)
 	cp $(HALIBUT_NETLIST) $(halibut_RESULTS)/1_2_yosys.v
