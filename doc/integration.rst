@@ -180,16 +180,17 @@ level     rail worst static drop limit worst point
 ========= ==== ================= ===== ==================
 converter VDD  0.0953% (1.14 mV) 1%    (1627.16, 699.75)
 converter VSS  0.1111% (1.33 mV) 1%    (1627.16, 702.78)
-halibut   VDD  0.1554% (1.87 mV) 2%    (2621.04, 1126.44)
-halibut   VSS  0.1457% (1.75 mV) 2%    (2658.96, 963.90)
+halibut   VDD  0.1554% (1.87 mV) 2%    (2623.68, 1126.44)
+halibut   VSS  0.1458% (1.75 mV) 2%    (2650.04, 963.60)
 sum       VDD  0.251% (3.01 mV)  3%
 sum       VSS  0.257% (3.08 mV)  3%
 ========= ==== ================= ===== ==================
 
 Both analyses are static, with the power of each level's workload run at the
 typical corner: 50.62 mW in a partition, from the frames of the partition
-bench's workload, and 223.4 mW at the top, where each partition counts with
-the figure of its own run (run 09). The partition is fed ideally at its
+bench's workload, and 223.5 mW at the top, where each partition counts with
+the figure of its own run (run 09 for the partition, run 10 for the top,
+where the ECO moved the drop by less than 0.001 points). The partition is fed ideally at its
 TopMetal1 pins, the top at its feed points. The two levels' worst points lie
 in different places, so the sums overstate the drop that any one cell sees.
 Dynamic drop and electromigration were not checked.
@@ -205,7 +206,8 @@ are asynchronous. The constraints of both levels use 0.3 ns of setup and
 Our own clock report times the partition alone from its routed netlist and
 SPEF, and the top together with its four partitions, flat. It gives the
 arrival of the rising edge at the clock pins, counted from the clock port,
-with the tree propagated and no source latency (run 09):
+with the tree propagated and no source latency (run 09 for the partition,
+run 10 for the top):
 
 ========= ============ ====== =================== ============== ========
 level     clock        corner registers           port registers memories
@@ -213,16 +215,19 @@ level     clock        corner registers           port registers memories
 ========= ============ ====== =================== ============== ========
 converter ``clk``      slow   1.107, 1.202, 1.455 1.212, 0.102   0.548
 converter ``clk``      fast   0.470, 0.509, 0.612 0.513, 0.041   0.251
-halibut   ``clk``      slow   2.197, 2.375, 2.625 2.458, 0.150   1.681
-halibut   ``clk``      fast   0.950, 1.022, 1.122 1.056, 0.064   0.746
-halibut   ``ring_clk`` slow   1.550, 1.589, 1.615 1.594, 0.044
-halibut   ``ring_clk`` fast   0.675, 0.694, 0.706 0.698, 0.018
+halibut   ``clk``      slow   2.197, 2.375, 2.627 2.460, 0.153   1.681
+halibut   ``clk``      fast   0.950, 1.023, 1.122 1.056, 0.065   0.746
+halibut   ``ring_clk`` slow   1.550, 1.589, 1.634 1.594, 0.063
+halibut   ``ring_clk`` fast   0.675, 0.694, 0.716 0.698, 0.028
 ========= ============ ====== =================== ============== ========
 
 The partition has 2,320 registers, 316 of them port registers, and 4 memories.
-At the top ``clk`` reaches 13,239 registers, the partitions' included, of which
+At the top ``clk`` reaches 13,241 registers, the partitions' included, of which
 588 are the top's port registers, and 18 memories (16 banks and 2 row stores).
-``ring_clk`` reaches 888 registers, 297 of them port registers. The spread is
+``ring_clk`` reaches 891 registers, 298 of them port registers. The new
+flip-flop ``u_registers.g_field[0].value[2]`` sits directly on its clock
+gate's output, as the other bits of ``CONTROL`` do, and is the latest of the
+ring's port registers. The spread is
 the latest arrival less the earliest. The memories are clocked from an early
 branch, so they lead the registers. The report runs at the slow and fast
 corners only.
@@ -230,14 +235,15 @@ corners only.
 The sign-off's clock check covers the typical corner as well. It gives the
 mean arrival at the level's own registers, where each partition in the top
 stands as its Liberty model with its tree delay inside. In parentheses is the
-largest distance of a port register's arrival from that mean (run 09):
+largest distance of a port register's arrival from that mean (run 09 for the
+partition, run 10 for the top):
 
 ========= ============ ============= ============= =============
 level     clock        slow          typical       fast
 ========= ============ ============= ============= =============
 converter ``clk``      1.176 (0.058) 0.731 (0.031) 0.474 (0.020)
-halibut   ``clk``      2.502 (0.098) 1.555 (0.067) 1.021 (0.052)
-halibut   ``ring_clk`` 1.561 (0.025) 0.971 (0.016) 0.638 (0.014)
+halibut   ``clk``      2.503 (0.097) 1.556 (0.067) 1.022 (0.053)
+halibut   ``ring_clk`` 1.561 (0.051) 0.971 (0.032) 0.638 (0.025)
 ========= ============ ============= ============= =============
 
 The top's own registers are clocked about a partition's insertion delay after
@@ -454,6 +460,12 @@ handed-over files are copies.
      - synthesis reads ``dont_use.txt``, and the cell check runs
        ``check_cells.tcl`` against ``approved.txt`` and ``clock_cells.txt``
      - shared by both levels
+
+The top's sign-off also reads release 1.0's routed DEF of the top, rebuilt in
+``build/release-1.0``, as the start of its ``frozen`` check, and the cell check
+reads each database that the ECO saved (patch, scan, clock, placement, global
+route, repair and detailed route). The hand-off adds the ECO's patch and repair
+reports (``patch.txt``, ``repair.txt``) to the top's folder.
 
 No run here reads the top's LEF or its three Liberty views. They were written
 for the chip and no tool has used them yet. The resolved constraints of both
