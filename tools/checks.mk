@@ -204,4 +204,6 @@ test-checks:
 	$(call expect,antenna_bad,fail,6 markers over a ratio of 220,$(call antenna_case,antenna_bad)) \
 	$(call expect,sums_good,pass,view.txt: OK,$(call compare_sums,$(CASES)/checksums/good.sha256,$(CASES)/checksums)) \
 	$(call expect,sums_bad,fail,view.txt: FAILED,$(call compare_sums,$(CASES)/checksums/bad.sha256,$(CASES)/checksums)) \
+	$(call expect,frozen_good,pass,the committed exceptions are the patch,$(call compare_frozen,$(CASES)/frozen/patch.toml,$(CASES)/frozen/patch.toml)) \
+	$(call expect,frozen_stale,fail,FAIL.*differs,$(call compare_frozen,$(CASES)/frozen/stale.toml,$(CASES)/frozen/patch.toml)) \
 	echo "test-checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]

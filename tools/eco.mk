@@ -7,6 +7,11 @@ START_TREE := $(START)/tree
 START_SUMS := runs/release-1.0.sha256
 ECO := build/halibut/eco
 
+# $(call compare_frozen,COMMITTED,PATCH): the committed exceptions of the
+# frozen check against those that the patch gives
+compare_frozen = (diff -u $1 $2 && echo "check-frozen-list: the committed exceptions are the patch's" \
+  || { echo "check-frozen-list: FAIL, $1 differs from the patch's $2"; exit 1; })
+
 # $(call compare_sums,LIST,FOLDER): every file of a checksum list, taken in FOLDER
 compare_sums = grep -v '^\#' $1 | (cd $2 && sha256sum --check --strict)
 
