@@ -213,9 +213,7 @@ handoff: build/converter/abstract/converter.lef build/halibut/abstract/halibut.l
 # ECO's patch gives
 .PHONY: check-frozen-list
 check-frozen-list: build/halibut/final.odb
-	@diff -u signoff/halibut.frozen.toml $(ECO)/frozen.toml \
-	    && echo "check-frozen-list: the committed exceptions are the patch's" \
-	    || { echo "check-frozen-list: FAIL, signoff/halibut.frozen.toml differs from the patch's $(ECO)/frozen.toml"; exit 1; }
+	@$(call compare_frozen,signoff/halibut.frozen.toml,$(ECO)/frozen.toml)
 
 # The README's pictures, made from the routed levels' pictures
 doc/halibut_layout.png: build/halibut/final.png
