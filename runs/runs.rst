@@ -154,3 +154,21 @@ Each run's record is the file named in the first column.
      - 0
      - 0 (DRC)
      - 445,134
+   * - ``10-release-1.1``
+     - halibut
+     - ECO, flow's final report
+     - +2.238
+     - 0
+     - +0.097
+     - 0
+     - 0 (router)
+     - 447,685
+   * - ``10-release-1.1``
+     - halibut
+     - whole sign-off, PASS
+     - +1.440
+     - 0
+     - +0.098
+     - 0
+     - 0 (DRC)
+     - 447,685
