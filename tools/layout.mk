@@ -37,12 +37,21 @@ PLACE_SCRIPTS := flow/scan_stitch.tcl flow/scan_util.tcl flow/place_report.tcl f
 converter_FLOORPLAN_INPUTS = $(CONVERTER_NETLIST) $(CONVERTER_SDC) flow/converter/config.mk \
   $(FLOORPLAN_SCRIPTS) $(addprefix flow/converter/,size.tcl pins.tcl macros.tcl pdn.tcl)
 converter_PLACE_INPUTS = build/converter/floorplan.sum $(PLACE_SCRIPTS) flow/converter/regions.tcl
+halibut_FLOORPLAN_INPUTS = $(HALIBUT_NETLIST) $(HALIBUT_SDC) flow/halibut/config.mk \
+  $(FLOORPLAN_SCRIPTS) $(addprefix flow/halibut/,size.tcl geometry.tcl pins.tcl macros.tcl pdn.tcl sources.tcl) \
+  build/converter/abstract.sum
+halibut_PLACE_INPUTS = build/halibut/floorplan.sum $(PLACE_SCRIPTS) flow/halibut/regions.tcl
 CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/early_clock.tcl flow/place_util.tcl flow/stage_report.tcl
 converter_CTS_INPUTS = build/converter/place.sum $(CTS_SCRIPTS)
+halibut_CTS_INPUTS = build/halibut/place.sum $(CTS_SCRIPTS)
 converter_CTS_SETTINGS = $(LAYPNR_CTS_ARGS)
+halibut_CTS_SETTINGS = $(LAYPNR_CTS_ARGS)
 converter_GRT_INPUTS = build/converter/cts.sum flow/post_grt.tcl
+halibut_GRT_INPUTS = build/halibut/cts.sum flow/post_grt.tcl flow/halibut/antennas.tcl flow/place_util.tcl
 converter_ROUTE_INPUTS = build/converter/grt.sum
+halibut_ROUTE_INPUTS = build/halibut/grt.sum
 converter_FINAL_INPUTS = build/converter/route.sum flow/post_final.tcl
+halibut_FINAL_INPUTS = build/halibut/route.sum flow/post_final.tcl build/converter/final.gds
 
 converter_NETLIST = $(CONVERTER_NETLIST)
 converter_SDC = $(CONVERTER_SDC)
@@ -200,8 +209,7 @@ router_markers = router markers $$(grep -h 'Number of violations' $($(1)_WORK)/l
   | tail -1 | awk '{sub(/\.$$/, "", $$NF); print $$NF}'),
 
 $(eval $(call level_rules,converter))
-# The top of release 1.1 is release 1.0's routed top with a functional ECO,
-# whose rules are in tools/eco.mk.
+$(eval $(call level_rules,halibut))
 
 # Timing views and abstracts of a level, one session per corner
 # The partition's serve the top's layout, the top's go to the chip.
@@ -224,6 +232,14 @@ endef
 $(eval $(call view_rules,converter,$(CONVERTER_SDC)))
 $(eval $(call view_rules,halibut,$(HALIBUT_SDC)))
 
+build/halibut/floorplan.odb: build/converter/abstract/converter.lef
+
+# The top's supply feed points, as the pdn step chose them
+build/halibut/power_sources.toml: build/halibut/floorplan.odb
+	cp $(halibut_REPORTS)/power_sources.toml $@
+
+floorplan-halibut: build/halibut/power_sources.toml
+
 # Stamps that read other stamps come after them
 build/converter/place.sum: build/converter/floorplan.sum
 build/converter/cts.sum: build/converter/place.sum
@@ -232,6 +248,12 @@ build/converter/route.sum: build/converter/grt.sum
 build/converter/final.sum: build/converter/route.sum
 build/converter/abstract.sum: build/converter/final.sum
 build/halibut/abstract.sum: build/halibut/final.sum
+build/halibut/floorplan.sum: build/converter/abstract.sum
+build/halibut/place.sum: build/halibut/floorplan.sum
+build/halibut/cts.sum: build/halibut/place.sum
+build/halibut/grt.sum: build/halibut/cts.sum
+build/halibut/route.sum: build/halibut/grt.sum
+build/halibut/final.sum: build/halibut/route.sum build/converter/final.odb
 
 # The floorplan check must fail on a floorplan with known faults, and on
 # exactly those
@@ -253,6 +275,7 @@ abstract-converter: build/converter/abstract/converter.lef
 abstract-halibut: build/halibut/abstract/halibut.lef
 check-floorplan: check-floorplan-converter check-floorplan-halibut
 check-floorplan-converter: build/converter/check.log
+check-floorplan-halibut: build/halibut/check.log
 test-floorplan-check: build/converter/check_test.log
-pictures: build/converter/placed.png
+pictures: build/converter/placed.png build/halibut/placed.png
 layout: build/converter/final.png build/halibut/final.png
