@@ -5,7 +5,12 @@ SIM ?= poppy
 PYTHON_EXE ?= python3
 PNR ?= laypnr
 
-CHECKS := build/checks
+# The top's build folder: build/halibut holds release 1.0's top and
+# build/halibut_1_1 release 1.1's, with the same design name. Each top's
+# checks write to a folder of their own.
+CHECK_TOP ?= halibut
+CHECKS ?= build/checks
+XPROP_DESIGN ?= designs/halibut.json
 CHECK_THREADS := 2
 
 # Tool command lines
@@ -37,17 +42,17 @@ repaired_layout = $(call latest_layout,$1,final routed cts,6_final 5_route 4_cts
 routed_layout = $(call latest_layout,$1,final routed,6_final 5_route)
 
 SCAN_CONVERTER_DB ?= $(call placed_layout,converter)
-SCAN_HALIBUT_DB ?= $(call placed_layout,halibut)
+SCAN_HALIBUT_DB ?= $(call placed_layout,$(CHECK_TOP))
 HOLD_CONVERTER_DB ?= $(call repaired_layout,converter)
-HOLD_HALIBUT_DB ?= $(call repaired_layout,halibut)
+HOLD_HALIBUT_DB ?= $(call repaired_layout,$(CHECK_TOP))
 FLAT_CONVERTER_DB ?= $(call routed_layout,converter)
-FLAT_HALIBUT_DB ?= $(call routed_layout,halibut)
+FLAT_HALIBUT_DB ?= $(call routed_layout,$(CHECK_TOP))
 FLAT_CONVERTER_SPEF ?= $(firstword $(wildcard build/converter/final.spef \
     build/converter/flow/results/ihp-sg13g2/converter/base/6_final.spef))
-FLAT_HALIBUT_SPEF ?= $(firstword $(wildcard build/halibut/final.spef \
-    build/halibut/flow/results/ihp-sg13g2/halibut/base/6_final.spef))
-TM2_LAYOUT ?= $(firstword $(wildcard build/halibut/final.gds build/halibut/flow/results/ihp-sg13g2/halibut/base/6_final.gds \
-    build/halibut/final.def build/halibut/routed.def build/halibut/cts.def build/halibut/placed.def))
+FLAT_HALIBUT_SPEF ?= $(firstword $(wildcard build/$(CHECK_TOP)/final.spef \
+    build/$(CHECK_TOP)/flow/results/ihp-sg13g2/halibut/base/6_final.spef))
+TM2_LAYOUT ?= $(firstword $(wildcard build/$(CHECK_TOP)/final.gds build/$(CHECK_TOP)/flow/results/ihp-sg13g2/halibut/base/6_final.gds \
+    build/$(CHECK_TOP)/final.def build/$(CHECK_TOP)/routed.def build/$(CHECK_TOP)/cts.def build/$(CHECK_TOP)/placed.def))
 TM2_LEFS ?= $(CHECK_TECH_LEFS) $(CHECK_SRAM)/lef/$(CHECK_STORE).lef build/converter/abstract/converter.lef
 
 # A layout database written out as Verilog
@@ -71,19 +76,19 @@ check-scan:
 	    --simulate "$(SCAN_SIMULATE)" --work $(CHECKS)/scan/run
 
 check-xprop:
-	@tclsh scripts/checks/xprop.tcl -simulate "$(XPROP_SIMULATE)" -work $(CHECKS)/xprop
+	@tclsh scripts/checks/xprop.tcl -simulate "$(XPROP_SIMULATE)" -work $(CHECKS)/xprop -design $(XPROP_DESIGN)
 
 # Hold repair runs with the tree, so a placed database has nothing to judge
 check-hold-area:
 	@mkdir -p $(CHECKS); failed=0; \
-	for level in converter:$(HOLD_CONVERTER_DB) halibut:$(HOLD_HALIBUT_DB); do \
-	    name=$${level%%:*}; layout=$${level#*:}; \
+	for level in converter:converter:$(HOLD_CONVERTER_DB) halibut:$(CHECK_TOP):$(HOLD_HALIBUT_DB); do \
+	    name=$${level%%:*}; folder=$${level#*:}; folder=$${folder%%:*}; layout=$${level##*:}; \
 	    if [ -z "$$layout" ]; then \
 	        echo "check-hold-area: FAIL, no database of $$name after hold repair"; failed=1; continue; \
 	    fi; \
 	    echo "hold buffers in $$layout"; \
 	    status=0; HOLD_LAYOUT=$$layout HOLD_LEFS="$(CHECK_TECH_LEFS)" \
-	        HOLD_NETLIST=$$(ls build/$$name/synth/$$name.v 2> /dev/null || true) \
+	        HOLD_NETLIST=$$(ls build/$$folder/synth/$$name.v 2> /dev/null || true) \
 	        $(CHECK_PNR) scripts/checks/hold_area.tcl > $(CHECKS)/hold_$$name.log 2>&1 || status=$$?; \
 	    grep -q '^design ' $(CHECKS)/hold_$$name.log || tail -20 $(CHECKS)/hold_$$name.log; \
 	    sed -n '/^design /,$$p' $(CHECKS)/hold_$$name.log; \
@@ -146,7 +151,7 @@ check-clocks:
 
 # Antennas across the partitions' edges, which the sign-off's check cannot see
 # inside an abstract, by a stricter copy of the kit's deck on the top's whole GDS
-ANTENNA_GDS ?= build/halibut/final.gds
+ANTENNA_GDS ?= build/$(CHECK_TOP)/final.gds
 
 check-antenna:
 	@echo "antenna ratios of $(ANTENNA_GDS)"
