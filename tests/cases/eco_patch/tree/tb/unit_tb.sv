@@ -1,0 +1,1 @@
+// A bench stand-in for the design description case of make test-checks
