@@ -25,6 +25,17 @@ ECO_START_ODB := build/halibut/final.odb
 compare_frozen = (diff -u $1 $2 && echo "check-frozen-list: the committed exceptions are the patch's" \
   || { echo "check-frozen-list: FAIL, $1 differs from the patch's $2"; exit 1; })
 
+# $(call apply_patches,FOLDER,PATCHES): each patch in turn on FOLDER, and none
+# may fail or need an offset or fuzz
+apply_patches = (for patch in $2; do \
+    status=0; \
+    (cd $1 && patch -p1 -F0 -N --batch --no-backup-if-mismatch -i $(CURDIR)/$$patch) > $1.patch.log 2>&1 || status=1; \
+    sed "s|^|$$patch: |" $1.patch.log; \
+    if [ $$status -ne 0 ] || grep -q -i -E 'offset|fuzz|fail|reject|reversed|ignor' $1.patch.log; then \
+        echo "$$patch does not apply cleanly"; exit 1; \
+    fi; \
+done)
+
 # $(call compare_sums,LIST,FOLDER): every file of a checksum list, taken in FOLDER
 compare_sums = grep -v '^\#' $1 | (cd $2 && sha256sum --check --strict)
 
@@ -48,15 +59,7 @@ $(ECO_TOP)/src.txt: $(ECO_TOP)/src.sha256
 	@rm -rf $(ECO_SRC) $(ECO_SRC).new $@
 	@mkdir -p $(ECO_SRC).new
 	@cp -r $(ECO_COPIED) $(ECO_SRC).new/
-	@for patch in $(ECO_PATCHES); do \
-	    status=0; \
-	    (cd $(ECO_SRC).new && patch -p1 -F0 -N --batch --no-backup-if-mismatch -i $(CURDIR)/$$patch) \
-	        > $(ECO_TOP)/patch.log 2>&1 || status=1; \
-	    sed "s|^|$$patch: |" $(ECO_TOP)/patch.log; \
-	    if [ $$status -ne 0 ] || grep -q -i -E 'offset|fuzz|fail|reject|reversed|ignor' $(ECO_TOP)/patch.log; then \
-	        echo "$$patch does not apply cleanly to release 1.0's sources"; exit 1; \
-	    fi; \
-	done
+	@$(call apply_patches,$(ECO_SRC).new,$(ECO_PATCHES))
 	@$(call compare_sums,$(ECO_SOURCE_SUMS),$(ECO_SRC).new) > $@.new \
 	    || { grep -v ': OK$$' $@.new; echo "the patched sources differ from $(ECO_SOURCE_SUMS)"; exit 1; }
 	@listed=$$(grep -c -v '^#' $(ECO_SOURCE_SUMS)); held=$$(cd $(ECO_SRC).new && find . -type f | wc -l); \
