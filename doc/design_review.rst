@@ -135,7 +135,7 @@ it added the rows below.
      - the top-level bench's maximum-hold runs, switched on over stored values above every new sample, then switched off and on again
    * - One sign-off configuration serves both 1.0 and 1.1. The 1.1 netlist as ``files.synth`` breaks the equivalence of 1.0, and an ECO that writes the top's final database overwrites its own frozen start.
      - serious
-     - The ECO is built in a folder of its own, from a 1.0 start kept in another. The top's 1.1 sign-off names the 1.1 synthesized netlist and the 1.0 start. The RTL in the tree is that of 1.1, and 1.0 is rebuilt from its commit (d0aafcc).
+     - The ECO is built in a folder of its own, from a 1.0 start kept in another. The top's 1.1 sign-off names the 1.1 synthesized netlist and the 1.0 start. The RTL in the tree was that of 1.1, and 1.0 was rebuilt from its commit (d0aafcc); the next table's first row replaces that part.
      - both release runs of 1.1, with the ``frozen`` check passing
    * - A clean clone checks the rebuilt 1.0 start against the checksums of release 1.0, but they exist only in a build tree. A GDS header also carries the time at which it was written.
      - serious
@@ -145,3 +145,26 @@ it added the rows below.
      - minor
      - ``PEAK`` is decided ahead of the weight branch, and no chain ends in a new flip-flop without reset.
      - the bench run with ``WEIGHT`` = 0x80 under ``PEAK``, and ``make check-scan``
+
+A review of release 1.1 as signed off in run 10 added the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - A chip team receives release 1.1 as an export without history. The RTL in the tree is that of 1.1, and release 1.0's routed top, the ECO's start, can only be rebuilt from a commit of the repository's history. The requirements keep the frozen design's RTL and scripts in place and the change as a patch in ``eco/`` applied to a copy, with a sign-off configuration of its own.
+     - serious
+     - Release 1.0's sources and scripts are back in place, and make builds release 1.0's top from the checkout. Release 1.1's change of the RTL, model, testbench and design description is a set of patches in ``eco/``, which make applies to a copy. The ECO runs on release 1.0's top into a folder of its own, under ``signoff/halibut_1_1.toml`` with the same limits, ``[frozen]`` and goals of its own.
+     - run 11, ``make release`` on an export of the repository without history, giving run 10's final DEF, netlist and SPEF
+   * - The building table says that ``make final-halibut`` builds the top of release 1.1 by the ECO.
+     - minor
+     - Each target that builds a top names its release: ``final-halibut-1.0`` and ``final-halibut-1.1``, with ``final-halibut`` kept as release 1.0's.
+     - the README's building table
+   * - The ECO's ``a221oi_1`` on the top's worst functional setup path takes 1.33 ns into 57 fF.
+     - minor
+     - None in this release, which must reproduce run 10. It stays listed in the README as a candidate for the next change of the top.
+     - run 10's and run 11's sign-off timing

@@ -14,6 +14,25 @@ come from run 09, which built both levels from a clean checkout and ran the
 sign-off on each, at the release bars and as a whole run, with every check
 of our own. Run 10 did the same for release 1.1, and a figure that the ECO
 can move (timing, clocks, IR drop, cell counts and scan) is given from it.
+Run 11 rebuilt both releases from an export of the repository without its
+history and gave the same layouts and views.
+
+How the two releases are built
+------------------------------
+
+The repository holds release 1.0's sources and scripts in place, and make
+builds release 1.0's partition and top from them (``make final-converter
+final-halibut-1.0``) and checks them against ``runs/release-1.0.sha256``
+(``make check-release-1.0``). Release 1.1's change of the RTL, reference
+model, top-level testbench and design description is in ``eco/`` as
+patches, which make applies to a copy in ``build/halibut_1_1/src``. The ECO
+(``make final-halibut-1.1``) synthesizes that copy, starts from release
+1.0's routed top and writes ``build/halibut_1_1`` alone; ``make
+check-release-1.1`` compares its netlists, layouts and views with run 10's
+(``runs/release-1.1.sha256``). Release 1.0's top is signed off under
+``signoff/halibut.toml`` and release 1.1's under
+``signoff/halibut_1_1.toml``, with the same limits; ``make handoff`` writes
+release 1.1's views.
 
 Release 1.1
 -----------
@@ -461,9 +480,9 @@ handed-over files are copies.
        ``check_cells.tcl`` against ``approved.txt`` and ``clock_cells.txt``
      - shared by both levels
 
-The top's sign-off also reads release 1.0's routed DEF of the top, rebuilt in
-``build/release-1.0``, as the start of its ``frozen`` check, and the cell check
-reads each database that the ECO saved (patch, scan, clock, placement, global
+Release 1.1's sign-off of the top also reads release 1.0's routed DEF of the
+top, as make builds it in ``build/halibut``, as the start of its ``frozen``
+check, and the cell check reads each database that the ECO saved (patch, scan, clock, placement, global
 route, repair and detailed route). The hand-off adds the ECO's patch and repair
 reports (``patch.txt``, ``repair.txt``) to the top's folder.
 

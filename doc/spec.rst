@@ -12,10 +12,12 @@ pixel per cycle. The core clock is 100 MHz. Ports and registers are listed in
 the interface description (*Halibut-DSC interface*); this document says what
 the design computes and when.
 
-Release 1.0 is built from commit d0aafcc. Release 1.1 adds the maximum hold
-of persistence and a revision register to the top level alone, as a
-functional ECO of release 1.0's routed top (see *Release 1.1* below). The
-partitions are those of release 1.0, bit for bit. A later change to the RTL
+Release 1.0 is built from commit d0aafcc, and its sources are the ones in
+place in the repository. Release 1.1 adds the maximum hold of persistence
+and a revision register to the top level alone, as a functional ECO of
+release 1.0's routed top, with its change of the sources held as patches
+(see *Release 1.1* below). The partitions are those of release 1.0, bit for
+bit. A later change to the RTL
 needs a reason from a report, a review or a failing test.
 
 Normal operation
@@ -377,7 +379,9 @@ Verification
 
 Two self-checking testbenches compare every pixel with the reference model
 (``model/halibut_model_pkg.sv``). The top-level bench (``tb/halibut_tb.sv``)
-drives the beam port, the ring and the pixel port, and its twelve runs cover
+drives the beam port, the ring and the pixel port. Release 1.0's bench has
+nine runs, and release 1.1's, made by the patches in ``eco/``, twelve; they
+cover
 whole frames, the sustained workload, each reset alone and in mid-traffic,
 configuration changes, persistence, a stalling pixel port, zoom, the
 partition boundaries and the maximum hold of release 1.1 (below). In the top the lowest partition is served first, so a
@@ -418,7 +422,9 @@ run             what it covers
 =============== ===========================================================
 
 The top-level bench signs off ``halibut``, with the partitions inside it as
-their RTL. Its three runs of release 1.1 look at quads 29 to 38 of beams 60
+their RTL: release 1.0's nine runs under ``signoff/halibut.toml`` and release
+1.1's twelve under ``signoff/halibut_1_1.toml``. Its three runs of release
+1.1 look at quads 29 to 38 of beams 60
 to 68, across the boundary of partitions 1 and 2, and check the model's
 stored values against values worked out from the rules as well as the
 frames:
@@ -498,13 +504,43 @@ Release 1.1 is made on release 1.0's routed top, not by a new layout, so
 that the chip team keeps the floorplan, pins, placement and clock tree that
 it has integrated. The partitions are those of release 1.0, bit for bit.
 
-The ECO starts from release 1.0 rebuilt from its commit (d0aafcc) in a build
-folder of its own (``make release-1.0``). The rebuilt routed DEF, netlist,
-SPEF, layout database and timing views of both levels must match the
-checksum list of release 1.0 in the repository, or the ECO stops. The GDS
-files are not in that list, because their headers carry the time at which
-they were written. The ECO then takes these steps, each of which saves a
-database in ``build/halibut/eco``:
+The repository keeps release 1.0 in place and release 1.1 as a change of
+it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - item
+     - holds
+   * - ``rtl/``, ``model/``, ``tb/``, ``constraints/``, both levels' layout
+       scripts in ``flow/``, ``designs/``, the layout's make include,
+       ``signoff/halibut.toml``
+     - release 1.0, as at its commit (d0aafcc): make builds release 1.0's
+       partition and routed top from them, in ``build/converter`` and
+       ``build/halibut``
+   * - ``eco/``
+     - release 1.1's change of the RTL, the reference model, the top-level
+       testbench and the design description, as patches for ``patch -p1``,
+       and the checksums of the patched sources
+   * - ``flow/eco/``, the ECO's make include
+     - the ECO's stages, which start from release 1.0's routed top and write
+       to ``build/halibut_1_1`` alone
+   * - ``signoff/halibut_1_1.toml``
+     - release 1.1's top: the same limits file, ``[frozen]`` against release
+       1.0's top, and the ECO's own goals
+
+Release 1.0's routed DEF, netlist, SPEF, layout database and timing views of
+both levels, as make builds them, must match the checksum list of release
+1.0 in the repository, or the ECO stops. The GDS files are not in that list,
+because their headers carry the time at which they were written. Make copies
+release 1.0's RTL, model, testbench and design description to
+``build/halibut_1_1/src`` and applies the patches there. A patch that fails,
+or that applies only with an offset or fuzz, stops make, and the patched
+copy must then hold exactly the files of the checksum list in ``eco/``,
+which are release 1.1's sources. Release 1.1's synthesis, benches and design
+description read that copy. The ECO then takes these steps, each of which
+saves a database in ``build/halibut_1_1/eco``:
 
 ========== ==================================================================
 stage      what it does
@@ -527,10 +563,20 @@ repair     Slew, capacitance and fanout are repaired on the nets of the new
 route      The flow's detailed route, fill and final views, as in 1.0.
 ========== ==================================================================
 
-The top's sign-off compares the final layout with the 1.0 start and keeps
-ports, pins and their order, outline, placement and the clock tree. The
+Release 1.1's top is signed off under a configuration of its own,
+``signoff/halibut_1_1.toml``, with the top's limits file unchanged. Its
+``frozen`` check compares the final layout with release 1.0's routed top and
+keeps ports, pins and their order, outline, placement and the clock tree. The
 start's gates that the patch removed and the five new flip-flops, which join
 the tree, are its only exceptions. They are generated by the patch into
-``signoff/halibut.frozen.toml``, and ``make release`` checks that the
+``signoff/halibut_1_1.frozen.toml``, and ``make release`` checks that the
 committed list equals the patch's. The equivalence check compares the final
-netlist with the synthesized 1.1 netlist.
+netlist with the synthesized 1.1 netlist. The ECO's own goals bound its size
+from the plan of the change (five flip-flops, the choice of the larger
+sample on the 32 result bits of the four lanes, a clear term on each of the
+128 bypass-end flags and the read multiplexer's ``REVISION`` entry, about 250
+cells): at most 500 cells added, 250 removed and 1,500 nets rerouted, and no
+cell of release 1.0 resized or moved. The top's hold may fall at most 1 ps
+below release 1.0's +0.0979 ns, since the ECO's new wires may couple to the
+clock tree's trunk. Release 1.0's top keeps its own configuration,
+``signoff/halibut.toml``, and both tops are signed off in every whole run.

@@ -172,3 +172,30 @@ Each run's record is the file named in the first column.
      - 0
      - 0 (DRC)
      - 447,685
+   * - ``11-release-1.1-eco-form``
+     - converter
+     - release sign-off, PASS
+     - +1.170
+     - 0
+     - +0.053
+     - 0
+     - 0 (DRC)
+     - 338,676
+   * - ``11-release-1.1-eco-form``
+     - halibut (1.0)
+     - whole sign-off, PASS
+     - +1.480
+     - 0
+     - +0.098
+     - 0
+     - 0 (DRC)
+     - 445,134
+   * - ``11-release-1.1-eco-form``
+     - halibut (1.1)
+     - release sign-off, PASS
+     - +1.440
+     - 0
+     - +0.098
+     - 0
+     - 0 (DRC)
+     - 447,685
