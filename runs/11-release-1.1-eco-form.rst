@@ -173,9 +173,16 @@ clean clone of cba9142 in 13 minutes (24 cases of ``make test-checks``). Its
 bench, coverage and mutants checks of ``halibut_1_1`` ran on the patched
 copy (26 of 30 mutants, 100% and 99.7%).
 
-The commit after cba9142 changes only documentation and ``runs/``, and
-removes two scripts of ``flow/eco/`` (``route.tcl``, ``timing.tcl``) that no
-rule ran; no built file reads any of them.
+The commit after cba9142, 620d83a, changes only documentation and
+``runs/``, and removes two scripts of ``flow/eco/`` (``route.tcl``,
+``timing.tcl``) that no rule ran. Since the sign-off reads the specification
+that the design description names, an export of 620d83a ran ``make release``
+again in the same way (78 minutes): the same 25 checksums matched, the same
+five SIGNOFF PASS lines, every check of our own passed on both tops, and the
+hand-off differed from ``runs/release-1.1-handoff.sha256`` in the same three
+files alone (the GDS files only in their time fields). CI passed its 13 steps
+on a clean clone of 620d83a in 14 minutes, with that run beside it. The
+commit that records this changes only documentation and ``runs/``.
 
 Not run
 -------
