@@ -1,13 +1,9 @@
 # Halibut-DSC build: cell list, synthesis, equivalence and the CI checks
 #
 # The tool commands and the recipes that call them are in tools/tools.mk, the
-# layout stages in tools/layout.mk, release 1.1's ECO in tools/eco.mk and the
-# checks of our own in tools/checks.mk.
-#
-# Release 1.0's sources and scripts are the ones in place: the ordinary rules
-# build its partition and top. Release 1.1 changes the top alone, by an ECO on
-# release 1.0's routed top, with its change of the sources as patches in eco/
-# that make applies to a copy (build/halibut_1_1/src).
+# layout stages in tools/layout.mk and the checks of our own in tools/checks.mk.
+# The sources in place are release 2.0's. An earlier release is rebuilt from an
+# export of its own commit (README, Releases).
 
 SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
@@ -48,7 +44,6 @@ HALIBUT_SDC := constraints/halibut_func.sdc
 
 include tools/tools.mk
 -include tools/layout.mk
--include tools/eco.mk
 -include tools/checks.mk
 
 CONVERTER_PLACED_ODB ?= build/converter/placed.odb
@@ -58,8 +53,7 @@ CONVERTER_PLACED_DEF ?= build/converter/placed.def
     handoff release
 
 help:
-	@echo "release 1.0: cells synth-converter synth-halibut lec-converter lec-halibut final-converter final-halibut-1.0 abstract-halibut-1.0 check-release-1.0"
-	@echo "release 1.1: sources-halibut-1.1 synth-halibut-1.1 final-halibut-1.1 abstract-halibut-1.1 check-release-1.1 check-frozen-list"
+	@echo "build: cells synth-converter synth-halibut lec-converter lec-halibut final-converter abstract-converter final-halibut abstract-halibut"
 	@echo "checks: check-cells early ci-bench test-cells test-checks ci own-checks signoff-whole signoff-release signoff release handoff"
 
 # Approved cells
@@ -85,8 +79,7 @@ lec-halibut: build/halibut/synth/lec/verdict.txt
 
 # Cell check of every netlist and layout built so far
 CHECK_CELLS_FILES = $(wildcard $(CONVERTER_SYNTH)/converter.v $(HALIBUT_SYNTH)/halibut.v \
-    build/converter/*.def build/converter/*.odb build/halibut/*.def build/halibut/*.odb \
-    $(ECO_NETLIST) $(ECO_TOP)/*.def $(ECO_TOP)/*.odb $(ECO)/*.odb)
+    build/converter/*.def build/converter/*.odb build/halibut/*.def build/halibut/*.odb)
 
 check-cells: $(CELLS)/approved.txt
 	@tclsh scripts/check_cells.tcl -list $(CELLS)/approved.txt -clock $(CELLS)/clock_cells.txt \
@@ -122,11 +115,10 @@ early: $(EARLY_CONVERTER) $(EARLY_HALIBUT)
 	$(SIGNOFF) run signoff/converter.toml --early $(EARLY_CONVERTER) -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/halibut.toml --early $(EARLY_HALIBUT) -j $(SIGNOFF_CORES)
 
-# Design description, testbench, coverage and mutants on the RTL: the partition,
-# release 1.0's top and release 1.1's top (the patched copy), side by side
-CI_BENCH_CONFIGS := converter halibut halibut_1_1
+# Design description, testbench, coverage and mutants on the RTL of both levels, side by side
+CI_BENCH_CONFIGS := converter halibut
 
-ci-bench: $(ECO_DESIGN)
+ci-bench:
 	mkdir -p build/signoff
 	@pids=""; for config in $(CI_BENCH_CONFIGS); do \
 	    $(SIGNOFF) run signoff/$$config.toml --only lock,design,bench,coverage,mutants --out build/signoff/$$config.bench \
@@ -138,12 +130,11 @@ ci-bench: $(ECO_DESIGN)
 # Every level from the committed files to GDS, then the whole sign-off and our own checks
 # Each step runs even when one before it fails, and the target fails at the end.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv. A top's run
-# reads the partition's verdict, so the partition goes first; the two tops then
-# run side by side, or one after the other when they write the record.
+# reads the partition's verdict, so the partition goes first.
 SIGNOFF_WHOLE_CORES := 8
 SIGNOFF_TOP_CORES := 7
 SIGNOFF_FLAGS ?=
-BUILT := final-converter final-halibut-1.0 abstract-halibut-1.0 final-halibut-1.1 abstract-halibut-1.1
+BUILT := final-converter final-halibut abstract-halibut
 
 # $(call signoff_levels,FOLDER SUFFIX,FLAGS,TOP CONFIGURATIONS)
 define signoff_levels
@@ -159,77 +150,40 @@ for config in $3; do cat build/signoff/$$config$1.log; done; \
 exit $$status
 endef
 
-.PHONY: signoff-whole signoff-release own-checks own-checks-1.0 own-checks-1.1 release check-frozen-list
+.PHONY: signoff-whole signoff-release own-checks
 
-# Whole runs of the partition, release 1.0's top and release 1.1's top
 signoff-whole: $(BUILT)
 	@mkdir -p build/signoff
-	$(call signoff_levels,,$(SIGNOFF_FLAGS),halibut halibut_1_1)
+	$(call signoff_levels,,$(SIGNOFF_FLAGS),halibut)
 
-# The release bars on what ships: the partition and release 1.1's top
+# The release bars
 signoff-release: $(BUILT)
 	@mkdir -p build/signoff
-	$(call signoff_levels,.release,--release $(SIGNOFF_FLAGS),halibut_1_1)
+	$(call signoff_levels,.release,--release $(SIGNOFF_FLAGS),halibut)
 
-# Checks of our own: the cell check over every netlist and database of both
-# releases and the floorplan checks, then each top's checks on its own
-# databases, the two tops side by side in check folders of their own. Only
-# the first part reads the layout's stage stamps, so the parallel part cannot
-# race on them.
-OWN_CHECKS_LAYOUT := check-cells check-floorplan-converter check-floorplan-halibut check-floorplan-halibut-1.1
-OWN_CHECKS_TOP := check-scan check-xprop check-hold-area check-tm2 check-flat-timing check-clocks check-antenna
-own_check_words_1.0 := CHECK_TOP=halibut CHECKS=build/checks/halibut_1_0 XPROP_DESIGN=designs/halibut.json
-own_check_words_1.1 := CHECK_TOP=halibut_1_1 CHECKS=build/checks/halibut_1_1 XPROP_DESIGN=$(ECO_DESIGN)
+# Checks of our own: the cell check over every netlist and database, the
+# floorplan checks, then the top's checks
+OWN_CHECKS := check-cells check-floorplan-converter check-floorplan-halibut check-scan check-xprop check-hold-area \
+    check-tm2 check-flat-timing check-clocks check-antenna
 
-# $(call run_checks,CHECKS,WORDS,NAME)
-define run_checks
-@status=0; \
-for check in $1; do \
-    $(MAKE) --no-print-directory $$check $2 || { echo "$3: $$check failed"; status=1; }; \
-done; \
-exit $$status
-endef
-
-# One top's checks, for use alone
-own-checks-1.0: final-converter final-halibut-1.0
-	$(call run_checks,check-floorplan-converter check-floorplan-halibut $(OWN_CHECKS_TOP),$(own_check_words_1.0),$@)
-
-own-checks-1.1: final-converter final-halibut-1.1 $(ECO_DESIGN)
-	$(call run_checks,check-floorplan-halibut-1.1 $(OWN_CHECKS_TOP),$(own_check_words_1.1),$@)
-
-# The top's checks alone, without the layout's prerequisites
-.PHONY: own-checks-top-1.0 own-checks-top-1.1
-own-checks-top-1.0 own-checks-top-1.1:
-	$(call run_checks,$(OWN_CHECKS_TOP),$(own_check_words_$(subst own-checks-top-,,$@)),$@)
-
-own-checks: $(BUILT) $(ECO_DESIGN)
-	@mkdir -p build/checks
+own-checks: $(BUILT)
 	@status=0; \
-	for check in $(OWN_CHECKS_LAYOUT); do \
+	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "own-checks: $$check failed"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory own-checks-top-1.0 > build/checks/own-checks-1.0.log 2>&1 & release_1_0=$$!; \
-	$(MAKE) --no-print-directory own-checks-top-1.1 > build/checks/own-checks-1.1.log 2>&1 & release_1_1=$$!; \
-	wait $$release_1_0 || { echo "own-checks: release 1.0's top failed"; status=1; }; \
-	wait $$release_1_1 || { echo "own-checks: release 1.1's top failed"; status=1; }; \
-	echo "== release 1.0's top"; cat build/checks/own-checks-1.0.log; \
-	echo "== release 1.1's top"; cat build/checks/own-checks-1.1.log; \
 	exit $$status
 
 # Each step runs even when one before it fails, and the target fails at the end
 signoff: $(BUILT)
 	@status=0; \
-	for step in check-release-1.0 check-frozen-list signoff-whole own-checks; do \
+	for step in signoff-whole own-checks; do \
 	    $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; \
 	done; \
 	exit $$status
 
-# A release shows release 1.0 rebuilt as released, release 1.1's ECO as
-# signed off in run 10, and the frozen check's exceptions as the ECO's patch
-# gives them, signs off all three whole, puts
-# the partition and release 1.1's top under the release bars, runs the checks
-# of our own and writes release 1.1's hand-off.
-RELEASE_STEPS := check-release-1.0 check-release-1.1 check-frozen-list signoff-whole signoff-release own-checks handoff
+# A release signs off both levels whole and under the release bars, runs the
+# checks of our own and writes the hand-off.
+RELEASE_STEPS := signoff-whole signoff-release own-checks handoff
 
 release: $(BUILT)
 	@status=0; \
@@ -238,18 +192,17 @@ release: $(BUILT)
 	done; \
 	exit $$status
 
-# Release 1.1's views that chip integration takes from each level, with their
-# checksums: the partition's (release 1.0's, unchanged) and the ECO's top.
+# The views that chip integration takes from each level, with their checksums.
 # LEVEL.sdc is the functional constraints as the layout wrote them out, with
 # every command resolved. The mode files are the sources of both modes. The
 # cell check covers every netlist and layout database of the level, the routed
-# one with its fill, antenna diodes and hold buffers, and the ECO's stages.
+# one with its fill, antenna diodes and hold buffers.
 HANDOFF := build/handoff
 HANDOFF_STAGES := floorplan placed cts grt routed final
 handoff_folder_converter := build/converter
-handoff_folder_halibut := $(ECO_TOP)
+handoff_folder_halibut := build/halibut
 
-handoff: build/converter/abstract/converter.lef $(ECO_TOP)/abstract/halibut.lef $(CELLS)/approved.txt
+handoff: build/converter/abstract/converter.lef build/halibut/abstract/halibut.lef $(CELLS)/approved.txt
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/cells
 	cp scripts/approved_cells.tcl scripts/check_cells.tcl $(CELLS)/approved.txt $(CELLS)/dont_use.txt \
@@ -264,23 +217,16 @@ handoff: build/converter/abstract/converter.lef $(ECO_TOP)/abstract/halibut.lef 
 	    for stage in $(HANDOFF_STAGES); do for kind in def odb; do \
 	        [ ! -e $$folder/$$stage.$$kind ] || layouts="$$layouts $$folder/$$stage.$$kind"; \
 	    done; done; \
-	    layouts="$$layouts $$(ls $$folder/eco/*.odb 2>/dev/null || true)"; \
 	    tclsh scripts/check_cells.tcl -list $(CELLS)/approved.txt -clock $(CELLS)/clock_cells.txt \
 	        -allow 'RM_IHPSG13_*' -allow converter -reader $(CHECK_CELLS_READER) \
 	        $$folder/synth/$$level.v $$folder/final.v $$layouts > $(HANDOFF)/$$level/cell_check.txt \
 	        || { cat $(HANDOFF)/$$level/cell_check.txt; exit 1; }; \
 	done
-	cp $(ECO)/patch.txt $(ECO)/repair.txt $(HANDOFF)/halibut/
 	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
 	@awk '{print $$2}' $(HANDOFF)/SHA256SUMS
 
-# The frozen check's exceptions are committed, and must be those that the
-# ECO's patch gives
-check-frozen-list: $(ECO)/grt.odb
-	@$(call compare_frozen,signoff/halibut_1_1.frozen.toml,$(ECO)/frozen.toml)
-
-# The README's pictures, made from the routed levels' pictures: release 1.1's top
-doc/halibut_layout.png: $(ECO_TOP)/final.png
+# The README's pictures, made from the routed levels' pictures
+doc/halibut_layout.png: build/halibut/final.png
 	convert $< -resize 640x -colors 64 $@
 
 doc/converter_layout.png: build/converter/final.png
@@ -289,7 +235,7 @@ doc/converter_layout.png: build/converter/final.png
 # Everything that CI runs, in order; the first failure stops it
 # The flow runs through the partition's placement; the tops' floorplans wait
 # for the routed partition's abstract, so make signoff checks them.
-CI_STEPS := tools test-cells test-checks sources-halibut-1.1 ci-bench synth-converter synth-halibut synth-halibut-1.1 \
+CI_STEPS := tools test-cells test-checks ci-bench synth-converter synth-halibut \
     place-converter lec-placed check-cells early-placed check-floorplan-converter
 
 ci:

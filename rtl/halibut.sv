@@ -46,7 +46,8 @@ module halibut (
     8'd122, 8'd116, 8'd110, 8'd104, 8'd98, 8'd92, 8'd86, 8'd80,
     8'd74, 8'd68, 8'd62, 8'd56, 8'd50, 8'd44, 8'd38, 8'd32
   };
-  localparam logic [276:0] CONFIG_RESET = {
+  localparam logic [277:0] CONFIG_RESET = {
+    1'b0,            // PEAK
     WEIGHT_RESET,
     8'h00,           // BACKGROUND
     16'h06A1,        // SLOPE_3
@@ -73,14 +74,15 @@ module halibut (
   logic [7:0]   register_write_data;
   logic [7:0]   register_read_data;
   logic         commit;
-  logic [276:0] configuration;
+  logic [277:0] configuration;
   logic         transfer_busy;
   logic         status_load;
   logic [25:0]  status_snapshot;
-  logic [276:0] next_configuration;
+  logic [277:0] next_configuration;
   logic [1:0]   next_control;
   logic [146:0] next_geometry;
   logic [127:0] next_weights;
+  logic         next_peak;
 
   logic         frame_load;
   logic         frame_tag;
@@ -200,7 +202,7 @@ module halibut (
     .scan_en            (scan_en)
   );
 
-  assign {next_weights, next_geometry, next_control} = next_configuration;
+  assign {next_peak, next_weights, next_geometry, next_control} = next_configuration;
 
   halibut_status_snapshot u_status_snapshot (
     .clk             (clk),
@@ -313,6 +315,7 @@ module halibut (
     .take_quad    (head_quad),
     .bypass       (head_bypass),
     .persist      (next_control[1]),
+    .peak         (next_peak),
     .weights      (next_weights),
     .read_valid   (read_valid),
     .read_data    (read_data),

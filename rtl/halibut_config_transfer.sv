@@ -8,19 +8,19 @@
 // brought into ring_clk, which marks a transfer pending, so every core reset
 // is followed by a fresh transfer and a ring reset never cuts one short.
 module halibut_config_transfer #(
-  parameter logic [276:0] CONFIG_RESET = '0
+  parameter logic [277:0] CONFIG_RESET = '0
 ) (
   // ring side
   input  logic         ring_clk,
   input  logic         ring_core_rst_n,
   input  logic         commit,
-  input  logic [276:0] configuration,
+  input  logic [277:0] configuration,
   output logic         transfer_busy,
 
   // core side
   input  logic         clk,
   input  logic         rst_n,
-  output logic [276:0] next_configuration,
+  output logic [277:0] next_configuration,
 
   input  logic         scan_en
 );
@@ -30,7 +30,7 @@ module halibut_config_transfer #(
   logic         ring_acknowledge;
   logic         start;
   logic         copy_clk;
-  logic [276:0] copy;
+  logic [277:0] copy;
   logic         core_request;
   logic         acknowledge;
   logic         load;

@@ -6,7 +6,9 @@
 // difference, its weight, then the rounded size of the adjustment
 // |new - old| * w / 128, which is added to or taken from the old sample. This
 // equals (new * w + old * (128 - w) + 64) >> 7 because old * 128 is a
-// multiple of 128.
+// multiple of 128. With PEAK the blend gives way to the larger of the two
+// samples, and a rising PEAK sends every beam back to bypass, so that the
+// hold starts from the samples written after it.
 module halibut_persistence (
   input  logic         clk,
   input  logic         rst_n,
@@ -20,6 +22,7 @@ module halibut_persistence (
 
   // blend
   input  logic         persist,
+  input  logic         peak,
   input  logic [127:0] weights,
   input  logic         read_valid,
   input  logic [31:0]  read_data,
@@ -29,6 +32,8 @@ module halibut_persistence (
   output logic [31:0]  result
 );
 
+  logic         peak_previous;
+  logic         peak_start;
   logic         tracking;
   logic [6:0]   tracked_beam;
   logic [6:0]   expected_quad;
@@ -45,6 +50,17 @@ module halibut_persistence (
   logic         blend;
   logic         weight_valid;
 
+  // maximum hold starting
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak_previous <= 1'b0;
+    end else begin
+      peak_previous <= peak;
+    end
+  end
+
+  assign peak_start = peak && !peak_previous;
+
   // tracker, with the bypass flags kept inverted so that the reset clears them
   assign bypass = !ended[take_beam];
   assign in_sequence = tracking && take_beam == tracked_beam && take_quad == expected_quad;
@@ -54,6 +70,9 @@ module halibut_persistence (
       tracking <= 1'b0;
       tracked_beam <= '0;
       expected_quad <= '0;
+      ended <= '0;
+    end else if (peak_start) begin
+      tracking <= 1'b0;
       ended <= '0;
     end else if (take) begin
       if (!drop && take_quad == 7'd0) begin
@@ -128,7 +147,11 @@ module halibut_persistence (
     end
 
     always_comb begin
-      if (!blend || weight_full[i]) begin
+      if (!blend) begin
+        result[8*i +: 8] = new_sample;
+      end else if (peak) begin
+        result[8*i +: 8] = negative[i] ? old_sample : new_sample;
+      end else if (weight_full[i]) begin
         result[8*i +: 8] = new_sample;
       end else if (negative[i]) begin
         result[8*i +: 8] = old_sample - adjustment[i];

@@ -7,7 +7,7 @@
 // bits lowest and weight 15 highest, as listed in the field table below.
 // All of them clear synchronously on the ring reset.
 module halibut_registers #(
-  parameter logic [276:0] CONFIG_RESET = '0
+  parameter logic [277:0] CONFIG_RESET = '0
 ) (
   input  logic         ring_clk,
   input  logic         rst_n,
@@ -21,7 +21,7 @@ module halibut_registers #(
 
   // configuration
   output logic         commit,
-  output logic [276:0] configuration,
+  output logic [277:0] configuration,
 
   // status
   input  logic         status_load,
@@ -39,6 +39,9 @@ module halibut_registers #(
   localparam logic [7:0] COMMIT_ADDRESS = 8'h16;
   localparam logic [7:0] WEIGHT_ADDRESS = 8'h20;
   localparam logic [7:0] STATUS_ADDRESS = 8'h30;
+  localparam logic [7:0] REVISION_ADDRESS = 8'h34;
+  localparam logic [7:0] REVISION_VALUE = 8'h11;
+  localparam int PEAK_BIT = 277;
 
   // CONTROL to BACKGROUND sit at 0x01 to 0x15, the weights from 0x20
   function automatic logic [7:0] field_address(input int field);
@@ -57,7 +60,7 @@ module halibut_registers #(
     return low;
   endfunction
 
-  logic [276:0]            staged;
+  logic [277:0]            staged;
   logic [FIELDS-1:0][7:0]  field_read;
   logic                    configuration_clk;
   logic [25:0]             status;
@@ -66,9 +69,12 @@ module halibut_registers #(
   for (genvar k = 0; k < FIELDS; k++) begin : g_field
     localparam int LOW = field_low(k);
     localparam int WIDTH = FIELD_WIDTH[k];
+    localparam int STAGED_WIDTH = k == 0 ? WIDTH + 1 : WIDTH;
+    localparam logic [STAGED_WIDTH-1:0] STAGED_RESET = k == 0 ?
+      STAGED_WIDTH'({CONFIG_RESET[PEAK_BIT], CONFIG_RESET[LOW +: WIDTH]}) : STAGED_WIDTH'(CONFIG_RESET[LOW +: WIDTH]);
 
-    logic             field_clk;
-    logic [WIDTH-1:0] value;
+    logic                    field_clk;
+    logic [STAGED_WIDTH-1:0] value;
 
     clock_gate u_gate (
       .clk       (ring_clk),
@@ -79,13 +85,16 @@ module halibut_registers #(
 
     always_ff @(posedge field_clk) begin
       if (!rst_n) begin
-        value <= CONFIG_RESET[LOW +: WIDTH];
+        value <= STAGED_RESET;
       end else begin
-        value <= register_write_data[WIDTH-1:0];
+        value <= register_write_data[STAGED_WIDTH-1:0];
       end
     end
 
-    assign staged[LOW +: WIDTH] = value;
+    assign staged[LOW +: WIDTH] = value[WIDTH-1:0];
+    if (k == 0) begin : g_peak
+      assign staged[PEAK_BIT] = value[WIDTH];
+    end
     assign field_read[k] = register_address == field_address(k) ? 8'(value) : 8'h00;
   end
 
@@ -128,6 +137,7 @@ module halibut_registers #(
       STATUS_ADDRESS + 8'd1: register_read_data = status[9:2];
       STATUS_ADDRESS + 8'd2: register_read_data = status[17:10];
       STATUS_ADDRESS + 8'd3: register_read_data = status[25:18];
+      REVISION_ADDRESS: register_read_data = REVISION_VALUE;
       default: ;
     endcase
   end
