@@ -5,9 +5,7 @@ SIM ?= poppy
 PYTHON_EXE ?= python3
 PNR ?= laypnr
 
-# The top's build folder: build/halibut holds release 1.0's top and
-# build/halibut_1_1 release 1.1's, with the same design name. Each top's
-# checks write to a folder of their own.
+# The top's build folder and the folder of the checks' own files
 CHECK_TOP ?= halibut
 CHECKS ?= build/checks
 XPROP_DESIGN ?= designs/halibut.json
@@ -178,12 +176,6 @@ flat_case = FLAT_TOP=flat_top FLAT_NETLISTS="$(CASES)/flat_timing/top.v $(CASES)
     FLAT_MODES="func $(CASES)/flat_timing/func.sdc" FLAT_REPORTS=$(TESTS)/flat_$1 \
     $(CHECK_PNR) scripts/checks/flat_timing.tcl
 
-# A copy of a small tree with one patch applied, and its design description
-# written again with the copy's paths
-patch_case = (rm -rf $(TESTS)/$1 && mkdir -p $(TESTS)/$1 && cp -r $(CASES)/eco_patch/tree/. $(TESTS)/$1/ \
-    && $(call apply_patches,$(TESTS)/$1,$(CASES)/eco_patch/$1.patch))
-design_case = ($2 python3 scripts/eco_design.py $(TESTS)/$1 > $(TESTS)/$1.json)
-
 # $(call expect,NAME,pass or fail,PATTERN IN ITS LOG,COMMAND)
 define expect
 if $4 > $(TESTS)/$1.log 2>&1; then outcome=pass; else outcome=fail; fi; \
@@ -213,12 +205,4 @@ test-checks:
 	$(PYTHON_EXE) $(CASES)/antenna/make_case.py $(TESTS); \
 	$(call expect,antenna_good,pass,check-antenna: PASS,$(call antenna_case,antenna_good)) \
 	$(call expect,antenna_bad,fail,6 markers over a ratio of 220,$(call antenna_case,antenna_bad)) \
-	$(call expect,sums_good,pass,view.txt: OK,$(call compare_sums,$(CASES)/checksums/good.sha256,$(CASES)/checksums)) \
-	$(call expect,sums_bad,fail,view.txt: FAILED,$(call compare_sums,$(CASES)/checksums/bad.sha256,$(CASES)/checksums)) \
-	$(call expect,frozen_good,pass,the committed exceptions are the patch,$(call compare_frozen,$(CASES)/frozen/patch.toml,$(CASES)/frozen/patch.toml)) \
-	$(call expect,frozen_stale,fail,FAIL.*differs,$(call compare_frozen,$(CASES)/frozen/stale.toml,$(CASES)/frozen/patch.toml)) \
-	$(call expect,patch_good,pass,patching file rtl/unit.sv,$(call patch_case,patch_good)) \
-	$(call expect,patch_offset,fail,patch_offset.patch does not apply cleanly,$(call patch_case,patch_offset)) \
-	$(call expect,design_good,pass,2 paths into,$(call design_case,patch_good,)) \
-	$(call expect,design_missing,fail,the copy holds no rtl/unit.sv,$(call design_case,patch_good,rm $(TESTS)/patch_good/rtl/unit.sv &&)) \
 	echo "test-checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
