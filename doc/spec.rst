@@ -197,7 +197,47 @@ and samples ``s-1`` to ``s+2``. It reads word ``w = (s-1) >> 2`` of each beam,
 or word 0 when ``s = 0``. Tap ``t`` (0 to 3) of a beam is byte ``o + t`` of
 that word, with ``o = (s-1) & 3``; when ``s = 0`` tap 0 is zero and taps 1 to
 3 are bytes 0 to 2. The four beams lie in four different banks, so every
-pixel makes exactly one read in each bank.
+pixel needs exactly one word from each bank.
+
+Word hold
+---------
+
+Most pixels need the same word of a bank as the pixel before them, because
+bank ``k`` holds every fourth beam and a word spans four samples of depth.
+Each bank therefore keeps the word of its last read in its read register, with
+the word address and a valid bit beside it (the hold), and a pixel reads a
+bank only when it needs another word or the hold is not valid:
+
+================================================== ============== ======================================
+event in the bank stage's cycle                    bank ``k``     hold of bank ``k``
+================================================== ============== ======================================
+pixel, word equal to the held one, hold valid      not read       kept; the read register keeps the word
+pixel, another word or hold not valid              read           valid, with the pixel's word address
+no pixel (outside the sector, bubble, no credit)   not read       kept
+read-back of bank ``k``                            read           cleared
+write to bank ``k`` (either half)                  written        cleared
+a cycle of the bank clear                          written        cleared
+access to another bank                             not read       kept
+core reset                                         not read       cleared
+================================================== ============== ======================================
+
+The read register of a bank is loaded exactly once for each read of that bank,
+pixel read or read-back, in the cycle after the read, and at no other time.
+A read-back therefore still returns the word that it asked for. Any access to
+a bank clears its hold, whether it reads or writes, so the pixel after a write
+to the held word reads the bank again and sees the new data. For example,
+pixels ``P-1`` and ``P`` of partition 0 both need word 122 of bank 1 (beam 5,
+word 10). ``P-1`` reads it and ``P`` does not. If the top writes that word in
+the bubble between them, ``P`` reads bank 1 again and filters the written
+samples, as it would have without the hold. A change of geometry keeps the
+hold, since the banks' contents do not change with it.
+
+The decision is taken in the cycle that loads the bank's enable register, from
+that cycle's pixel address and access, so an access that passes between two
+pixels is always seen. The pixel stream at the ports is the same, cycle for
+cycle, as without the hold. In the partition bench's workload frames about 27%
+of the pixels' bank reads remain (the run record of release 2.0 gives the
+measured share for each bank).
 
 Filters
 -------

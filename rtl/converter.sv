@@ -232,7 +232,8 @@ module converter #(
     .access_data    (access_data),
     .clear_go       (clear_go),
     .clear_address  (clear_address),
-    .read_data      (read_data)
+    .read_data      (read_data),
+    .scan_en        (scan_en)
   );
 
   // side information from the mapper to the filters and the packer
