@@ -21,10 +21,12 @@ export TYP_LIB_FILES = $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                        $(MEMORY_VIEWS)/$(BANK)_typ_1p20V_25C.lib
 
 # Floorplan
-# The core takes its shape from the plan's 1.70 by 1.65 mm and its size from
-# the netlist, at 53% at the start.
+# The core was sized from release 1.0's netlist at 53% at the start, in the
+# plan's shape of 1.70 by 1.65 mm, and is frozen since the top is built
+# around it.
 export START_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 0.97
+export CORE_WIDTH = 1625.76
+export CORE_HEIGHT = 1576.26
 export CORE_MARGIN = 5
 export BANK_KEEPOUT = 10
 export BANK_CHANNEL_BLOCKAGE = 200

@@ -1,4 +1,4 @@
-# Core size from the netlist's area at the starting utilization
+# Core size, and the netlist's utilization of it at the start
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -32,19 +32,19 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [master_area $master $dbu]}]
 }
 
-# Aspect from the plan, widened where two banks and the channel need more
-set utilization [expr {$::env(START_UTILIZATION) / 100.0}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
+# Frozen outline
+# The core keeps the size that release 1.0's netlist gave at 53%, since the top's
+# floorplan is built around it. The netlist must still start within half a point of 53%.
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set least_width [expr {2 * $bank_width + 2 * $::env(BANK_KEEPOUT)}]
-if {$core_width < $least_width} {
-  set core_width $least_width
-}
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
 set least_height [expr {2 * $bank_height + 4 * $::env(BANK_KEEPOUT) + 20 * $row_height}]
-if {$core_height < $least_height} {
-  utl::error FLW 901 "core of [format %.1f $core_height] um is too low for two banks and a logic band"
+if {$core_width < $least_width || $core_height < $least_height} {
+  utl::error FLW 901 "core of [format "%.1f x %.1f" $core_width $core_height] um is too small for the banks and a logic band"
+}
+set start [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($start - $::env(START_UTILIZATION)) > 0.5} {
+  utl::error FLW 902 [format "the netlist starts at %.2f%% of the frozen core, outside 53%% +- 0.5" $start]
 }
 
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
