@@ -35,7 +35,7 @@ FLOORPLAN_SCRIPTS := flow/common.mk flow/tracks.tcl flow/fastroute.tcl flow/rows
   $(MEMORY_LIBS)
 PLACE_SCRIPTS := flow/scan_stitch.tcl flow/scan_util.tcl flow/place_report.tcl flow/stage_report.tcl
 converter_FLOORPLAN_INPUTS = $(CONVERTER_NETLIST) $(CONVERTER_SDC) flow/converter/config.mk \
-  $(FLOORPLAN_SCRIPTS) $(addprefix flow/converter/,size.tcl pins.tcl macros.tcl pdn.tcl)
+  $(FLOORPLAN_SCRIPTS) $(addprefix flow/converter/,size.tcl pins.tcl pins.txt macros.tcl pdn.tcl)
 converter_PLACE_INPUTS = build/converter/floorplan.sum $(PLACE_SCRIPTS) flow/converter/regions.tcl
 halibut_FLOORPLAN_INPUTS = $(HALIBUT_NETLIST) $(HALIBUT_SDC) flow/halibut/config.mk \
   $(FLOORPLAN_SCRIPTS) $(addprefix flow/halibut/,size.tcl geometry.tcl pins.tcl macros.tcl pdn.tcl sources.tcl) \
