@@ -15,6 +15,14 @@ sdc = ["constraints/converter_shift.sdc"]
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 
+# The word hold's own bench: a held word written, read back, and across a core
+# reset and a geometry change, with a monitor on every bank
+[[extra_bench]]
+top = "converter_hold_tb"
+files = ["model/halibut_model_pkg.sv", "tb/halibut_tb_pkg.sv", "tests/bank_monitor.sv", "tests/converter_hold_tb.sv"]
+plusargs = ["+test=write_held +seed=1", "+test=readback_held +seed=2", "+test=reset_held +seed=3",
+    "+test=geometry_held +seed=4", "+test=workload +seed=5"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
