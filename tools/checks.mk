@@ -176,6 +176,21 @@ flat_case = FLAT_TOP=flat_top FLAT_NETLISTS="$(CASES)/flat_timing/top.v $(CASES)
     FLAT_MODES="func $(CASES)/flat_timing/func.sdc" FLAT_REPORTS=$(TESTS)/flat_$1 \
     $(CHECK_PNR) scripts/checks/flat_timing.tcl
 
+# The word hold's bench on a copy of the sources, with a patch applied or
+# none: the bench must pass on the RTL as it stands and fail on a hold that
+# survives a write or on no hold at all
+HOLD_BENCH_SOURCES = $(CONVERTER_RTL) model/halibut_model_pkg.sv tb/halibut_tb_pkg.sv tests/bank_monitor.sv \
+    tests/converter_hold_tb.sv
+HOLD_BENCH_MODELS := $(CHECK_STDCELL)/verilog/sg13g2_stdcell.v $(CHECK_STDCELL)/verilog/sg13g2_udp.v \
+    $(CHECK_SRAM)/verilog/$(CHECK_BANK).v $(CHECK_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+HOLD_SIMULATE := $(SIM) sim --top converter_hold_tb --seed 1 -nospecify --threads $(CHECK_THREADS) \
+    --build-threads $(CHECK_THREADS) -f
+hold_bench_case = (rm -rf $(TESTS)/$1 && mkdir -p $(TESTS)/$1 && cp -r rtl model tb tests $(TESTS)/$1/ \
+    $(if $2,&& patch -d $(TESTS)/$1 -p1 -F0 --batch -i $(CURDIR)/$(CASES)/$2) \
+    && { echo +define+FUNCTIONAL; printf '$(TESTS)/$1/%s\n' $(HOLD_BENCH_SOURCES); printf '%s\n' $(HOLD_BENCH_MODELS); } \
+        > $(TESTS)/$1.f \
+    && $(HOLD_SIMULATE) $(TESTS)/$1.f +test=write_held +seed=1 +period_ns=10)
+
 # $(call expect,NAME,pass or fail,PATTERN IN ITS LOG,COMMAND)
 define expect
 if $4 > $(TESTS)/$1.log 2>&1; then outcome=pass; else outcome=fail; fi; \
@@ -205,4 +220,7 @@ test-checks:
 	$(PYTHON_EXE) $(CASES)/antenna/make_case.py $(TESTS); \
 	$(call expect,antenna_good,pass,check-antenna: PASS,$(call antenna_case,antenna_good)) \
 	$(call expect,antenna_bad,fail,6 markers over a ratio of 220,$(call antenna_case,antenna_bad)) \
+	$(call expect,hold_bench,pass,BENCH PASS,$(call hold_bench_case,hold_bench,)) \
+	$(call expect,hold_across_write,fail,not read for a pixel that needs address,$(call hold_bench_case,hold_across_write,hold_across_write.patch)) \
+	$(call expect,hold_disabled,fail,read for a pixel whose word,$(call hold_bench_case,hold_disabled,hold_disabled.patch)) \
 	echo "test-checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
