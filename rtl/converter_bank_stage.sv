@@ -80,6 +80,7 @@ module converter_bank_stage (
     logic address_clk;
     logic read_clk;
     logic [63:0] macro_data;
+    logic [55:0] read_word;
 
     // address, loaded only for a read or write of this bank
     clock_gate u_address_gate (
@@ -121,11 +122,13 @@ module converter_bank_stage (
 
     always_ff @(posedge read_clk or negedge rst_n) begin
       if (!rst_n) begin
-        read_data[k] <= '0;
+        read_word <= '0;
       end else begin
-        read_data[k] <= macro_data[55:0];
+        read_word <= macro_data[55:0];
       end
     end
+
+    assign read_data[k] = read_word;
   end
 
 endmodule
