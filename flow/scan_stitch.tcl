@@ -217,43 +217,73 @@ proc split_groups {items size} {
     [split_groups [lrange $sorted $half end] $size]]
 }
 
-set scan_enable [[$block findBTerm scan_en] getNet]
-set sinks {}
-foreach iterm [$scan_enable getITerms] {
-  if {[$iterm isInputSignal]} {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend sinks [list $iterm $x $y]
-  }
-}
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
-set level 0
-while {[llength $sinks] > 8} {
-  set next {}
-  set index 0
-  foreach group [split_groups $sinks 8] {
-    set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
-    set name scan_en_tree_${level}_$index
-    set buffer [odb::dbInst_create $block $buffer_master scan_en_buffer_${level}_$index]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
-    [$buffer findITerm X] connect $net
-    foreach item $group {
-      set iterm [lindex $item 0]
-      $iterm disconnect
-      $iterm connect $net
+# $prefix names the tree's buffers and nets
+proc buffer_tree {block net prefix} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
     }
-    lappend next [list [$buffer findITerm A] $x $y]
-    incr index
   }
-  set sinks $next
-  incr level
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+  set level 0
+  while {[llength $sinks] > 8} {
+    set next {}
+    set index 0
+    foreach group [split_groups $sinks 8] {
+      set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
+      set buffer [odb::dbInst_create $block $buffer_master ${prefix}_buffer_${level}_$index]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set branch [odb::dbNet_create $block ${prefix}_tree_${level}_$index]
+      [$buffer findITerm X] connect $branch
+      foreach item $group {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      lappend next [list [$buffer findITerm A] $x $y]
+      incr index
+    }
+    set sinks $next
+    incr level
+  }
+  foreach item $sinks {
+    set iterm [lindex $item 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $level
 }
-foreach item $sinks {
-  set iterm [lindex $item 0]
-  $iterm disconnect
-  $iterm connect $scan_enable
+
+set levels [buffer_tree $block [[$block findBTerm scan_en] getNet] scan_en]
+global_connect
+utl::info FLW 933 "scan enable tree of $levels levels"
+
+# Reset trees
+# The same holds for a synchronized reset that reaches over RESET_TREE_FLOPS
+# flops. In scan mode the reset port drives it directly, and the chain that
+# repair built across the partition took 4.3 ns of the top's 20 ns budget.
+set reset_nets {}
+set least_flops [expr {[info exists ::env(RESET_TREE_FLOPS)] ? $::env(RESET_TREE_FLOPS) : 1000000}]
+foreach net [$block getNets] {
+  set resets 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+      incr resets
+    }
+  }
+  if {$resets >= $least_flops && [$net getSigType] eq "SIGNAL"} {
+    lappend reset_nets [list $net $resets]
+  }
+}
+set index 0
+foreach item $reset_nets {
+  lassign $item net resets
+  set levels [buffer_tree $block $net reset_$index]
+  utl::info FLW 934 "reset tree of [$net getName] to $resets flops: $levels levels"
+  incr index
 }
 global_connect
-utl::info FLW 933 "scan enable tree of $level levels"

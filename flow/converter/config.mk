@@ -41,3 +41,11 @@ export PDN_TCL = $(DESIGN_FLOW_DIR)/pdn.tcl
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_FLOW_DIR)/regions.tcl
 export SCAN_CHAINS = clk:4:0
+export RESET_TREE_FLOPS = 1000
+
+# Repair
+# Setup is repaired to 1.2 ns, release 1.1's margin, and not to zero. Left at
+# zero, repair kept a nand3_1 driving 116 fF with a 1.57 ns slew in the radial
+# filter, since its path still met by 0.78 ns, and the flat timing with the
+# top's clock took that path to 0.66 ns.
+export SETUP_SLACK_MARGIN = 1.2
