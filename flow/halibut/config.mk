@@ -52,5 +52,19 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_FLOW_DIR)/regions.tcl
 export SCAN_CHAINS = clk:4:16 ring_clk:1:20
 export SCAN_BLOCKS = converter:4
 
+# Repair
+# Setup is repaired to 2.3 ns, release 1.0's margin at this level, and not to
+# zero. Left at zero, repair kept the beam port's quad register (a drive-1
+# flop) and two small inverters driving 145 to 226 fF across the spine on the
+# way to the persistence tracker, and the top's worst path met by 2.07 ns.
+export SETUP_SLACK_MARGIN = 2.3
+# Hold is repaired to 0.11 ns rather than the shared 0.1 ns. At 0.1 ns the
+# routed top kept +0.090 ns on a scan connection into a gated register of the
+# segment gather, under release 1.1's +0.098 ns.
+export HOLD_SLACK_MARGIN = 0.11
+# The shift mode's own repair, after the flow's (flow/shift_repair.tcl), works
+# to release 1.1's margin in shift.
+export SHIFT_SETUP_MARGIN = 1.5
+
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/antennas.tcl
