@@ -47,7 +47,8 @@ halibut_CTS_INPUTS = build/halibut/place.sum $(CTS_SCRIPTS)
 converter_CTS_SETTINGS = $(LAYPNR_CTS_ARGS)
 halibut_CTS_SETTINGS = $(LAYPNR_CTS_ARGS)
 converter_GRT_INPUTS = build/converter/cts.sum flow/post_grt.tcl
-halibut_GRT_INPUTS = build/halibut/cts.sum flow/post_grt.tcl flow/halibut/antennas.tcl flow/place_util.tcl
+halibut_GRT_INPUTS = build/halibut/cts.sum flow/post_grt.tcl flow/halibut/antennas.tcl flow/place_util.tcl \
+  flow/shift_repair.tcl constraints/halibut_shift.sdc
 converter_ROUTE_INPUTS = build/converter/grt.sum
 halibut_ROUTE_INPUTS = build/halibut/grt.sum
 converter_FINAL_INPUTS = build/converter/route.sum flow/post_final.tcl
@@ -56,6 +57,7 @@ halibut_FINAL_INPUTS = build/halibut/route.sum flow/post_final.tcl build/convert
 converter_NETLIST = $(CONVERTER_NETLIST)
 converter_SDC = $(CONVERTER_SDC)
 halibut_NETLIST = $(HALIBUT_NETLIST)
+halibut_SHIFT_SDC = constraints/halibut_shift.sdc
 halibut_SDC = $(HALIBUT_SDC)
 
 # A stamp holds the checksums of a stage's inputs, and any settings given,
@@ -125,10 +127,17 @@ build/$(1)/cts.odb: build/$(1)/cts.sum build/$(1)/placed.odb
 	cp $$($(1)_REPORTS)/stage_cts.rpt build/$(1)/cts_timing.rpt
 	$$(call progress,$(1),cts,build/$(1)/cts_timing.rpt,)
 
-build/$(1)/grt.odb: build/$(1)/grt.sum build/$(1)/cts.odb
+# A level with shift constraints for layout gets a setup repair in shift
+# after the flow's own repair, on the same global route.
+build/$(1)/grt.odb: build/$(1)/grt.sum build/$(1)/cts.odb build/$(1)/vars.sh
 	rm -f $$($(1)_RESULTS)/5_* $$($(1)_RESULTS)/6_*
 	cp build/$(1)/cts.odb $$($(1)_RESULTS)/4_cts.odb
 	$$(call timed_stage,$(1),grt,$$($(1)_FLOW) -o $$($(1)_RESULTS)/4_cts.odb -o $$($(1)_RESULTS)/4_cts.sdc grt)
+	$$(if $$($(1)_SHIFT_SDC),cp $$($(1)_RESULTS)/5_1_grt.odb $$($(1)_RESULTS)/5_1_grt_func.odb)
+	$$(if $$($(1)_SHIFT_SDC),bash -c ". build/$(1)/vars.sh && SHIFT_ODB=$$($(1)_RESULTS)/5_1_grt.odb \
+	  SHIFT_SDC=$$(abspath $$($(1)_SHIFT_SDC)) SHIFT_REPORT=$$(abspath build/$(1)/shift_timing.rpt) \
+	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/shift_repair.tcl" > build/$(1)/shift_repair.log 2>&1 \
+	  || { tail -20 build/$(1)/shift_repair.log; exit 1; })
 	cp $$($(1)_RESULTS)/5_1_grt.odb $$@
 	cp $$($(1)_REPORTS)/stage_grt.rpt build/$(1)/grt_timing.rpt
 	$$(call progress,$(1),grt,build/$(1)/grt_timing.rpt,$$(call overflow,$(1)))
