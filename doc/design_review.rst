@@ -168,3 +168,43 @@ A review of release 1.1 as signed off in run 10 added the rows below.
      - minor
      - None in this release, which must reproduce run 10. It stays listed in the README as a candidate for the next change of the top.
      - run 10's and run 11's sign-off timing
+
+Release 2.0 lowers the power by a word hold in each bank and is laid out
+again at both levels. The review of its plan added the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - Partition 0 reads back beam 5 word 10 (bank 1, address 122) while bank 1's read register holds word 121 for the pixels. If the register were loaded only after pixel reads, the read-back would return samples 36 to 39 instead of 40 to 43, and persistence would blend against the wrong old value.
+     - serious
+     - The read register is loaded in the cycle after every read of its bank, pixel read or read-back, and the access clears the hold.
+     - the locked benches' read-back checks in every run with accesses, and the hold bench's ``readback_held`` run
+   * - No locked run writes a word that a bank holds. During frames the partition bench writes only quads that no pixel reads, the first reads of a new view never match the held words, and the top bench compares only frames begun after the writes. A design that kept the hold across a write would pass every locked run.
+     - serious
+     - One clear term serves every access to a bank, read-back and write alike, so the read-back case that the benches see covers it. The partition's extra bench (``tests/converter_hold_tb.sv``) writes a held word in mid-row with the credits held, and a monitor on each bank checks every word given to the filters against its own copy of the bank. At a release only the locked benches count, so a survivor that only changes the power is listed with the extra bench's result on it.
+     - the extra bench's ``write_held`` run, and its failure on ``tests/cases/hold_across_write.patch`` in ``make test-checks``
+   * - A whole-design goal of 150 mW binds nothing: four partitions at their 30 mW goal and the top's own 20.9 mW give 140.9 mW, so it fails only if a partition already fails or the top's own power grows by 43%.
+     - serious
+     - The goal is 140 mW.
+     - the top's whole run, ``goals``
+   * - A hit decision moved one stage earlier fails when pixels ``P-1`` and ``P`` both read bank 1 address 122 and a write to that word takes the bubble between them. ``P``'s decision is formed while the write is still at the bank stage, so ``P`` hits and gets the word from before the write.
+     - serious
+     - No earlier stage. The decision is made at the enable register from the same cycle's access, on a path between registers of the ordinary clock. Only the register-to-macro paths pay the banks' clock lead, and they do not change.
+     - the extra bench's ``write_held`` run, and the placed timing of the enable registers
+   * - The plan put the banks at 36.7 mW (70%) from a read in every cycle. The workload window holds 18,620 inside pixels in 20,726 cycles, so 74,480 reads and 33.0 mW (65%). The plan's 7,967 pixels were those of all four partitions, not partition 0 (1,862 pixels and 72.9% repeats a frame).
+     - minor
+     - Figures corrected. The expected partition figure was about 27 mW before other savings.
+     - the run record's power by group before and after
+   * - A cycle with ``A_MEN`` low was taken to cost nothing. ``A_REN`` is tied to the inverted write, so an idle bank costs 0.44 pJ a cycle, about 0.13 mW a partition after the hold.
+     - minor
+     - Corrected.
+     - the power report by instance
+   * - The banks' clock lead was given as 0.58 to 0.74 ns. Run 04 measured 0.53, 0.70, 0.57 and 0.75 ns.
+     - minor
+     - Corrected.
+     - the clock check of the new partition

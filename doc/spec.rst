@@ -12,13 +12,10 @@ pixel per cycle. The core clock is 100 MHz. Ports and registers are listed in
 the interface description (*Halibut-DSC interface*); this document says what
 the design computes and when.
 
-Release 1.0 is built from commit d0aafcc, and its sources are the ones in
-place in the repository. Release 1.1 adds the maximum hold of persistence
-and a revision register to the top level alone, as a functional ECO of
-release 1.0's routed top, with its change of the sources held as patches
-(see *Release 1.1* below). The partitions are those of release 1.0, bit for
-bit. A later change to the RTL
-needs a reason from a report, a review or a failing test.
+This is release 2.0. It keeps the function, ports and cycle behaviour of
+release 1.1 and lowers the power, mainly by the word hold in each bank (see
+*Word hold* and *Releases* below). A change to the RTL needs a reason from a
+report, a review or a failing test.
 
 Normal operation
 ----------------
@@ -419,9 +416,7 @@ Verification
 
 Two self-checking testbenches compare every pixel with the reference model
 (``model/halibut_model_pkg.sv``). The top-level bench (``tb/halibut_tb.sv``)
-drives the beam port, the ring and the pixel port. Release 1.0's bench has
-nine runs, and release 1.1's, made by the patches in ``eco/``, twelve; they
-cover
+drives the beam port, the ring and the pixel port. Its twelve runs cover
 whole frames, the sustained workload, each reset alone and in mid-traffic,
 configuration changes, persistence, a stalling pixel port, zoom, the
 partition boundaries and the maximum hold of release 1.1 (below). In the top the lowest partition is served first, so a
@@ -461,10 +456,44 @@ run             what it covers
                 samples or more
 =============== ===========================================================
 
+The locked benches cannot see a hold kept across a write. During frames the
+partition bench writes only quads whose words no pixel reads, fills come
+before a new view whose first reads never match the held words, and the top
+bench compares only frames begun after its writes. The word hold therefore
+has a bench of its own (``tests/converter_hold_tb.sv``), an extra bench of
+the partition that counts for coverage and mutants but not at a release. A
+monitor on each bank macro (``tests/bank_monitor.sv``) keeps a copy of the
+bank from the writes at its pins, checks every load of the bank's read
+register against the copy, checks the hold rule in both directions (no read
+of a held word, a read after every dropped hold or new word) and counts the
+reads. The bench tells from the reads which pixel passes the banks, and
+compares every pixel with the model:
+
+================= =========================================================
+run               what it covers
+================= =========================================================
+``write_held``    ten stops in mid-row with the credits held, each writing
+                  the quad of a word that a bank holds (the held half last)
+                  before the credits return; every bank and both halves
+``readback_held`` read-backs of the held word, of another word of the same
+                  bank and of another bank at such stops
+``reset_held``    two core resets of 20 cycles at a stop, with a read-back
+                  in flight
+``geometry_held`` twelve small views back to back, each starting on words
+                  that the previous frame left held
+``workload``      the workload view, printing the reads per pixel of each
+                  bank
+================= =========================================================
+
+``make test-checks`` runs ``write_held`` on the sources, where it passes, and
+on two faulty copies, where it must fail: one keeps the hold across a write
+(``tests/cases/hold_across_write.patch``) and one disables the hold
+(``tests/cases/hold_disabled.patch``). A mutant that only disables the hold
+changes no port, so the locked benches cannot catch it, and at a release it
+stays a survivor.
+
 The top-level bench signs off ``halibut``, with the partitions inside it as
-their RTL: release 1.0's nine runs under ``signoff/halibut.toml`` and release
-1.1's twelve under ``signoff/halibut_1_1.toml``. Its three runs of release
-1.1 look at quads 29 to 38 of beams 60
+their RTL. Its three runs of the maximum hold look at quads 29 to 38 of beams 60
 to 68, across the boundary of partitions 1 and 2, and check the model's
 stored values against values worked out from the rules as well as the
 frames:
@@ -505,7 +534,8 @@ clock, reset and scan on the south edge and pass-through output on the north
 edge.
 
 A partition is 1,636 by 1,591 um, sized for 53% starting utilization (cell
-and macro area over core area). Banks 0 and 1 are on the north edge (R0) and
+and macro area over core area) from release 1.0's netlist. The outline and
+pins are held since then, and release 2.0's netlist starts at 53.1%. Banks 0 and 1 are on the north edge (R0) and
 banks 2 and 3 on the south edge (MX), with their pins facing the logic band
 between them. Each bank's read registers and radial filter sit at its pin
 strip, the lateral filter and packer in the middle of the band, and all
@@ -531,92 +561,39 @@ leaves over. Routing has no overflow and setup keeps more than 1 ns of
 slack at the slow corner (run 09), so the regions stay as they are.
 
 The bank read (7.3 to 7.6 ns at the slow corner) binds, so every memory is
-clocked from an early branch of the tree, about 0.5 to 0.75 ns ahead of the
+clocked from an early branch of the tree, about 0.53 to 0.75 ns ahead of the
 registers that drive it. The same lead pays for hold on the memory inputs,
 which binds at the slow corner (about 1.0 ns on ``A_DIN`` and ``A_BM``).
 A partition's read-back returns ``acc_rvalid`` 20 cycles after ``acc_valid``
 reaches its pins.
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 is made on release 1.0's routed top, not by a new layout, so
-that the chip team keeps the floorplan, pins, placement and clock tree that
-it has integrated. The partitions are those of release 1.0, bit for bit.
+=========== ======== ==========================================================
+release     commit   change
+=========== ======== ==========================================================
+1.0         d0aafcc  first release of both levels
+1.1         620d83a  ``CONTROL.PEAK`` and ``REVISION`` in the top, as a
+                     functional ECO of release 1.0's routed top, with the
+                     partition of release 1.0
+2.0         (README) the word hold in each bank, as a new layout of both
+                     levels from release 1.1's function
+=========== ======== ==========================================================
 
-The repository keeps release 1.0 in place and release 1.1 as a change of
-it:
+Release 2.0 is a new implementation, not an ECO, because the partition's RTL
+changes. Its function, ports, registers and the cycle of every transfer at
+the ports are those of release 1.1, and both levels are laid out again from
+their netlists. The partition keeps release 1.1's outline, pin placement and
+port timing, so the top's floorplan is unchanged. The locked testbenches and
+reference model are release 1.1's, so the power figures of the two releases
+come from the same workload.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 36 64
-
-   * - item
-     - holds
-   * - ``rtl/``, ``model/``, ``tb/``, ``constraints/``, both levels' layout
-       scripts in ``flow/``, ``designs/``, the layout's make include,
-       ``signoff/halibut.toml``
-     - release 1.0, as at its commit (d0aafcc): make builds release 1.0's
-       partition and routed top from them, in ``build/converter`` and
-       ``build/halibut``
-   * - ``eco/``
-     - release 1.1's change of the RTL, the reference model, the top-level
-       testbench and the design description, as patches for ``patch -p1``,
-       and the checksums of the patched sources
-   * - ``flow/eco/``, the ECO's make include
-     - the ECO's stages, which start from release 1.0's routed top and write
-       to ``build/halibut_1_1`` alone
-   * - ``signoff/halibut_1_1.toml``
-     - release 1.1's top: the same limits file, ``[frozen]`` against release
-       1.0's top, and the ECO's own goals
-
-Release 1.0's routed DEF, netlist, SPEF, layout database and timing views of
-both levels, as make builds them, must match the checksum list of release
-1.0 in the repository, or the ECO stops. The GDS files are not in that list,
-because their headers carry the time at which they were written. Make copies
-release 1.0's RTL, model, testbench and design description to
-``build/halibut_1_1/src`` and applies the patches there. A patch that fails,
-or that applies only with an offset or fuzz, stops make, and the patched
-copy must then hold exactly the files of the checksum list in ``eco/``,
-which are release 1.1's sources. Release 1.1's synthesis, benches and design
-description read that copy. The ECO then takes these steps, each of which
-saves a database in ``build/halibut_1_1/eco``:
-
-========== ==================================================================
-stage      what it does
-========== ==================================================================
-patch      The 1.1 RTL is synthesized as 1.0 was. The layout tool compares
-           that netlist with the start register by register, copies in the
-           gates whose functions are new and removes those that drive
-           nothing any more. Every register of 1.0 keeps its name.
-scan       Each new flip-flop is a scan flip-flop and goes into a chain just
-           ahead of the nearest flip-flop of its own clock branch, so it is
-           never the last of a chain.
-clock      Each new flip-flop takes the nearest leaf of its neighbour's
-           branch (under the same clock gate) that still has room under the
-           cells' fanout limit of 8. No other tree cell or sink changes.
-placement  Fillers give way around the new cells, every start cell is
-           locked, and the detailed placer legalizes the new cells alone.
-           The changed nets lose their old wires and are routed globally.
-repair     Slew, capacitance and fanout are repaired on the nets of the new
-           cells only. The start's cells and all other nets are held.
-route      The flow's detailed route, fill and final views, as in 1.0.
-========== ==================================================================
-
-Release 1.1's top is signed off under a configuration of its own,
-``signoff/halibut_1_1.toml``, with the top's limits file unchanged. Its
-``frozen`` check compares the final layout with release 1.0's routed top and
-keeps ports, pins and their order, outline, placement and the clock tree. The
-start's gates that the patch removed and the five new flip-flops, which join
-the tree, are its only exceptions. They are generated by the patch into
-``signoff/halibut_1_1.frozen.toml``, and ``make release`` checks that the
-committed list equals the patch's. The equivalence check compares the final
-netlist with the synthesized 1.1 netlist. The ECO's own goals bound its size
-from the plan of the change (five flip-flops, the choice of the larger
-sample on the 32 result bits of the four lanes, a clear term on each of the
-128 bypass-end flags and the read multiplexer's ``REVISION`` entry, about 250
-cells): at most 500 cells added, 250 removed and 1,500 nets rerouted, and no
-cell of release 1.0 resized or moved. The top's hold may fall at most 1 ps
-below release 1.0's +0.0979 ns, since the ECO's new wires may couple to the
-clock tree's trunk. Release 1.0's top keeps its own configuration,
-``signoff/halibut.toml``, and both tops are signed off in every whole run.
+The main saving is the word hold. In release 1.1 every inside pixel read all
+four banks, and at 91.8 pJ a read (typical corner) the banks took 33.0 mW of
+the partition's 50.6 mW in the workload frames. The read registers and the
+bank address registers were also loaded in every cycle. In release 2.0 they
+are loaded only for a read or write of their bank, through clock gates.
+An idle bank still costs 0.44 pJ a cycle, because its read enable is tied to
+the inverted write. The run record of release 2.0 gives the power by group
+before and after.
