@@ -129,7 +129,7 @@ build/$(1)/cts.odb: build/$(1)/cts.sum build/$(1)/placed.odb
 
 # A level with shift constraints for layout gets a setup repair in shift
 # after the flow's own repair, on the same global route.
-build/$(1)/grt.odb: build/$(1)/grt.sum build/$(1)/cts.odb build/$(1)/vars.sh
+build/$(1)/grt.odb: build/$(1)/grt.sum build/$(1)/cts.odb | build/$(1)/vars.sh
 	rm -f $$($(1)_RESULTS)/5_* $$($(1)_RESULTS)/6_*
 	cp build/$(1)/cts.odb $$($(1)_RESULTS)/4_cts.odb
 	$$(call timed_stage,$(1),grt,$$($(1)_FLOW) -o $$($(1)_RESULTS)/4_cts.odb -o $$($(1)_RESULTS)/4_cts.sdc grt)
