@@ -31,14 +31,14 @@ $(MEMORY_VIEWS)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	mv $@.new $@
 
 # Stage inputs, by level
-FLOORPLAN_SCRIPTS := flow/common.mk flow/tracks.tcl flow/fastroute.tcl flow/rows.tcl flow/scan_replace.tcl \
+FLOORPLAN_SCRIPTS := flow/common.mk flow/tracks.tcl flow/fastroute.tcl flow/rows.tcl flow/scan_replace.tcl flow/pin_places.tcl \
   $(MEMORY_LIBS)
 PLACE_SCRIPTS := flow/scan_stitch.tcl flow/scan_util.tcl flow/place_report.tcl flow/stage_report.tcl
 converter_FLOORPLAN_INPUTS = $(CONVERTER_NETLIST) $(CONVERTER_SDC) flow/converter/config.mk \
   $(FLOORPLAN_SCRIPTS) $(addprefix flow/converter/,size.tcl pins.tcl pins.txt macros.tcl pdn.tcl)
 converter_PLACE_INPUTS = build/converter/floorplan.sum $(PLACE_SCRIPTS) flow/converter/regions.tcl
 halibut_FLOORPLAN_INPUTS = $(HALIBUT_NETLIST) $(HALIBUT_SDC) flow/halibut/config.mk \
-  $(FLOORPLAN_SCRIPTS) $(addprefix flow/halibut/,size.tcl geometry.tcl pins.tcl macros.tcl pdn.tcl sources.tcl) \
+  $(FLOORPLAN_SCRIPTS) $(addprefix flow/halibut/,size.tcl geometry.tcl pins.tcl pins.txt macros.tcl pdn.tcl sources.tcl) \
   build/converter/abstract.sum
 halibut_PLACE_INPUTS = build/halibut/floorplan.sum $(PLACE_SCRIPTS) flow/halibut/regions.tcl
 CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/early_clock.tcl flow/place_util.tcl flow/stage_report.tcl
