@@ -8,68 +8,60 @@ top was laid out, timed and signed off with them. The ports are described in
 the interface description (*Halibut-DSC interface*) and the function in the
 specification (*Halibut-DSC specification*).
 
-This is release 1.1. Its top is release 1.0's routed top with a functional
-ECO, and its partition is release 1.0's, bit for bit. Release 1.0's figures
-come from run 09, which built both levels from a clean checkout and ran the
-sign-off on each, at the release bars and as a whole run, with every check
-of our own. Run 10 did the same for release 1.1, and a figure that the ECO
-can move (timing, clocks, IR drop, cell counts and scan) is given from it.
-Run 11 rebuilt both releases from an export of the repository without its
-history and gave the same layouts and views.
+This is release 2.0. Both levels were laid out again from their netlists,
+with the function of release 1.1 and a word hold in each bank of the
+partition, which reads a bank only when a pixel needs a word other than the
+one it holds (*Halibut-DSC specification*, section "Word hold"). The figures
+here come from run 12, which built both levels from the repository
+(``make final-converter final-halibut``), ran the sign-off on each as a whole
+run and ran every check of our own.
 
-How the two releases are built
-------------------------------
-
-The repository holds release 1.0's sources and scripts in place, and make
-builds release 1.0's partition and top from them (``make final-converter
-final-halibut-1.0``) and checks them against ``runs/release-1.0.sha256``
-(``make check-release-1.0``). Release 1.1's change of the RTL, reference
-model, top-level testbench and design description is in ``eco/`` as
-patches, which make applies to a copy in ``build/halibut_1_1/src``. The ECO
-(``make final-halibut-1.1``) synthesizes that copy, starts from release
-1.0's routed top and writes ``build/halibut_1_1`` alone; ``make
-check-release-1.1`` compares its netlists, layouts and views with run 10's
-(``runs/release-1.1.sha256``). Release 1.0's top is signed off under
-``signoff/halibut.toml`` and release 1.1's under
-``signoff/halibut_1_1.toml``, with the same limits; ``make handoff`` writes
-release 1.1's views.
-
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 adds the maximum hold of persistence (``CONTROL.PEAK``) and the
-``REVISION`` register, which reads 0x11 (1.0 reads 0 at 0x34). Software can
-read ``REVISION`` to tell the two apart. The ports, their timing budgets and
-the constraint files are those of 1.0.
+The ports, registers and cycles are those of release 1.1, and so are the
+constraint files of both levels. ``REVISION`` still reads 0x11, so software
+cannot tell release 2.0 from 1.1 (*Halibut-DSC interface*, section
+Registers). Both levels keep release 1.1's outlines and pin places, shape for
+shape, and the top keeps the places of the partitions and row stores, so the
+chip's wiring to the top is that of release 1.1.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 72
 
-   * - view of ``halibut``
-     - in release 1.1
-   * - LEF
-     - identical to 1.0's, byte for byte: outline, pins, their layers,
-       shapes and order, and the obstructions
-   * - GDS, routed database, DEF
-     - the ECO's: 330 cells added and 144 removed by the patch, about 70
-       repair buffers, new wires on the nets that these touch. Every other
-       cell of 1.0 stands where it stood, and the clock tree keeps its cells
-       and its wires but for the five leaves that gained a flip-flop.
-   * - netlist, SPEF
-     - the ECO's, as above
+   * - view
+     - in release 2.0, against release 1.1
+   * - LEF of ``converter``
+     - the same outline, pins and obstructions, shape for shape, with new
+       antenna figures on the pins
+   * - LEF of ``halibut``
+     - the same outline, pins and obstructions, shape for shape, with new
+       antenna figures on the pins
+   * - GDS, routed database, DEF, netlist, SPEF
+     - new at both levels
    * - Liberty, three corners
-     - written again from the ECO's database, with the same arcs and new
-       figures
-   * - ``halibut_func.sdc``, ``halibut_shift.sdc``
+     - new figures at both levels, with the same pins and arcs
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - unchanged
    * - scan
-     - chains 17 and 20 are longer by two and three flip-flops (table below)
+     - new chains of new lengths at both levels (section Scan)
 
-The views of ``converter`` are release 1.0's, and ``make release`` checks
-them against release 1.0's checksums before it signs anything off. The
-hand-off's ``SHA256SUMS`` of both releases are committed with the run records
-(``runs/release-1.0-handoff.sha256`` and ``runs/release-1.1-handoff.sha256``).
+A partition takes 26.32 mW at the typical corner in run 12, about half of
+release 1.1's 50.62 mW (section Power).
+
+``make handoff`` collects the views with their checksums (section Views).
+The hand-off's ``SHA256SUMS`` of release 2.0 is committed with the run
+records as ``runs/release-2.0-handoff.sha256``, and those of the earlier
+releases as ``runs/release-1.0-handoff.sha256`` and
+``runs/release-1.1-handoff.sha256``. The repository builds release 2.0 only,
+in ``build/converter`` and ``build/halibut``. ``make signoff`` signs both
+levels off and runs the checks of our own, and ``make release`` adds the
+release bars and the hand-off. An earlier release is rebuilt from an export
+of its commit (``git archive`` of d0aafcc for release 1.0 and of 620d83a for
+release 1.1), in which ``make release`` builds both levels, signs them off and
+writes the hand-off.
+
 Lengths and coordinates are in um and times in ns unless a unit is given.
 
 Outlines and placement
@@ -77,7 +69,7 @@ Outlines and placement
 
 Both levels are ``CLASS BLOCK`` macros whose origin is the lower-left corner of
 the die, and their LEF shifts it by nothing (``FOREIGN`` at 0 0, no
-``ORIGIN``). The outlines are (run 09):
+``ORIGIN``). The outlines are (run 12):
 
 ========= ================= ================= ==================================== ==========
 level     die               core              core from and to                     core area
@@ -86,7 +78,7 @@ converter 1636.32 x 1591.38 1625.76 x 1576.26 (5.28, 7.56) to (1631.04, 1583.82)
 halibut   4442.64 x 3262.76 4422.24 x 3239.46 (10.08, 11.34) to (4432.32, 3250.80) 14.326 mm2
 ========= ================= ================= ==================================== ==========
 
-The partitions stand two by two beside the spine (run 09):
+The partitions stand two by two beside the spine (run 12):
 
 ============= ================== =========== =================== =========
 instance      placed at          orientation partition origin at pins face
@@ -110,8 +102,9 @@ Pins
 ----
 
 Every signal pin of both levels is 0.20 um wide and reaches 0.72 um in from
-the die edge. Each LEF holds every pin, so only the groups are given here
-(run 09).
+the die edge. Each LEF holds every pin, so only the groups are given here.
+Both levels' pins are held at release 1.1's places (run 12 checked every
+shape of both LEFs against release 1.1's).
 
 The partition has its 330 signal pins on the east edge, between y = 365.40 and
 1225.98. They are spread evenly, one pin on Metal3 or Metal5 every 2.52 or
@@ -155,7 +148,7 @@ Supply
 ------
 
 Both levels have one supply, ``VDD`` and ``VSS``, at 1.2 V. The grids are
-(run 09):
+(run 12):
 
 ========= ========= ========== ===== ============== =============================================
 level     layer     direction  width pitch per rail extent
@@ -175,10 +168,11 @@ block and leaves TopMetal2 free.
 
 The top joins the partitions only where its TopMetal2 straps cross their
 TopMetal1 pins. Every crossing of two straps of one rail carries a TopVia2
-array of 5 by 3 cuts. In run 09 that makes 702 arrays for each rail and
-partition (27 pins by 26 straps), counted in the top's routed DEF, and the
-north pair has a few narrower ones where a strap ends. At both levels the
-rails reach TopMetal1 through stacks four cuts across.
+array of 5 by 3 cuts. In run 12 that makes 702 arrays for each rail and
+partition (27 pins by 26 straps), counted in the top's routed DEF, and each
+partition of the north pair has 27 narrower ones on ``VDD``, where a strap
+ends. At both levels the rails reach TopMetal1 through stacks four cuts
+across.
 
 The top's supply pins are its TopMetal2 straps, each one a pin over the whole
 die width. ``VDD`` has 54 of them, centred at y = 56.28 + 60k (k = 0 to 53),
@@ -192,27 +186,52 @@ on ``VSS``, as the top's sign-off configuration lists them.
 
 The requirement is a static drop of at most 3% on each rail, the two levels'
 drops added, and it is split as 1% inside a partition and 2% at the top (the
-specification's limits in each level's sign-off). The sign-off gives (run 09):
+specification's limits in each level's sign-off). The sign-off gives (run 12):
 
-========= ==== ================= ===== ==================
-level     rail worst static drop limit worst point
-========= ==== ================= ===== ==================
-converter VDD  0.0953% (1.14 mV) 1%    (1627.16, 699.75)
-converter VSS  0.1111% (1.33 mV) 1%    (1627.16, 702.78)
-halibut   VDD  0.1554% (1.87 mV) 2%    (2623.68, 1126.44)
-halibut   VSS  0.1458% (1.75 mV) 2%    (2650.04, 963.60)
-sum       VDD  0.251% (3.01 mV)  3%
-sum       VSS  0.257% (3.08 mV)  3%
-========= ==== ================= ===== ==================
+========= ==== ================== ===== ==================
+level     rail worst static drop  limit worst point
+========= ==== ================== ===== ==================
+converter VDD  0.0595% (0.714 mV) 1%    (918.68, 646.83)
+converter VSS  0.0572% (0.686 mV) 1%    (756.78, 944.69)
+halibut   VDD  0.1120% (1.34 mV)  2%    (1788.80, 1074.01)
+halibut   VSS  0.1140% (1.37 mV)  2%    (2770.32, 1251.18)
+sum       VDD  0.172% (2.05 mV)   3%
+sum       VSS  0.171% (2.06 mV)   3%
+========= ==== ================== ===== ==================
 
-Both analyses are static, with the power of each level's workload run at the
-typical corner: 50.62 mW in a partition, from the frames of the partition
-bench's workload, and 223.5 mW at the top, where each partition counts with
-the figure of its own run (run 09 for the partition, run 10 for the top,
-where the ECO moved the drop by less than 0.001 points). The partition is fed ideally at its
-TopMetal1 pins, the top at its feed points. The two levels' worst points lie
-in different places, so the sums overstate the drop that any one cell sees.
-Dynamic drop and electromigration were not checked.
+Both analyses are static, with the power of each level's workload at the
+typical corner (section Power). The top drew 126.4 mW, each partition
+counted with the 26.32 mW of its own run (release 1.1: 223.5 and 50.62 mW,
+with sums of 0.251% and 0.257%). The partition is fed
+ideally at its TopMetal1 pins, the top at its feed points. The two levels'
+worst points lie in different places, so the sums overstate the drop that any
+one cell sees. Dynamic drop and electromigration were not checked.
+
+Power
+-----
+
+The sign-off computes the power at the typical corner from each level's
+workload: the frames of the partition bench's workload in a partition, and the
+top-level bench's workload at the top, where each partition counts with the
+figure of its own run. The levels take (run 12, in mW):
+
+========= =========== ====== ===== ========== ============= ========
+level     release 1.1 total  clock sequential combinational memories
+========= =========== ====== ===== ========== ============= ========
+converter 50.62       26.32  3.11  9.03       4.83          9.36
+halibut   20.96       21.17  3.83  9.79       2.50          5.05
+whole     223.45      126.44
+========= =========== ====== ===== ========== ============= ========
+
+The top's row is its own cells and row stores, the whole design less four
+partitions.
+
+The banks account for most of the saving. In release 1.1 every inside pixel
+read all four banks, and the banks took 33.0 mW of the partition's 50.6 mW
+(*Halibut-DSC specification*, section "Releases"). With the word hold a bank
+is read only for a new word, and its read and address registers are loaded
+only for a read or write of their bank. The top's own cells gained 0.2 mW,
+mostly in its clock tree, which follows the partitions' later clock.
 
 Clocks
 ------
@@ -225,28 +244,24 @@ are asynchronous. The constraints of both levels use 0.3 ns of setup and
 Our own clock report times the partition alone from its routed netlist and
 SPEF, and the top together with its four partitions, flat. It gives the
 arrival of the rising edge at the clock pins, counted from the clock port,
-with the tree propagated and no source latency (run 09 for the partition,
-run 10 for the top):
+with the tree propagated and no source latency (run 12):
 
 ========= ============ ====== =================== ============== ========
 level     clock        corner registers           port registers memories
                               min, mean, max      mean, spread   mean
 ========= ============ ====== =================== ============== ========
-converter ``clk``      slow   1.107, 1.202, 1.455 1.212, 0.102   0.548
-converter ``clk``      fast   0.470, 0.509, 0.612 0.513, 0.041   0.251
-halibut   ``clk``      slow   2.197, 2.375, 2.627 2.460, 0.153   1.681
-halibut   ``clk``      fast   0.950, 1.023, 1.122 1.056, 0.065   0.746
-halibut   ``ring_clk`` slow   1.550, 1.589, 1.634 1.594, 0.063
-halibut   ``ring_clk`` fast   0.675, 0.694, 0.716 0.698, 0.028
+converter ``clk``      slow   1.320, 1.396, 1.590 1.415, 0.137   0.707
+converter ``clk``      fast   0.554, 0.589, 0.674 0.597, 0.059   0.303
+halibut   ``clk``      slow   2.373, 2.500, 2.695 2.506, 0.146   1.800
+halibut   ``clk``      fast   1.020, 1.078, 1.167 1.081, 0.059   0.786
+halibut   ``ring_clk`` slow   1.483, 1.505, 1.539 1.517, 0.042
+halibut   ``ring_clk`` fast   0.650, 0.661, 0.675 0.667, 0.017
 ========= ============ ====== =================== ============== ========
 
-The partition has 2,320 registers, 316 of them port registers, and 4 memories.
-At the top ``clk`` reaches 13,241 registers, the partitions' included, of which
+The partition has 2,328 registers, 316 of them port registers, and 4 memories.
+At the top ``clk`` reaches 13,273 registers, the partitions' included, of which
 588 are the top's port registers, and 18 memories (16 banks and 2 row stores).
-``ring_clk`` reaches 891 registers, 298 of them port registers. The new
-flip-flop ``u_registers.g_field[0].value[2]`` sits directly on its clock
-gate's output, as the other bits of ``CONTROL`` do, and is the latest of the
-ring's port registers. The spread is
+``ring_clk`` reaches 891 registers, 298 of them port registers. The spread is
 the latest arrival less the earliest. The memories are clocked from an early
 branch, so they lead the registers. The report runs at the slow and fast
 corners only.
@@ -254,21 +269,21 @@ corners only.
 The sign-off's clock check covers the typical corner as well. It gives the
 mean arrival at the level's own registers, where each partition in the top
 stands as its Liberty model with its tree delay inside. In parentheses is the
-largest distance of a port register's arrival from that mean (run 09 for the
-partition, run 10 for the top):
+largest distance of a port register's arrival from that mean (run 12):
 
 ========= ============ ============= ============= =============
 level     clock        slow          typical       fast
 ========= ============ ============= ============= =============
-converter ``clk``      1.176 (0.058) 0.731 (0.031) 0.474 (0.020)
-halibut   ``clk``      2.503 (0.097) 1.556 (0.067) 1.022 (0.053)
-halibut   ``ring_clk`` 1.561 (0.051) 0.971 (0.032) 0.638 (0.025)
+converter ``clk``      1.377 (0.077) 0.852 (0.048) 0.553 (0.031)
+halibut   ``clk``      2.554 (0.090) 1.592 (0.061) 1.045 (0.039)
+halibut   ``ring_clk`` 1.499 (0.029) 0.938 (0.017) 0.622 (0.014)
 ========= ============ ============= ============= =============
 
 The top's own registers are clocked about a partition's insertion delay after
 the partitions' clock pins, so that they meet the partitions' registers. This
 is why the sign-off's mean at the top, which leaves the partitions' registers
-out, is later than the mean of the flat report.
+out, is later than the flat report's mean for the same layout (2.554 against
+2.500 at the slow corner in run 12).
 
 Resets
 ------
@@ -308,20 +323,19 @@ Scan
 ----
 
 Every flip-flop is a scan flip-flop and no chain mixes clocks. The chains were
-stitched in the layout of release 1.0, and the ECO of release 1.1 put its five
-new flip-flops into chains 17 and 20 (run 10):
+stitched in the layout of release 2.0 (run 12):
 
 ========= ============ ====== =================================== ==================
 level     clock        chains ports                               flops a chain
 ========= ============ ====== =================================== ==================
-converter ``clk``      4      ``scan_in[3:0]``, ``scan_out[3:0]`` 580
-halibut   partitions   16     bits 0 to 15                        580
-halibut   ``clk``      4      bits 16 to 19                       989, 992, 990, 990
+converter ``clk``      4      ``scan_in[3:0]``, ``scan_out[3:0]`` 582
+halibut   partitions   16     bits 0 to 15                        582
+halibut   ``clk``      4      bits 16 to 19                       990, 990, 990, 991
 halibut   ``ring_clk`` 1      bit 20                              891
 ========= ============ ====== =================================== ==================
 
 At the top, chain ``c`` of partition ``p`` comes out on bit ``4p + c``. The
-longest chain takes 992 shift cycles, which is 39.7 us at 25 MHz. The chip
+longest chain takes 991 shift cycles, which is 39.6 us at 25 MHz. The chip
 must hold the test pins as follows:
 
 ========================= =============== ===============
@@ -388,14 +402,27 @@ top's register and the wire across the channel. ``rst_n`` is bounded to
 10.0 ns in the same way (36.0 ns in the shift mode). The top meets these budgets
 through the partition's Liberty views.
 
-In run 09 the sign-off found the top's worst functional setup path at the slow
-corner starting at ``pix_ready`` (2.275 ns of slack) and its worst output at
-``pix_data[30]`` (2.756 ns). In the partition the worst output keeps 1.510 ns
-(``acc_rdata[14]``), and the worst hold path of all starts at
-``cfg_radial_scale[15]`` with 0.053 ns at the fast corner. Our own flat timing
-of the top with its partitions finds its worst hold, 0.041 ns at the fast
-corner in both modes, on a path from ``scan_in[16]``, so the 0 ns minimum
-delays must be kept there.
+In run 12 the sign-off finds the top's worst functional setup path at the slow
+corner from ``pix_ready`` to ``u_pixel_stream.buffer[1][8]``, with 2.742 ns of
+slack, as in release 1.0. Its 5.0 ns input delay counts from the clock of the
+reference register, which the tree reaches at 2.682 ns, and from the pin,
+which carries 242 fF, six inverters, a ``nor2_1``, a ``buf_4`` and a
+``mux2_1`` take 1.371 ns. The top's worst output keeps 2.849 ns
+(``pix_data[14]``). In the partition the worst output keeps 1.520 ns
+(``ready``), and the worst hold path of all starts at ``cfg_radial_scale[14]``
+with 0.063 ns at the fast corner.
+
+Release 1.1's worst functional setup path (1.630 ns in run 10) ran from the
+access scheduler through the persistence logic into the write data of a
+partition port (``g_port[0].u_port.acc_data[25]``), where the ECO had left an
+``a221oi_1`` that took 1.33 ns to drive 57 fF. Release 2.0's top is
+synthesized afresh from the same RTL. Its synthesis finds its worst path into
+the persistence tracker (``u_persistence.ended``), through an ``a221oi_1`` of
+0.34 ns into 6 fF, and after layout no persistence path is among the top's
+worst setup paths of run 12.
+
+Our own flat timing of the top with its partitions finds its worst hold,
+0.058 ns, at the fast corner in both modes.
 
 Pass-through bus
 ----------------
@@ -405,15 +432,15 @@ stall. Each bit passes two registers. Stage 1 (``u_pass_through.middle``)
 stands about a third of the way up the die and stage 2
 (``u_pass_through.pt_out``) about two thirds, with the low half of the bus in
 the west corridor and the high half in the east one. Their placement regions
-are (run 09):
+are (run 12):
 
 ===== ========= ========================================
 stage bits      region
 ===== ========= ========================================
-1     0 to 71   (1773.82, 972.07) to (1818.80, 1203.10)
-1     72 to 143 (2623.28, 972.89) to (2668.58, 1202.28)
-2     0 to 71   (1773.82, 2059.66) to (1818.80, 2290.69)
-2     72 to 143 (2623.28, 2060.48) to (2668.58, 2289.87)
+1     0 to 71   (1774.51, 970.28) to (1818.80, 1204.90)
+1     72 to 143 (2623.28, 971.12) to (2667.89, 1204.06)
+2     0 to 71   (1774.51, 2057.86) to (1818.80, 2292.49)
+2     72 to 143 (2623.28, 2058.70) to (2667.89, 2291.64)
 ===== ========= ========================================
 
 The registers are scan flip-flops with their reset pins tied inactive, and they
@@ -480,11 +507,9 @@ handed-over files are copies.
        ``check_cells.tcl`` against ``approved.txt`` and ``clock_cells.txt``
      - shared by both levels
 
-Release 1.1's sign-off of the top also reads release 1.0's routed DEF of the
-top, as make builds it in ``build/halibut``, as the start of its ``frozen``
-check, and the cell check reads each database that the ECO saved (patch, scan, clock, placement, global
-route, repair and detailed route). The hand-off adds the ECO's patch and repair
-reports (``patch.txt``, ``repair.txt``) to the top's folder.
+The cell check that the hand-off runs reads each level's synthesized netlist,
+its final netlist and every database that its layout saved (floorplan,
+placement, clock tree, global route, detailed route and final).
 
 No run here reads the top's LEF or its three Liberty views. They were written
 for the chip and no tool has used them yet. The resolved constraints of both
@@ -502,21 +527,22 @@ The kit's reference Liberty (``libs.ref``) gives 0.064 pF as shipped, and our
 own checks read that. A tool that reads the platform's files unchanged will
 see a limit that no wire meets.
 
-In run 09 the partition's whole sign-off ran the kit's main and extra rules
-(862 rules). Its release run and both runs of the top left the extra rules out
-(590 rules), as a release does for a design of over 10,000 cells. On the whole die they run on one core for over an
-hour. The top takes each partition's GDS as a black box on the strength of the
-partition's own run, and the row stores as the kit's.
+In run 12 the partition's whole sign-off ran the kit's main and extra rules
+(862 rules). The top's sign-off leaves the extra rules out, as a release run
+does, because on the whole die they run on one core for over an hour. The top takes each partition's GDS as a black box on the
+strength of the partition's own run, and the row stores as the kit's.
 
-Density and metal fill were not checked at either level in the sign-off. Both GDS files hold
-plain filler cells and no metal fill, so fill and the density rules are left to
-the chip. Decap cells were left out because they break the kit's rule M1.b.
+Density and metal fill were not checked at either level in the sign-off. Both
+GDS files hold plain filler cells and no metal fill, so fill and the density
+rules are left to the chip. Decap cells were left out because they break the
+kit's rule M1.b.
 
-A trial of the kit's density rules on the partition's GDS of run 09, with
-the memories read as black boxes, fails every minimum-density rule: the
+A trial of the kit's density rules on release 1.0's partition GDS (run 09),
+with the memories read as black boxes, failed every minimum-density rule: the
 global minima of Activ, Metal1 to Metal5 (35%) and TopMetal1 and TopMetal2
 (25%), and the 25% minimum of Metal1 to Metal5 over 800 by 800 um windows.
-The chip's fill must therefore cover the blocks.
+Release 2.0's GDS holds no metal fill either, so the chip's fill must cover
+the blocks.
 
 The timing views are written one corner a session, from the functional
 constraints without their driving cells, and the LEF in the slow session. All

@@ -199,3 +199,30 @@ Each run's record is the file named in the first column.
      - 0
      - 0 (DRC)
      - 447,685
+   * - ``12-release-2.0-word-hold``
+     - converter
+     - first layout (outline not held), flow report
+     - +1.364
+     - 0
+     - +0.061
+     - 0
+     - 0 (router)
+     - 339,474
+   * - ``12-release-2.0-word-hold``
+     - converter
+     - whole sign-off, PASS
+     - +1.193
+     - 0
+     - +0.063
+     - 0
+     - 0 (DRC)
+     - 342,591
+   * - ``12-release-2.0-word-hold``
+     - halibut
+     - whole sign-off, PASS
+     - +2.742
+     - 0
+     - +0.092
+     - 0
+     - 0 (DRC)
+     - 458,943
