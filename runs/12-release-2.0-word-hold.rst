@@ -181,15 +181,19 @@ What was not done or not checked
 --------------------------------
 
 * Under ``--release`` only each level's own bench counts. The partition's
-  locked bench caught 26 of 30 mutants (the least accepted) and cannot catch
-  the two mutants that disable the hold. These change only the power. The
-  hold's extra bench catches both, in CI and in whole runs.
+  locked bench caught 27 of 30 mutants and 19 of 20 in control logic, and
+  cannot catch the two that disable the hold (``!same_word[k]`` stuck at 1,
+  the address comparison stuck at 0). These change only the power. The
+  hold's extra bench catches both, in CI and in whole runs, where only two
+  lost resets survive.
 * The top's hold is 6 ps under release 1.1's, with the hold repair aiming at
   0.11 ns. No other timing figure is under release 1.1's.
 * The mapper was not gated by its valid, since the report shows its
   registers busy in 96% of the workload's cycles.
 * Density and fill, the kit's extra DRC rules at the top, and capture cycles
   in scan remain unchecked, as before.
-* The figures are those of the working build of commits up to 226f0e5. An
-  export of the final commit is rebuilt and signed off with ``make release``
-  as the README's status says.
+* The figures are those of the working build of commit 226f0e5, the last
+  change of sources and scripts. An export of commit 7b6f724 without history
+  rebuilt the same routed DEF, netlist, SPEF and LEF of both levels and gave
+  SIGNOFF PASS in whole runs (30 and 31 checks) and under ``--release`` (30
+  and 31). CI passed 11 steps in 14 minutes on a clean clone of 7b6f724.

@@ -226,3 +226,21 @@ Each run's record is the file named in the first column.
      - 0
      - 0 (DRC)
      - 458,943
+   * - ``12-release-2.0-word-hold``
+     - converter
+     - release sign-off of an export, PASS
+     - +1.193
+     - 0
+     - +0.063
+     - 0
+     - 0 (DRC)
+     - 342,591
+   * - ``12-release-2.0-word-hold``
+     - halibut
+     - release sign-off of an export, PASS
+     - +2.742
+     - 0
+     - +0.092
+     - 0
+     - 0 (DRC)
+     - 458,943
