@@ -40,7 +40,7 @@ module halibut_registers #(
   localparam logic [7:0] WEIGHT_ADDRESS = 8'h20;
   localparam logic [7:0] STATUS_ADDRESS = 8'h30;
   localparam logic [7:0] REVISION_ADDRESS = 8'h34;
-  localparam logic [7:0] REVISION_VALUE = 8'h11;
+  localparam logic [7:0] REVISION_VALUE = 8'h21;
   localparam int PEAK_BIT = 277;
 
   // CONTROL to BACKGROUND sit at 0x01 to 0x15, the weights from 0x20
@@ -125,6 +125,17 @@ module halibut_registers #(
     end
   end
 
+  // revision, one tie cell a bit
+  logic [7:0] revision;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_revision
+    revision_bit #(
+      .VALUE (REVISION_VALUE[bit_index])
+    ) u_bit (
+      .value (revision[bit_index])
+    );
+  end
+
   // read-back
   always_comb begin
     register_read_data = '0;
@@ -137,7 +148,7 @@ module halibut_registers #(
       STATUS_ADDRESS + 8'd1: register_read_data = status[9:2];
       STATUS_ADDRESS + 8'd2: register_read_data = status[17:10];
       STATUS_ADDRESS + 8'd3: register_read_data = status[25:18];
-      REVISION_ADDRESS: register_read_data = REVISION_VALUE;
+      REVISION_ADDRESS: register_read_data = revision;
       default: ;
     endcase
   end
