@@ -62,7 +62,8 @@ define write_netlist
 @$(CHECK_PNR) $(basename $2).tcl > $(basename $2).log 2>&1 || { tail -20 $(basename $2).log; exit 1; }
 endef
 
-.PHONY: check-scan check-xprop check-hold-area check-tm2 check-flat-timing check-clocks check-antenna test-checks
+.PHONY: check-scan check-xprop check-hold-area check-tm2 check-flat-timing check-clocks check-antenna check-spares \
+    test-checks
 
 check-scan:
 	$(call write_netlist,$(SCAN_CONVERTER_DB),$(CHECKS)/scan/converter.v)
@@ -155,6 +156,21 @@ check-antenna:
 	@echo "antenna ratios of $(ANTENNA_GDS)"
 	@$(PYTHON_EXE) scripts/checks/antenna_strict.py $(ANTENNA_GDS) --top halibut --work $(CHECKS)/antenna
 
+# Spare cells, revision tie cells and the spares' reach in each level's final DEF
+SPARES_DEF_converter ?= build/converter/final.def
+SPARES_DEF_halibut ?= build/$(CHECK_TOP)/final.def
+SPARES_WORDS_converter := --grid 7x3 --reach 200 --area 5.28 354.02 1631.04 1236.98 \
+    $(addprefix --lef ,$(CHECK_TECH_LEFS) $(CHECK_SRAM)/lef/$(CHECK_BANK).lef)
+SPARES_WORDS_halibut := --grid 3x6 --reach 350 --area 1656.48 11.34 2785.92 3250.80 \
+    --revision 0x21 --revision-cell 'u_registers.g_revision[{bit}].u_bit/g_tie.u_cell' $(addprefix --lef ,$(TM2_LEFS))
+
+check-spares:
+	@mkdir -p $(CHECKS); failed=0; \
+	$(foreach level,converter halibut,echo "spare cells of $(SPARES_DEF_$(level))"; \
+	    python3 scripts/checks/spare_cells.py $(SPARES_DEF_$(level)) $(SPARES_WORDS_$(level)) \
+	        --list $(CHECKS)/spares_$(level).tsv || failed=1;) \
+	[ $$failed -eq 0 ]
+
 # Each script on inputs kept for the purpose: the deliberate bad ones must fail
 # for the reason they were made for, and the good ones must pass.
 CASES := tests/cases
@@ -170,6 +186,9 @@ clock_case = CLOCK_TOP=flat_top CLOCK_NETLISTS="$(CASES)/flat_timing/top.v $(CAS
     CLOCK_CORNER=slow CLOCK_LIBS="$(CLOCK_STDCELL_slow)" CLOCK_TABLE=$(TESTS)/clock.txt \
     $(CHECK_PNR) scripts/checks/clock_report.tcl
 antenna_case = $(PYTHON_EXE) scripts/checks/antenna_strict.py $(TESTS)/$1.gds --top antenna_case --work $(TESTS)/$1
+spares_case = python3 scripts/checks/spare_cells.py $(TESTS)/spares/$1.def $(addprefix --lef ,$(CHECK_TECH_LEFS)) \
+    --grid 2x2 --reach 200 --area 100 10 500 390 --revision 0x2 --revision-bits 2 \
+    --revision-cell 'u_registers.g_revision[{bit}].u_bit/g_tie.u_cell'
 flat_case = FLAT_TOP=flat_top FLAT_NETLISTS="$(CASES)/flat_timing/top.v $(CASES)/flat_timing/tile_$1.v" \
     FLAT_LIBS_slow="$(CHECK_SLOW_LIBS)" FLAT_LIBS_fast="$(CHECK_FAST_LIBS)" \
     FLAT_SPEF="flat_top $(CASES)/flat_timing/top.spef tile $(CASES)/flat_timing/tile_$1.spef" \
@@ -220,6 +239,11 @@ test-checks:
 	$(PYTHON_EXE) $(CASES)/antenna/make_case.py $(TESTS); \
 	$(call expect,antenna_good,pass,check-antenna: PASS,$(call antenna_case,antenna_good)) \
 	$(call expect,antenna_bad,fail,6 markers over a ratio of 220,$(call antenna_case,antenna_bad)) \
+	python3 $(CASES)/spares/make_case.py $(TESTS)/spares $(CHECK_STDCELL)/lef/sg13g2_stdcell.lef; \
+	$(call expect,spares_good,pass,check-spares: PASS,$(call spares_case,spares_good)) \
+	$(call expect,spares_no_group,fail,group spare_1_0 is missing,$(call spares_case,spares_no_group)) \
+	$(call expect,spares_open_input,fail,spare_0_1_nand2_2_0 pin B is open,$(call spares_case,spares_open_input)) \
+	$(call expect,spares_no_partner,fail,bit 1: partner spare_revision_1 is missing,$(call spares_case,spares_no_partner)) \
 	$(call expect,hold_bench,pass,BENCH PASS,$(call hold_bench_case,hold_bench,)) \
 	$(call expect,hold_across_write,fail,not read for a pixel that needs address,$(call hold_bench_case,hold_across_write,hold_across_write.patch)) \
 	$(call expect,hold_disabled,fail,read for a pixel whose word,$(call hold_bench_case,hold_disabled,hold_disabled.patch)) \

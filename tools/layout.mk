@@ -33,12 +33,12 @@ $(MEMORY_VIEWS)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 # Stage inputs, by level
 FLOORPLAN_SCRIPTS := flow/common.mk flow/tracks.tcl flow/fastroute.tcl flow/rows.tcl flow/scan_replace.tcl flow/pin_places.tcl \
   $(MEMORY_LIBS)
-PLACE_SCRIPTS := flow/scan_stitch.tcl flow/scan_util.tcl flow/place_report.tcl flow/stage_report.tcl
+PLACE_SCRIPTS := flow/scan_stitch.tcl flow/spare_cells.tcl flow/scan_util.tcl flow/place_report.tcl flow/stage_report.tcl
 converter_FLOORPLAN_INPUTS = $(CONVERTER_NETLIST) $(CONVERTER_SDC) flow/converter/config.mk \
   $(FLOORPLAN_SCRIPTS) $(addprefix flow/converter/,size.tcl pins.tcl pins.txt macros.tcl pdn.tcl)
 converter_PLACE_INPUTS = build/converter/floorplan.sum $(PLACE_SCRIPTS) flow/converter/regions.tcl
 halibut_FLOORPLAN_INPUTS = $(HALIBUT_NETLIST) $(HALIBUT_SDC) flow/halibut/config.mk \
-  $(FLOORPLAN_SCRIPTS) $(addprefix flow/halibut/,size.tcl geometry.tcl pins.tcl pins.txt macros.tcl pdn.tcl sources.tcl) \
+  $(FLOORPLAN_SCRIPTS) $(addprefix flow/halibut/,pre_floorplan.tcl size.tcl geometry.tcl pins.tcl pins.txt macros.tcl pdn.tcl sources.tcl) \
   build/converter/abstract.sum
 halibut_PLACE_INPUTS = build/halibut/floorplan.sum $(PLACE_SCRIPTS) flow/halibut/regions.tcl
 CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/early_clock.tcl flow/place_util.tcl flow/stage_report.tcl
@@ -51,8 +51,8 @@ halibut_GRT_INPUTS = build/halibut/cts.sum flow/post_grt.tcl flow/halibut/antenn
   flow/shift_repair.tcl constraints/halibut_shift.sdc
 converter_ROUTE_INPUTS = build/converter/grt.sum
 halibut_ROUTE_INPUTS = build/halibut/grt.sum
-converter_FINAL_INPUTS = build/converter/route.sum flow/post_final.tcl
-halibut_FINAL_INPUTS = build/halibut/route.sum flow/post_final.tcl build/converter/final.gds
+converter_FINAL_INPUTS = build/converter/route.sum flow/post_final.tcl scripts/gds_fixed_time.py
+halibut_FINAL_INPUTS = build/halibut/route.sum flow/post_final.tcl scripts/gds_fixed_time.py build/converter/final.gds
 
 converter_NETLIST = $(CONVERTER_NETLIST)
 converter_SDC = $(CONVERTER_SDC)
@@ -154,6 +154,7 @@ build/$(1)/final.odb: build/$(1)/final.sum build/$(1)/routed.odb
 	cp build/$(1)/routed.odb $$($(1)_RESULTS)/5_route.odb
 	$$(call timed_stage,$(1),final,$$($(1)_FLOW) -o $$($(1)_RESULTS)/5_route.odb -o $$($(1)_RESULTS)/5_route.sdc finish)
 	for kind in def v spef gds sdc; do cp $$($(1)_RESULTS)/6_final.$$$$kind build/$(1)/final.$$$$kind; done
+	python3 scripts/gds_fixed_time.py build/$(1)/final.gds
 	cp $$($(1)_REPORTS)/stage_final.rpt build/$(1)/final_timing.rpt
 	cp $$($(1)_RESULTS)/6_final.odb $$@
 	$$(call progress,$(1),final,build/$(1)/final_timing.rpt,)

@@ -1,7 +1,7 @@
 # Synthesis of one level on the approved cells, at the slow corner
 #
 #   gatesyn tools/synth.tcl -top NAME -sdc FILE -out DIR [-reset PORT].. [-blackbox MODULE]..
-#                           [-macro NAME].. [-cells DIR] [-threads N] -- RTL..
+#                           [-macro NAME].. [-keep_ports MODULE].. [-cells DIR] [-threads N] -- RTL..
 
 set top ""
 set sdc ""
@@ -11,6 +11,7 @@ set threads 4
 set resets {}
 set blackboxes {}
 set macros {}
+set kept {}
 set sources {}
 for {set i 0} {$i < [llength $argv]} {incr i} {
     set word [lindex $argv $i]
@@ -23,6 +24,7 @@ for {set i 0} {$i < [llength $argv]} {incr i} {
         -reset { lappend resets [lindex $argv [incr i]] }
         -blackbox { lappend blackboxes [lindex $argv [incr i]] }
         -macro { lappend macros [lindex $argv [incr i]] }
+        -keep_ports { lappend kept [lindex $argv [incr i]] }
         -- { set sources [lrange $argv [expr {$i + 1}] end]; break }
         default { error "unknown word $word" }
     }
@@ -67,6 +69,10 @@ set_design_rules -same_polarity -keep_macros
 set_register_policy keep
 set_keep_registers
 if {[llength $resets]} { set_reset_inputs $resets }
+
+# Modules kept whole with their ports, such as the revision's tie cells,
+# which would otherwise go as constants
+if {[llength $kept]} { set_keep_hierarchy -ports {*}$kept }
 
 # Design
 # The constraints source the sign-off command's SDC procedures for their port budgets.

@@ -32,7 +32,7 @@ HALIBUT_SYNTH := build/halibut/synth
 converter_synth_words = -top converter -sdc constraints/converter_func.sdc -reset rst_n \
     -macro $(BANK_MACRO) -threads $(SYNTH_THREADS)
 halibut_synth_words = -top halibut -sdc constraints/halibut_func.sdc -reset rst_n -reset ring_rst_n \
-    -blackbox converter -macro $(ROW_STORE_MACRO) -threads $(SYNTH_THREADS)
+    -blackbox converter -macro $(ROW_STORE_MACRO) -keep_ports revision_bit -threads $(SYNTH_THREADS)
 
 $(CONVERTER_SYNTH)/inputs.sha256: FORCE $(CELLS)/dont_use.txt
 	$(call content_stamp,$@,tools/synth.tcl constraints/converter_func.sdc $(CELLS)/dont_use.txt $(CONVERTER_RTL),$(SYNTH) $(converter_synth_words))
