@@ -2,6 +2,11 @@
 
 source [file join [file dirname [info script]] scan_util.tcl]
 source [file join [file dirname [info script]] place_util.tcl]
+
+# Spare flip-flops join the chains, so the spares come first
+if {[info exists ::env(SPARE_GRID)]} {
+  source [file join [file dirname [info script]] spare_cells.tcl]
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -42,6 +42,10 @@ export PDN_TCL = $(DESIGN_FLOW_DIR)/pdn.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_FLOW_DIR)/regions.tcl
 export SCAN_CHAINS = clk:4:0
 export RESET_TREE_FLOPS = 1000
+# Spare groups on a 7 by 3 grid over the band between the bank rows, which
+# puts every cell of the band within 188 um of a group's centre
+export SPARE_GRID = 7 3
+export SPARE_AREA = rows $(BANK) $(BANK_KEEPOUT)
 
 # Repair
 # Setup is repaired to 1.2 ns, release 1.1's margin, and not to zero. Left at

@@ -35,7 +35,7 @@ export CHANNEL_WIDTH = 40
 export STORE_CLEARANCE = 20
 export CORE_MARGIN = 10
 export MACRO_KEEPOUT = 10
-export PRE_FLOORPLAN_TCL = $(DESIGN_FLOW_DIR)/size.tcl
+export PRE_FLOORPLAN_TCL = $(DESIGN_FLOW_DIR)/pre_floorplan.tcl
 export FOOTPRINT_TCL = $(DESIGN_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = $(MACRO_KEEPOUT) $(MACRO_KEEPOUT)
@@ -51,6 +51,10 @@ export ROUTING_ADJUSTMENTS = Metal2 0.4 Metal3 0.5 Metal4 0.05 Metal5 0.15
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_FLOW_DIR)/regions.tcl
 export SCAN_CHAINS = clk:4:16 ring_clk:1:20
 export SCAN_BLOCKS = converter:4
+# Spare groups on a 3 by 6 grid over the spine, within 330 um of every
+# cell there. The groups of the end rows move off the row stores.
+export SPARE_GRID = 3 6
+export SPARE_AREA = columns converter 0
 
 # Repair
 # Setup is repaired to 2.3 ns, release 1.0's margin at this level, and not to
