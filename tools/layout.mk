@@ -41,13 +41,13 @@ halibut_FLOORPLAN_INPUTS = $(HALIBUT_NETLIST) $(HALIBUT_SDC) flow/halibut/config
   $(FLOORPLAN_SCRIPTS) $(addprefix flow/halibut/,pre_floorplan.tcl size.tcl geometry.tcl pins.tcl pins.txt macros.tcl pdn.tcl sources.tcl) \
   build/converter/abstract.sum
 halibut_PLACE_INPUTS = build/halibut/floorplan.sum $(PLACE_SCRIPTS) flow/halibut/regions.tcl
-CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/early_clock.tcl flow/place_util.tcl flow/stage_report.tcl
+CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/spare_clock.tcl flow/early_clock.tcl flow/place_util.tcl flow/stage_report.tcl
 converter_CTS_INPUTS = build/converter/place.sum $(CTS_SCRIPTS)
 halibut_CTS_INPUTS = build/halibut/place.sum $(CTS_SCRIPTS)
 converter_CTS_SETTINGS = $(LAYPNR_CTS_ARGS)
 halibut_CTS_SETTINGS = $(LAYPNR_CTS_ARGS)
 converter_GRT_INPUTS = build/converter/cts.sum flow/post_grt.tcl
-halibut_GRT_INPUTS = build/halibut/cts.sum flow/post_grt.tcl flow/halibut/antennas.tcl flow/place_util.tcl \
+halibut_GRT_INPUTS = build/halibut/cts.sum flow/post_grt.tcl flow/port_buffers.tcl flow/halibut/antennas.tcl flow/place_util.tcl \
   flow/shift_repair.tcl constraints/halibut_shift.sdc
 converter_ROUTE_INPUTS = build/converter/grt.sum
 halibut_ROUTE_INPUTS = build/halibut/grt.sum
