@@ -38,21 +38,6 @@ proc instances_of {block pattern} {
   return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
 }
 
-# Port that drives a net, or that a net drives, across repeaters
-proc port_behind {net} {
-  for {set step 0} {$step < 50 && $net ne "NULL"} {incr step} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver [driver_of $net]
-    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
-      return ""
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return ""
-}
-
 proc repeater_output {inst} {
   return [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
 }

@@ -10,6 +10,8 @@ set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 
+source [file join [file dirname [info script]] spare_clock.tcl]
+
 estimate_parasitics -placement
 build_early_branch [ord::get_db_block]
 

@@ -29,6 +29,21 @@ proc source_of {net} {
   return NULL
 }
 
+# Port that drives a net, or that a net drives, across repeaters
+proc port_behind {net} {
+  for {set step 0} {$step < 50 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
 proc clock_root {flop} {
   set net [[$flop findITerm CLK] getNet]
   for {set step 0} {$step < 20 && $net ne "NULL"} {incr step} {

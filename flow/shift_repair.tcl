@@ -26,10 +26,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
-# Only stronger cells and new buffers: sizing down, buffer removal and pin
-# swaps would spend functional slack that this mode does not see.
+# Only stronger cells: sizing down, buffer removal and pin swaps would spend
+# functional slack that this mode does not see. New buffers went in a chain of
+# 25 on ring_rst_n at the spine's edge, since the channel that its wire
+# crosses takes no cells, and took 1.5 ns from the shift path they were for.
 repair_timing -setup -setup_margin $::env(SHIFT_SETUP_MARGIN) -skip_last_gasp -skip_cell_moves \
-  -skip_placing_again -skip_size_down -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+  -skip_placing_again -skip_size_down -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
+  -skip_buffering -verbose
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -74,10 +74,15 @@ proc row_at {block x y width} {
   return NULL
 }
 
-# The nearest place where two rows of the given width start, on the side of
-# the point that faces the middle of the area. A group that a macro displaces
-# then moves in among the logic, never out to the core's edge.
+# The nearest place where two rows of the given width start, clear of every
+# placement blockage, on the side of the point that faces the middle of the
+# area. A group that a macro displaces then moves in among the logic, never
+# out to the core's edge.
 proc group_origin {block x y width middle} {
+  set blocked {}
+  foreach blockage [$block getBlockages] {
+    lappend blocked [$blockage getBBox]
+  }
   set best {}
   set distance inf
   foreach row [$block getRows] {
@@ -94,7 +99,14 @@ proc group_origin {block x y width middle} {
     set site [[$row getSite] getWidth]
     set row_x [expr {[$box xMin] + (($row_x - [$box xMin]) / $site) * $site}]
     set next [expr {$row_y + [$box dy]}]
-    if {[row_at $block $row_x $next $width] ne "NULL"} {
+    set free 1
+    foreach area $blocked {
+      if {$row_x < [$area xMax] && [$area xMin] < $row_x + $width && $row_y < [$area yMax] && [$area yMin] < $next + [$box dy]} {
+        set free 0
+        break
+      }
+    }
+    if {$free && [row_at $block $row_x $next $width] ne "NULL"} {
       set best [list $row_x $row_y $next]
       set distance $here
     }
@@ -193,10 +205,11 @@ for {set column 0} {$column < $columns} {incr column} {
 
     # The detailed placer keeps cells out of a region unless they belong to
     # it, so a group that falls in one joins it
+    set group_x [expr {$row_x + $width / 2}]
     set group_y [expr {($first_y + $second_y) / 2}]
     foreach region [$block getRegions] {
       foreach box [$region getBoundaries] {
-        if {[$box xMin] <= $center_x && $center_x <= [$box xMax] && [$box yMin] <= $group_y && $group_y <= [$box yMax]} {
+        if {[$box xMin] <= $group_x && $group_x <= [$box xMax] && [$box yMin] <= $group_y && $group_y <= [$box yMax]} {
           foreach inst $cells {
             [lindex [$region getGroups] 0] addInst $inst
           }

@@ -53,3 +53,8 @@ export SPARE_AREA = rows $(BANK) $(BANK_KEEPOUT)
 # filter, since its path still met by 0.78 ns, and the flat timing with the
 # top's clock took that path to 0.66 ns.
 export SETUP_SLACK_MARGIN = 1.2
+# Hold is repaired to 0.14 ns rather than the shared 0.1 ns. The layout times
+# the ports from a reference register, the sign-off from the mean arrival at
+# the registers, and at 0.1 ns a gated register behind a configuration port
+# kept +0.049 ns at sign-off, under release 2.0's +0.063 ns.
+export HOLD_SLACK_MARGIN = 0.14

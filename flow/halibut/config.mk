@@ -55,6 +55,9 @@ export SCAN_BLOCKS = converter:4
 # cell there. The groups of the end rows move off the row stores.
 export SPARE_GRID = 3 6
 export SPARE_AREA = columns converter 0
+# A port that repair leaves with no buffer gets one again on the global
+# route (flow/port_buffers.tcl)
+export KEEP_PORT_BUFFERS = 1
 
 # Repair
 # Setup is repaired to 2.3 ns, release 1.0's margin at this level, and not to
@@ -62,10 +65,11 @@ export SPARE_AREA = columns converter 0
 # flop) and two small inverters driving 145 to 226 fF across the spine on the
 # way to the persistence tracker, and the top's worst path met by 2.07 ns.
 export SETUP_SLACK_MARGIN = 2.3
-# Hold is repaired to 0.11 ns rather than the shared 0.1 ns. At 0.1 ns the
+# Hold is repaired to 0.13 ns rather than the shared 0.1 ns. At 0.1 ns the
 # routed top kept +0.090 ns on a scan connection into a gated register of the
-# segment gather, under release 1.1's +0.098 ns.
-export HOLD_SLACK_MARGIN = 0.11
+# segment gather, under release 1.1's +0.098 ns, and at 0.11 ns release 2.1's
+# top kept +0.083 ns inside the segment queues.
+export HOLD_SLACK_MARGIN = 0.13
 # The shift mode's own repair, after the flow's (flow/shift_repair.tcl), works
 # to release 1.1's margin in shift.
 export SHIFT_SETUP_MARGIN = 1.5

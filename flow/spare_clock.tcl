@@ -1,0 +1,148 @@
+# Spare flip-flops on the leaves of the registers around them
+
+# The tree builder gives a spare group far from other registers a leaf or a
+# branch of its own, which more than doubles the spare flip-flops' clock
+# power. Each spare flip-flop therefore moves to the nearest ungated leaf of
+# its clock within 150 um that has room and serves other registers. One with
+# no such leaf, on a branch that serves spares alone, hangs on the net above
+# the branch where that net's buffer has room. Buffers left with no load go.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc spare_flops {block} {
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [is_scan_flop $inst]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc spare_leaves {block reach} {
+  # Leaves: clock nets of a buffer that drive other registers and no buffer,
+  # less the memories' own branches
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+      continue
+    }
+    set others 0
+    set leaf 1
+    foreach iterm [clock_sinks $net] {
+      set inst [$iterm getInst]
+      if {[is_repeater $inst]} {
+        set leaf 0
+      } elseif {[is_scan_flop $inst] && ![string match spare_* [$inst getName]]} {
+        incr others
+      }
+    }
+    set root [port_behind $net]
+    if {$leaf && $others > 0 && $root ne ""} {
+      lassign [[$driver getInst] getLocation] x y
+      lappend leaves [list $net $root $x $y]
+    }
+  }
+
+  set moved 0
+  foreach flop [spare_flops $block] {
+    set clock_pin [$flop findITerm CLK]
+    set old [$clock_pin getNet]
+    set root [port_behind $old]
+    lassign [$flop getLocation] flop_x flop_y
+    set best NULL
+    set nearest $reach
+    foreach leaf $leaves {
+      lassign $leaf net leaf_root x y
+      set distance [expr {hypot($x - $flop_x, $y - $flop_y)}]
+      if {$net ne $old && $leaf_root eq $root && $distance < $nearest && [llength [clock_sinks $net]] < 8} {
+        set best $net
+        set nearest $distance
+      }
+    }
+    if {$best ne "NULL"} {
+      $clock_pin disconnect
+      $clock_pin connect $best
+      incr moved
+    }
+  }
+  return $moved
+}
+
+proc spare_branches {block} {
+  set lifted 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach flop [spare_flops $block] {
+      set net [[$flop findITerm CLK] getNet]
+      set driver [driver_of $net]
+      if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+        continue
+      }
+      set sinks [clock_sinks $net]
+      set spare_only 1
+      foreach iterm $sinks {
+        if {![string match spare_* [[$iterm getInst] getName]]} {
+          set spare_only 0
+        }
+      }
+      set parent [[[$driver getInst] findITerm A] getNet]
+      if {!$spare_only || $parent eq "NULL" || [llength [clock_sinks $parent]] - 1 + [llength $sinks] > 8} {
+        continue
+      }
+      set buffer [$driver getInst]
+      foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $parent
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      incr lifted
+      set changed 1
+      break
+    }
+  }
+  return $lifted
+}
+
+# Buffers with nothing left to drive, up to the root
+proc remove_idle_buffers {block} {
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0 || [llength [clock_sinks $net]] > 0} {
+        continue
+      }
+      set driver [driver_of $net]
+      if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+        continue
+      }
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $net
+      incr removed
+      set changed 1
+      break
+    }
+  }
+  return $removed
+}
+
+set block [ord::get_db_block]
+set moved [spare_leaves $block [expr {150 * [$block getDbUnitsPerMicron]}]]
+set lifted [spare_branches $block]
+set removed [remove_idle_buffers $block]
+utl::info FLW 976 "spare flip-flops: $moved moved to other registers' leaves; [expr {$lifted + $removed}] clock buffers that served spares alone taken out"
