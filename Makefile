@@ -54,7 +54,7 @@ CONVERTER_PLACED_DEF ?= build/converter/placed.def
 
 help:
 	@echo "build: cells synth-converter synth-halibut lec-converter lec-halibut final-converter abstract-converter final-halibut abstract-halibut"
-	@echo "checks: check-cells early ci-bench test-cells test-checks ci own-checks signoff-whole signoff-release signoff release handoff"
+	@echo "checks: check-cells early ci-bench test-cells test-checks ci own-checks signoff-whole signoff-release signoff-extra-rules signoff release handoff"
 
 # Approved cells
 CELL_SOURCES := scripts/approved_cells.tcl $(sort $(wildcard $(KIT)/libs.ref/sg13g2_stdcell/lib/*.lib)) \
@@ -150,7 +150,7 @@ for config in $3; do cat build/signoff/$$config$1.log; done; \
 exit $$status
 endef
 
-.PHONY: signoff-whole signoff-release own-checks
+.PHONY: signoff-whole signoff-release signoff-extra-rules own-checks
 
 signoff-whole: $(BUILT)
 	@mkdir -p build/signoff
@@ -181,6 +181,19 @@ signoff: $(BUILT)
 	done; \
 	exit $$status
 
+# The top's final GDS with the kit's extra DRC rules as well, once a release,
+# by the drc check alone in a folder of its own. Whole runs leave the extra
+# rules out at the top (signoff/halibut.toml), so the configuration is that
+# file with them switched on.
+EXTRA_RULES := build/signoff/halibut.extra_rules
+
+signoff-extra-rules: $(BUILT)
+	@mkdir -p build/signoff
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/halibut.toml > build/signoff/halibut_extra_rules.toml
+	grep -q '^extra_rules = true$$' build/signoff/halibut_extra_rules.toml
+	$(SIGNOFF) run build/signoff/halibut_extra_rules.toml --only drc --out $(EXTRA_RULES) -j $(SIGNOFF_TOP_CORES) \
+	    -D partition_run=build/signoff/converter
+
 # A release signs off both levels whole and under the release bars, runs the
 # checks of our own and writes the hand-off.
 RELEASE_STEPS := signoff-whole signoff-release own-checks handoff
@@ -196,7 +209,8 @@ release: $(BUILT)
 # LEVEL.sdc is the functional constraints as the layout wrote them out, with
 # every command resolved. The mode files are the sources of both modes. The
 # cell check covers every netlist and layout database of the level, the routed
-# one with its fill, antenna diodes and hold buffers.
+# one with its fill, antenna diodes and hold buffers. spares.tsv lists every
+# spare cell with its kind and place, and the revision's tie cells.
 HANDOFF := build/handoff
 HANDOFF_STAGES := floorplan placed cts grt routed final
 handoff_folder_converter := build/converter
@@ -221,6 +235,8 @@ handoff: build/converter/abstract/converter.lef build/halibut/abstract/halibut.l
 	        -allow 'RM_IHPSG13_*' -allow converter -reader $(CHECK_CELLS_READER) \
 	        $$folder/synth/$$level.v $$folder/final.v $$layouts > $(HANDOFF)/$$level/cell_check.txt \
 	        || { cat $(HANDOFF)/$$level/cell_check.txt; exit 1; }; \
+	    python3 scripts/checks/spare_cells.py $$folder/final.def $(SPARES_WORDS_$$level) --list $(HANDOFF)/$$level/spares.tsv \
+	        > $(HANDOFF)/$$level/spare_check.txt || { cat $(HANDOFF)/$$level/spare_check.txt; exit 1; }; \
 	done
 	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
 	@awk '{print $$2}' $(HANDOFF)/SHA256SUMS
