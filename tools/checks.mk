@@ -63,7 +63,7 @@ define write_netlist
 endef
 
 .PHONY: check-scan check-xprop check-hold-area check-tm2 check-flat-timing check-clocks check-antenna check-spares \
-    test-checks
+    check-spare-power test-checks
 
 check-scan:
 	$(call write_netlist,$(SCAN_CONVERTER_DB),$(CHECKS)/scan/converter.v)
@@ -171,6 +171,18 @@ check-spares:
 	        --list $(CHECKS)/spares_$(level).tsv || failed=1;) \
 	[ $$failed -eq 0 ]
 
+# The spares' own power and their share of the clock tree, from each level's
+# whole sign-off run, under 1% of the level's power
+SPARE_POWER_RUN ?= build/signoff
+SPARE_POWER_LIMIT := 1.0
+
+check-spare-power:
+	@failed=0; \
+	$(foreach level,converter halibut,echo "spare power of $(SPARES_DEF_$(level)) from $(SPARE_POWER_RUN)/$(level)"; \
+	    python3 scripts/spare_power.py $(SPARE_POWER_RUN)/$(level)/power/instances.tsv $(SPARES_DEF_$(level)) \
+	        --limit $(SPARE_POWER_LIMIT) --name $(level) || failed=1;) \
+	[ $$failed -eq 0 ]
+
 # Each script on inputs kept for the purpose: the deliberate bad ones must fail
 # for the reason they were made for, and the good ones must pass.
 CASES := tests/cases
@@ -189,6 +201,8 @@ antenna_case = $(PYTHON_EXE) scripts/checks/antenna_strict.py $(TESTS)/$1.gds --
 spares_case = python3 scripts/checks/spare_cells.py $(TESTS)/spares/$1.def $(addprefix --lef ,$(CHECK_TECH_LEFS)) \
     --grid 2x2 --reach 200 --area 100 10 500 390 --revision 0x2 --revision-bits 2 \
     --revision-cell 'u_registers.g_revision[{bit}].u_bit/g_tie.u_cell'
+spare_power_case = python3 scripts/spare_power.py $(TESTS)/spares/$1.tsv $(TESTS)/spares/spares_good.def \
+    --limit $(SPARE_POWER_LIMIT) --name case
 flat_case = FLAT_TOP=flat_top FLAT_NETLISTS="$(CASES)/flat_timing/top.v $(CASES)/flat_timing/tile_$1.v" \
     FLAT_LIBS_slow="$(CHECK_SLOW_LIBS)" FLAT_LIBS_fast="$(CHECK_FAST_LIBS)" \
     FLAT_SPEF="flat_top $(CASES)/flat_timing/top.spef tile $(CASES)/flat_timing/tile_$1.spef" \
@@ -244,6 +258,10 @@ test-checks:
 	$(call expect,spares_no_group,fail,group spare_1_0 is missing,$(call spares_case,spares_no_group)) \
 	$(call expect,spares_open_input,fail,spare_0_1_nand2_2_0 pin B is open,$(call spares_case,spares_open_input)) \
 	$(call expect,spares_no_partner,fail,bit 1: partner spare_revision_1 is missing,$(call spares_case,spares_no_partner)) \
+	python3 $(CASES)/spares/power_case.py $(TESTS)/spares/spares_good.def $(TESTS)/spares/power_good.tsv 4; \
+	python3 $(CASES)/spares/power_case.py $(TESTS)/spares/spares_good.def $(TESTS)/spares/power_bad.tsv 100; \
+	$(call expect,spare_power_good,pass,check-spare-power: PASS,$(call spare_power_case,power_good)) \
+	$(call expect,spare_power_bad,fail,11.86%.* not under 1%,$(call spare_power_case,power_bad)) \
 	$(call expect,hold_bench,pass,BENCH PASS,$(call hold_bench_case,hold_bench,)) \
 	$(call expect,hold_across_write,fail,not read for a pixel that needs address,$(call hold_bench_case,hold_across_write,hold_across_write.patch)) \
 	$(call expect,hold_disabled,fail,read for a pixel whose word,$(call hold_bench_case,hold_disabled,hold_disabled.patch)) \
