@@ -164,7 +164,7 @@ signoff-release: $(BUILT)
 # Checks of our own: the cell check over every netlist and database, the
 # floorplan checks, then the top's checks
 OWN_CHECKS := check-cells check-floorplan-converter check-floorplan-halibut check-scan check-xprop check-hold-area \
-    check-tm2 check-flat-timing check-clocks check-antenna check-spares
+    check-tm2 check-flat-timing check-clocks check-antenna check-spares check-spare-power
 
 own-checks: $(BUILT)
 	@status=0; \

@@ -6,6 +6,7 @@ import csv
 import re
 import sys
 from collections import defaultdict
+from pathlib import Path
 
 NET = re.compile(r"^\s*-\s+(\S+)(.*)")
 PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
@@ -56,8 +57,13 @@ def main():
     parser.add_argument("instances", help="the sign-off's power/instances.tsv")
     parser.add_argument("def_file", help="the level's final DEF")
     parser.add_argument("--prefix", default="spare_")
+    parser.add_argument("--limit", type=float, help="largest share of the level's power, in percent")
+    parser.add_argument("--name", default="level")
     options = parser.parse_args()
 
+    for path in (options.instances, options.def_file):
+        if not Path(path).is_file():
+            fail(f"cannot read {path}")
     power = {}
     with open(options.instances) as table:
         for row in csv.DictReader(table, delimiter="\t"):
@@ -113,9 +119,17 @@ def main():
             share += power[instance] * spare / total
             buffers += 1
     level = sum(power.values())
-    print(f"spare cells {spare_cells}: own {own * 1e3:.4f} mW, clock tree share {share * 1e3:.4f} mW "
-          f"over {buffers} buffers, together {(own + share) * 1e3:.4f} mW of {level * 1e3:.3f} mW "
-          f"({100 * (own + share) / level:.2f}%)")
+    percent = 100 * (own + share) / level
+    figures = (f"{spare_cells} spare cells: own {own * 1e3:.4f} mW, clock tree share {share * 1e3:.4f} mW "
+               f"over {buffers} buffers, together {(own + share) * 1e3:.4f} mW of {level * 1e3:.3f} mW "
+               f"({percent:.2f}%)")
+    if options.limit is None:
+        print(figures)
+    elif percent < options.limit:
+        print(f"check-spare-power: PASS {options.name}, {figures}, under {options.limit:g}%")
+    else:
+        print(f"check-spare-power: FAIL {options.name}, {figures}, not under {options.limit:g}%")
+        sys.exit(1)
 
 
 if __name__ == "__main__":
