@@ -208,3 +208,39 @@ again at both levels. The review of its plan added the rows below.
      - minor
      - Corrected.
      - the clock check of the new partition
+
+Release 2.1 adds spare cells at both levels and a revision that a change in
+the metal layers can set. The review of its plan added the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - The plan asked for about 1.5% spares on a 200 um pitch, every logic cell within 150 um of a group, measured on the final DEF. Over the partition's 1,626 by 883 um band 150 um needs 32 groups (about 3%), and 1.5% reaches about 235 um. Over the top's spine 150 um needs 84 groups, 12% of its cells. Port buffers at the die edge lie over 1,640 um from the spine, and a check against a figure taken from the same DEF cannot fail. The group was 297.6 um2, not 230.
+     - serious
+     - The reach is fixed before layout, 200 um in the partition and 350 um at the top, centre to centre, with the cells that it leaves out named by reason (port buffers, channel repeaters, diodes, fill, ties, clock tree buffers). Grids of 7 by 3 and 3 by 6 groups. The check compares with the fixed figure.
+     - ``make check-spares``, and its case with a group removed in ``make test-checks``
+   * - A spare flip-flop with a tied clock needs a clock leaf when a change uses it, and the tree's leaves already drive eight sinks each, so it cannot be used without a new buffer. Left out of the chains, it fails the floorplan check's chain and scan-enable items. Chained but held to "inputs tied, outputs open", it fails the spare check. At the top a spare on ``clk`` cannot serve the ``ring_clk`` logic.
+     - serious
+     - Spare flip-flops are made before the chains are stitched, on the clock of the logic around them (``ring_clk`` next to the ring registers), with that domain's synchronized reset and ``scan_en``, and ``D`` tied. Stitching, the reset tree and the clock tree take them as members. The spare check reads pins by kind: a flip-flop's ``D`` tied, its ``Q`` only on the next scan input or a scan output.
+     - the floorplan check's scan items, ``make check-spares``, the sign-off's clock check
+   * - Bit 0 of 0x21 from a ``tiehi`` in its wrapper, with an unconnected ``tielo`` beside it. Synthesis drops the unconnected cell, the floorplan's dead-logic removal runs next, and its tie repair replaces every tie cell that is not dont_touch by a new one named after its load and placed at it. The final DEF has neither named cell, yet the bench reads 0x21 and equivalence passes, so every check passes while no metal change can flip the bit.
+     - serious
+     - Synthesis keeps the wrapper's ports. The tie cells are set dont_touch before the floorplan step, and each gets its partner of the other polarity in the layout after global placement, abutting it. The spare check holds each bit to its named tie cell of the right polarity with its partner within five sites.
+     - ``make check-spares``, and its case with a partner removed in ``make test-checks``
+   * - A later metal-only change cannot add antenna diodes, which are base-layer cells. About 226 um of Metal2 into a ``sdfrbpq_1`` ``D`` pin (0.226 um2) passes the ratio of 200, a usual wire between groups 200 um apart.
+     - minor
+     - Two antenna diodes in each group.
+     - the sign-off's antenna items on a later change
+   * - The spares were to move neither level's power by more than 1%. A layout run alone moved the top's own power by 1.0% between releases 1.1 and 2.0 with the same RTL, so the difference measures nothing.
+     - minor
+     - The spares' own power, summed from the sign-off's power of each instance with their share of the clock tree, stays under 1% of each level's own power.
+     - the run record's power by group
+   * - The high digit as the base-layer release and the low digit as the metal release: release 1.1 changed base layers and read 0x11, and release 2.1 is a new base reading a low digit of 1, so software would read 0x21 as release 2.0's base with a metal fix.
+     - minor
+     - ``REVISION`` is the release number, the major digit high and the minor digit low.
+     - the top-level bench's revision checks in RTL and gate-level runs

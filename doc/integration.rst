@@ -8,30 +8,38 @@ top was laid out, timed and signed off with them. The ports are described in
 the interface description (*Halibut-DSC interface*) and the function in the
 specification (*Halibut-DSC specification*).
 
-This is release 2.0. Both levels were laid out again from their netlists,
-with the function of release 1.1 and a word hold in each bank of the
-partition, which reads a bank only when a pixel needs a word other than the
-one it holds (*Halibut-DSC specification*, section "Word hold"). The figures
-here come from run 12, which built both levels from the repository
+This is release 2.1. It keeps the function of release 2.0, whose word hold in
+each bank of the partition reads a bank only when a pixel needs a word other
+than the one it holds (*Halibut-DSC specification*, section "Word hold"), and
+adds spare cells at both levels and a ``REVISION`` value that a change in the
+metal layers alone can set (*Halibut-DSC specification*, sections "Spare
+cells" and "Revision set in metal"). Both levels were laid out again. The
+figures here come from run 13, which built both levels from the repository
 (``make final-converter final-halibut``), ran the sign-off on each as a whole
-run and ran every check of our own.
+run and ran the checks of our own.
 
-Release 2.0
+Release 2.1
 -----------
 
-The ports, registers and cycles are those of release 1.1, and so are the
-constraint files of both levels. ``REVISION`` still reads 0x11, so software
-cannot tell release 2.0 from 1.1 (*Halibut-DSC interface*, section
-Registers). Both levels keep release 1.1's outlines and pin places, shape for
-shape, and the top keeps the places of the partitions and row stores, so the
-chip's wiring to the top is that of release 1.1.
+The ports, cycles and clocks are those of release 2.0 (and of release 1.1),
+and so are the constraint files of both levels. Both levels now hold groups of
+21 spare cells. The two ``sdfrbpq_1`` flip-flops of each group are on the
+clock tree and in the scan chains, while the spare gates have their inputs
+tied and their outputs open (section "Spare cells and metal-only changes").
+``REVISION`` reads 0x21, so software can tell release 2.1 from 2.0 and 1.1,
+which both read 0x11 (*Halibut-DSC interface*, section Registers). Each of its
+bits comes from a tie cell of its own, with an unconnected partner of the
+other polarity beside it. Both levels keep the outlines and pin places of
+release 2.0, which are those of release 1.1 (section Pins), and the top keeps
+the places of the partitions and row stores, so the chip's wiring to the top
+is unchanged.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 72
 
    * - view
-     - in release 2.0, against release 1.1
+     - in release 2.1, against release 2.0
    * - LEF of ``converter``
      - the same outline, pins and obstructions, shape for shape, with new
        antenna figures on the pins
@@ -45,22 +53,29 @@ chip's wiring to the top is that of release 1.1.
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - unchanged
    * - scan
-     - new chains of new lengths at both levels (section Scan)
+     - new chains at both levels, with the spare flip-flops in them
+       (section Scan)
+   * - ``spares.tsv``
+     - new at both levels, the list of spare cells (section Views)
 
-A partition takes 26.32 mW at the typical corner in run 12, about half of
-release 1.1's 50.62 mW (section Power).
+A partition takes 26.88 mW at the typical corner in run 13, against
+26.32 mW in release 2.0, and its spares take 0.94% of that (section Power).
 
 ``make handoff`` collects the views with their checksums (section Views).
-The hand-off's ``SHA256SUMS`` of release 2.0 is committed with the run
-records as ``runs/release-2.0-handoff.sha256``, and those of the earlier
-releases as ``runs/release-1.0-handoff.sha256`` and
-``runs/release-1.1-handoff.sha256``. The repository builds release 2.0 only,
-in ``build/converter`` and ``build/halibut``. ``make signoff`` signs both
-levels off and runs the checks of our own, and ``make release`` adds the
+The GDS files are now written with zero header times, so two builds of one
+commit give the same bytes and the hand-off's checksums cover the GDS files
+as well. In release 2.0 a GDS checksum held only for the build that wrote it.
+The hand-off's ``SHA256SUMS`` of release 2.1 is committed with the run
+records as ``runs/release-2.1-handoff.sha256``, beside those of the earlier
+releases (``runs/release-1.0-handoff.sha256``,
+``runs/release-1.1-handoff.sha256`` and
+``runs/release-2.0-handoff.sha256``). The repository builds release 2.1
+only, in ``build/converter`` and ``build/halibut``. ``make signoff`` signs
+both levels off and runs the checks of our own, and ``make release`` adds the
 release bars and the hand-off. An earlier release is rebuilt from an export
-of its commit (``git archive`` of d0aafcc for release 1.0 and of 620d83a for
-release 1.1), in which ``make release`` builds both levels, signs them off and
-writes the hand-off.
+of its commit (``git archive`` of d0aafcc for release 1.0, of 620d83a for
+release 1.1 and of 226f0e5 for release 2.0), in which ``make release``
+builds both levels, signs them off and writes the hand-off.
 
 Lengths and coordinates are in um and times in ns unless a unit is given.
 
@@ -69,7 +84,7 @@ Outlines and placement
 
 Both levels are ``CLASS BLOCK`` macros whose origin is the lower-left corner of
 the die, and their LEF shifts it by nothing (``FOREIGN`` at 0 0, no
-``ORIGIN``). The outlines are (run 12):
+``ORIGIN``). The outlines are (run 13):
 
 ========= ================= ================= ==================================== ==========
 level     die               core              core from and to                     core area
@@ -78,7 +93,7 @@ converter 1636.32 x 1591.38 1625.76 x 1576.26 (5.28, 7.56) to (1631.04, 1583.82)
 halibut   4442.64 x 3262.76 4422.24 x 3239.46 (10.08, 11.34) to (4432.32, 3250.80) 14.326 mm2
 ========= ================= ================= ==================================== ==========
 
-The partitions stand two by two beside the spine (run 12):
+The partitions stand two by two beside the spine (run 13):
 
 ============= ================== =========== =================== =========
 instance      placed at          orientation partition origin at pins face
@@ -103,8 +118,10 @@ Pins
 
 Every signal pin of both levels is 0.20 um wide and reaches 0.72 um in from
 the die edge. Each LEF holds every pin, so only the groups are given here.
-Both levels' pins are held at release 1.1's places (run 12 checked every
-shape of both LEFs against release 1.1's).
+Both levels' pins are held at release 1.1's places. For run 13 we compared
+each LEF with release 2.0's, both line by line and by the shapes of each pin
+and of the obstructions. Only the antenna figures on the pins differ, so the
+outline, every pin shape and every obstruction are the same.
 
 The partition has its 330 signal pins on the east edge, between y = 365.40 and
 1225.98. They are spread evenly, one pin on Metal3 or Metal5 every 2.52 or
@@ -148,7 +165,7 @@ Supply
 ------
 
 Both levels have one supply, ``VDD`` and ``VSS``, at 1.2 V. The grids are
-(run 12):
+(run 13):
 
 ========= ========= ========== ===== ============== =============================================
 level     layer     direction  width pitch per rail extent
@@ -168,7 +185,7 @@ block and leaves TopMetal2 free.
 
 The top joins the partitions only where its TopMetal2 straps cross their
 TopMetal1 pins. Every crossing of two straps of one rail carries a TopVia2
-array of 5 by 3 cuts. In run 12 that makes 702 arrays for each rail and
+array of 5 by 3 cuts. In run 13 that makes 702 arrays for each rail and
 partition (27 pins by 26 straps), counted in the top's routed DEF, and each
 partition of the north pair has 27 narrower ones on ``VDD``, where a strap
 ends. At both levels the rails reach TopMetal1 through stacks four cuts
@@ -186,26 +203,26 @@ on ``VSS``, as the top's sign-off configuration lists them.
 
 The requirement is a static drop of at most 3% on each rail, the two levels'
 drops added, and it is split as 1% inside a partition and 2% at the top (the
-specification's limits in each level's sign-off). The sign-off gives (run 12):
+specification's limits in each level's sign-off). The sign-off gives (run 13):
 
 ========= ==== ================== ===== ==================
 level     rail worst static drop  limit worst point
 ========= ==== ================== ===== ==================
-converter VDD  0.0595% (0.714 mV) 1%    (918.68, 646.83)
-converter VSS  0.0572% (0.686 mV) 1%    (756.78, 944.69)
-halibut   VDD  0.1120% (1.34 mV)  2%    (1788.80, 1074.01)
-halibut   VSS  0.1140% (1.37 mV)  2%    (2770.32, 1251.18)
-sum       VDD  0.172% (2.05 mV)   3%
-sum       VSS  0.171% (2.06 mV)   3%
+converter VDD  0.0648% (0.777 mV) 1%    (1624.28, 706.41)
+converter VSS  0.0545% (0.654 mV) 1%    (1624.28, 710.34)
+halibut   VDD  0.1164% (1.40 mV)  2%    (1783.52, 1036.21)
+halibut   VSS  0.1112% (1.33 mV)  2%    (2632.70, 1069.39)
+sum       VDD  0.181% (2.17 mV)   3%
+sum       VSS  0.166% (1.99 mV)   3%
 ========= ==== ================== ===== ==================
 
 Both analyses are static, with the power of each level's workload at the
-typical corner (section Power). The top drew 126.4 mW, each partition
-counted with the 26.32 mW of its own run (release 1.1: 223.5 and 50.62 mW,
-with sums of 0.251% and 0.257%). The partition is fed
-ideally at its TopMetal1 pins, the top at its feed points. The two levels'
-worst points lie in different places, so the sums overstate the drop that any
-one cell sees. Dynamic drop and electromigration were not checked.
+typical corner (section Power). The top drew 129.3 mW, each partition counted
+with the 26.88 mW of its own run (release 2.0: 126.4 and 26.32 mW, with sums
+of 0.172% and 0.171%). The partition is fed ideally at its TopMetal1 pins, the
+top at its feed points. The two levels' worst points lie in different places,
+so the sums overstate the drop that any one cell sees. Dynamic drop and
+electromigration were not checked.
 
 Power
 -----
@@ -213,25 +230,35 @@ Power
 The sign-off computes the power at the typical corner from each level's
 workload: the frames of the partition bench's workload in a partition, and the
 top-level bench's workload at the top, where each partition counts with the
-figure of its own run. The levels take (run 12, in mW):
+figure of its own run. The levels take (run 13, in mW):
 
 ========= =========== ====== ===== ========== ============= ========
-level     release 1.1 total  clock sequential combinational memories
+level     release 2.0 total  clock sequential combinational memories
 ========= =========== ====== ===== ========== ============= ========
-converter 50.62       26.32  3.11  9.03       4.83          9.36
-halibut   20.96       21.17  3.83  9.79       2.50          5.05
-whole     223.45      126.44
+converter 26.32       26.88  3.50  9.22       4.80          9.36
+halibut   21.17       21.77  4.18  10.04      2.49          5.06
+whole     126.44      129.30
 ========= =========== ====== ===== ========== ============= ========
 
 The top's row is its own cells and row stores, the whole design less four
 partitions.
 
-The banks account for most of the saving. In release 1.1 every inside pixel
-read all four banks, and the banks took 33.0 mW of the partition's 50.6 mW
-(*Halibut-DSC specification*, section "Releases"). With the word hold a bank
-is read only for a new word, and its read and address registers are loaded
-only for a read or write of their bank. The top's own cells gained 0.2 mW,
-mostly in its clock tree, which follows the partitions' later clock.
+Release 2.0's word hold had halved the partition's power from release 1.1's
+50.6 mW. In release 1.1 every inside pixel read all four banks, and the banks
+took 33.0 mW (*Halibut-DSC specification*, section "Releases"). With the word
+hold a bank is read only for a new word, and its read and address registers
+are loaded only for a read or write of their bank.
+
+The spare flip-flops are clocked, so the spares draw power through them and
+through the part of the clock tree that serves them. The partition's spares
+take 0.2518 mW with their share of the tree, 0.94% of its 26.88 mW, and the
+top's take 0.2615 mW, 1.20% of its own 21.77 mW. The target is under 1% of
+a level's power, so the top's figure stands as an open item in
+``signoff/pending``. A clock buffer's share is its power times the fraction
+of the registers below it that are spares (*13: release 2.1, spare cells and
+a revision set in metal*, section "Spare power"). The partition draws
+0.56 mW more than in release 2.0, 0.25 mW of it in its spares, and the top's
+own cells 0.60 mW more, 0.26 mW of it in theirs.
 
 Clocks
 ------
@@ -244,46 +271,46 @@ are asynchronous. The constraints of both levels use 0.3 ns of setup and
 Our own clock report times the partition alone from its routed netlist and
 SPEF, and the top together with its four partitions, flat. It gives the
 arrival of the rising edge at the clock pins, counted from the clock port,
-with the tree propagated and no source latency (run 12):
+with the tree propagated and no source latency (run 13):
 
 ========= ============ ====== =================== ============== ========
 level     clock        corner registers           port registers memories
                               min, mean, max      mean, spread   mean
 ========= ============ ====== =================== ============== ========
-converter ``clk``      slow   1.320, 1.396, 1.590 1.415, 0.137   0.707
-converter ``clk``      fast   0.554, 0.589, 0.674 0.597, 0.059   0.303
-halibut   ``clk``      slow   2.373, 2.500, 2.695 2.506, 0.146   1.800
-halibut   ``clk``      fast   1.020, 1.078, 1.167 1.081, 0.059   0.786
-halibut   ``ring_clk`` slow   1.483, 1.505, 1.539 1.517, 0.042
-halibut   ``ring_clk`` fast   0.650, 0.661, 0.675 0.667, 0.017
+converter ``clk``      slow   1.065, 1.296, 1.538 1.333, 0.163   0.613
+converter ``clk``      fast   0.456, 0.546, 0.645 0.564, 0.071   0.274
+halibut   ``clk``      slow   2.104, 2.410, 2.625 2.482, 0.161   1.699
+halibut   ``clk``      fast   0.899, 1.026, 1.116 1.056, 0.066   0.740
+halibut   ``ring_clk`` slow   1.647, 1.679, 1.710 1.687, 0.049
+halibut   ``ring_clk`` fast   0.719, 0.734, 0.748 0.739, 0.022
 ========= ============ ====== =================== ============== ========
 
-The partition has 2,328 registers, 316 of them port registers, and 4 memories.
-At the top ``clk`` reaches 13,273 registers, the partitions' included, of which
-588 are the top's port registers, and 18 memories (16 banks and 2 row stores).
-``ring_clk`` reaches 891 registers, 298 of them port registers. The spread is
-the latest arrival less the earliest. The memories are clocked from an early
-branch, so they lead the registers. The report runs at the slow and fast
-corners only.
+The partition has 2,370 registers, 42 spare flip-flops and 316 port registers
+among them, and 4 memories. At the top ``clk`` reaches 13,475 registers, the
+partitions' included, of which 588 are the top's port registers, and 18
+memories (16 banks and 2 row stores). ``ring_clk`` reaches 893 registers, 298
+of them port registers. The spread is the latest arrival less the earliest.
+The memories are clocked from an early branch, so they lead the registers. The
+report runs at the slow and fast corners only.
 
 The sign-off's clock check covers the typical corner as well. It gives the
 mean arrival at the level's own registers, where each partition in the top
 stands as its Liberty model with its tree delay inside. In parentheses is the
-largest distance of a port register's arrival from that mean (run 12):
+largest distance of a port register's arrival from that mean (run 13):
 
 ========= ============ ============= ============= =============
 level     clock        slow          typical       fast
 ========= ============ ============= ============= =============
-converter ``clk``      1.377 (0.077) 0.852 (0.048) 0.553 (0.031)
-halibut   ``clk``      2.554 (0.090) 1.592 (0.061) 1.045 (0.039)
-halibut   ``ring_clk`` 1.499 (0.029) 0.938 (0.017) 0.622 (0.014)
+converter ``clk``      1.275 (0.091) 0.790 (0.060) 0.510 (0.044)
+halibut   ``clk``      2.520 (0.093) 1.561 (0.063) 1.020 (0.053)
+halibut   ``ring_clk`` 1.671 (0.033) 1.040 (0.018) 0.685 (0.017)
 ========= ============ ============= ============= =============
 
 The top's own registers are clocked about a partition's insertion delay after
 the partitions' clock pins, so that they meet the partitions' registers. This
 is why the sign-off's mean at the top, which leaves the partitions' registers
-out, is later than the flat report's mean for the same layout (2.554 against
-2.500 at the slow corner in run 12).
+out, is later than the flat report's mean for the same layout (2.520 against
+2.410 at the slow corner in run 13).
 
 Resets
 ------
@@ -323,20 +350,21 @@ Scan
 ----
 
 Every flip-flop is a scan flip-flop and no chain mixes clocks. The chains were
-stitched in the layout of release 2.0 (run 12):
+stitched in the layout of release 2.1 (run 13):
 
 ========= ============ ====== =================================== ==================
 level     clock        chains ports                               flops a chain
 ========= ============ ====== =================================== ==================
-converter ``clk``      4      ``scan_in[3:0]``, ``scan_out[3:0]`` 582
-halibut   partitions   16     bits 0 to 15                        582
-halibut   ``clk``      4      bits 16 to 19                       990, 990, 990, 991
-halibut   ``ring_clk`` 1      bit 20                              891
+converter ``clk``      4      ``scan_in[3:0]``, ``scan_out[3:0]`` 592, 593, 592, 593
+halibut   partitions   16     bits 0 to 15                        592, 593, 592, 593
+halibut   ``clk``      4      bits 16 to 19                       998, 999, 999, 999
+halibut   ``ring_clk`` 1      bit 20                              893
 ========= ============ ====== =================================== ==================
 
 At the top, chain ``c`` of partition ``p`` comes out on bit ``4p + c``. The
-longest chain takes 991 shift cycles, which is 39.6 us at 25 MHz. The chip
-must hold the test pins as follows:
+chains hold the spare flip-flops too, 42 in each partition and 36 at the top
+(two of them on ``ring_clk``). The longest chain takes 999 shift cycles, which
+is 40.0 us at 25 MHz. The chip must hold the test pins as follows:
 
 ========================= =============== ===============
 signal                    ``func``        ``shift``
@@ -402,27 +430,30 @@ top's register and the wire across the channel. ``rst_n`` is bounded to
 10.0 ns in the same way (36.0 ns in the shift mode). The top meets these budgets
 through the partition's Liberty views.
 
-In run 12 the sign-off finds the top's worst functional setup path at the slow
-corner from ``pix_ready`` to ``u_pixel_stream.buffer[1][8]``, with 2.742 ns of
-slack, as in release 1.0. Its 5.0 ns input delay counts from the clock of the
-reference register, which the tree reaches at 2.682 ns, and from the pin,
-which carries 242 fF, six inverters, a ``nor2_1``, a ``buf_4`` and a
-``mux2_1`` take 1.371 ns. The top's worst output keeps 2.849 ns
-(``pix_data[14]``). In the partition the worst output keeps 1.520 ns
-(``ready``), and the worst hold path of all starts at ``cfg_radial_scale[14]``
-with 0.063 ns at the fast corner.
+In run 13 the sign-off finds the top's worst functional setup at the slow
+corner on an output, ``pix_data[24]``, which keeps 2.678 ns. Its worst input
+path runs from ``pix_ready`` to ``u_pixel_stream.buffer[0][2]`` with 2.743 ns
+of slack, and in releases 1.0 and 2.0 the worst path started at ``pix_ready``
+too. Its 5.0 ns input delay counts from the clock of the reference register,
+which the tree reaches at 2.65 ns, and from the pin, which carries 235 fF,
+eight inverters, a ``nor2b_2`` and a ``mux2_1`` take 1.335 ns. In the
+partition the worst output keeps 1.525 ns (``acc_rdata[11]``), and the worst
+hold path of all, with 0.073 ns at the fast corner, runs from
+``u_access.access_data[31]`` into the write data of bank 3 (``A_DIN[63]``).
 
 Release 1.1's worst functional setup path (1.630 ns in run 10) ran from the
 access scheduler through the persistence logic into the write data of a
 partition port (``g_port[0].u_port.acc_data[25]``), where the ECO had left an
-``a221oi_1`` that took 1.33 ns to drive 57 fF. Release 2.0's top is
-synthesized afresh from the same RTL. Its synthesis finds its worst path into
-the persistence tracker (``u_persistence.ended``), through an ``a221oi_1`` of
-0.34 ns into 6 fF, and after layout no persistence path is among the top's
-worst setup paths of run 12.
+``a221oi_1`` that took 1.33 ns to drive 57 fF. Since release 2.0 the top is
+synthesized afresh from its RTL. Release 2.0's synthesis found its worst path
+into the persistence tracker (``u_persistence.ended``), through an
+``a221oi_1`` of 0.34 ns into 6 fF. In run 13 the worst setup path that starts
+or ends at a persistence register keeps 3.263 ns (from
+``u_persistence.negative[3]`` to ``g_port[1].u_port.acc_data[31]``), 0.584 ns
+more than the top's worst.
 
 Our own flat timing of the top with its partitions finds its worst hold,
-0.058 ns, at the fast corner in both modes.
+0.045 ns, at the fast corner in both modes.
 
 Pass-through bus
 ----------------
@@ -432,20 +463,65 @@ stall. Each bit passes two registers. Stage 1 (``u_pass_through.middle``)
 stands about a third of the way up the die and stage 2
 (``u_pass_through.pt_out``) about two thirds, with the low half of the bus in
 the west corridor and the high half in the east one. Their placement regions
-are (run 12):
+are (run 13):
 
 ===== ========= ========================================
 stage bits      region
 ===== ========= ========================================
-1     0 to 71   (1774.51, 970.28) to (1818.80, 1204.90)
-1     72 to 143 (2623.28, 971.12) to (2667.89, 1204.06)
-2     0 to 71   (1774.51, 2057.86) to (1818.80, 2292.49)
-2     72 to 143 (2623.28, 2058.70) to (2667.89, 2291.64)
+1     0 to 71   (1774.10, 971.36) to (1818.80, 1203.81)
+1     72 to 143 (2623.28, 972.19) to (2668.30, 1202.99)
+2     0 to 71   (1774.10, 2058.95) to (1818.80, 2291.40)
+2     72 to 143 (2623.28, 2059.77) to (2668.30, 2290.57)
 ===== ========= ========================================
 
 The registers are scan flip-flops with their reset pins tied inactive, and they
 lie in the top's ``clk`` chains, so ``pt_out`` carries chain data while the
 chains shift.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels hold groups of spare cells, 21 groups in the partition and 18 at
+the top (*Halibut-DSC specification*, section "Spare cells"). The hand-off's
+``spares.tsv`` of each level lists every spare with its kind, group and place,
+and the revision's tie cells with their partners. A fix of a few tens of gates
+can then be made in the metal and via layers alone, and the masks of the base
+layers are kept.
+
+A spare gate takes each input from one of its group's four tie cells, on nets
+named ``spare_<column>_<row>_tie<hi|lo>_<n>_net``, and its output is open. A
+change takes an input off its tie net and onto the signal, and joins the
+output to its loads. A spare flip-flop is already on its clock, its domain's
+synchronized reset and ``scan_en``, and in a scan chain. A change takes ``D``
+off its tie net and onto the new logic and joins ``Q`` to its loads. ``Q``
+keeps driving the next scan input (through hold buffers in some chains),
+which matters only while the chains shift. The spare flip-flops sit on leaves
+of the tree like other registers, or where no leaf with room was near, on a
+branch net, so their clock arrives up to 0.21 ns (top) and 0.03 ns
+(partition) before that of the registers within 100 um at the slow corner. A change that uses one must time its new paths at
+both corners. Each group's two antenna diodes are unconnected and serve the
+new wires of a change.
+
+The change runs on the routed database of the level, as any functional ECO of
+the router does: ``global_route -start_incremental``, the connections changed
+by database edits, ``odb::dbWire_destroy`` on every net whose pins changed,
+``global_route -end_incremental``, ``detailed_route``, antenna repair with the
+group's diodes, filler cells and a new GDS. It must leave the cells and their places
+as they are. A partition change gives a new abstract, and the top is then
+timed with it again.
+
+A metal change sets ``REVISION`` to a new value by moving the load of each
+bit that changes from its tie cell to the partner beside it. For example,
+release 2.2 would read 0x22: bit 0 moves from
+``u_registers.g_revision[0].u_bit/g_tie.u_cell`` (``tiehi``) to
+``spare_revision_0`` (``tielo``), and bit 1 from its ``tielo`` to
+``spare_revision_1`` (``tiehi``). The pairs abut in one row at y = 1,557.36
+um (*Halibut-DSC specification*, section "Revision set in metal"), so the new
+wire is a few microns long.
+
+The spare check (``make check-spares``) describes the base release, where
+every spare is unused. After a change it fails on the spares that the change
+used, which its run must list as taken.
 
 Views
 -----
@@ -499,6 +575,11 @@ handed-over files are copies.
        layout database of the level
      - none
      - none
+   * - ``spares.tsv``, every spare cell with its master, kind, group, place
+       and orientation, and at the top the revision's tie cells with their
+       partners; ``spare_check.txt``, the spare check's report
+     - none
+     - none
    * - ``cells/``, with the script that makes the cell list
        (``approved_cells.tcl``), the checker (``check_cells.tcl``), the lists
        (``approved.txt``, ``dont_use.txt``, ``clock_cells.txt``) and their
@@ -513,7 +594,8 @@ placement, clock tree, global route, detailed route and final).
 
 No run here reads the top's LEF or its three Liberty views. They were written
 for the chip and no tool has used them yet. The resolved constraints of both
-levels, the cell-check reports and ``report.txt`` are not read either.
+levels, the cell-check and spare-check reports, the spare lists and
+``report.txt`` are not read either.
 
 Caveats
 -------
@@ -527,9 +609,13 @@ The kit's reference Liberty (``libs.ref``) gives 0.064 pF as shipped, and our
 own checks read that. A tool that reads the platform's files unchanged will
 see a limit that no wire meets.
 
-In run 12 the partition's whole sign-off ran the kit's main and extra rules
-(862 rules). The top's sign-off leaves the extra rules out, as a release run
-does, because on the whole die they run on one core for over an hour. The top takes each partition's GDS as a black box on the
+In run 13 the partition's whole sign-off ran the kit's main and extra rules
+(862 rules), and the top's whole sign-off the main rules alone (590 rules).
+The top's whole and release runs leave the extra rules out, as a release of
+over 10,000 cells does, because on the whole die they take about half an
+hour. Instead the top's final GDS of run 13 was checked once with the extra
+rules as well, by ``make signoff-extra-rules``, which ran 862 rules and found
+no marker in 1,582 s. The top takes each partition's GDS as a black box on the
 strength of the partition's own run, and the row stores as the kit's.
 
 Density and metal fill were not checked at either level in the sign-off. Both
@@ -541,7 +627,7 @@ A trial of the kit's density rules on release 1.0's partition GDS (run 09),
 with the memories read as black boxes, failed every minimum-density rule: the
 global minima of Activ, Metal1 to Metal5 (35%) and TopMetal1 and TopMetal2
 (25%), and the 25% minimum of Metal1 to Metal5 over 800 by 800 um windows.
-Release 2.0's GDS holds no metal fill either, so the chip's fill must cover
+Release 2.1's GDS holds no metal fill either, so the chip's fill must cover
 the blocks.
 
 The timing views are written one corner a session, from the functional

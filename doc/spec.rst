@@ -456,7 +456,7 @@ run             what it covers
                 samples or more
 =============== ===========================================================
 
-The locked benches cannot see a hold kept across a write. During frames the
+The two main benches cannot see a hold kept across a write. During frames the
 partition bench writes only quads whose words no pixel reads, fills come
 before a new view whose first reads never match the held words, and the top
 bench compares only frames begun after its writes. The word hold therefore
@@ -489,7 +489,7 @@ run               what it covers
 on two faulty copies, where it must fail: one keeps the hold across a write
 (``tests/cases/hold_across_write.patch``) and one disables the hold
 (``tests/cases/hold_disabled.patch``). A mutant that only disables the hold
-changes no port, so the locked benches cannot catch it, and at a release it
+changes no port, so the main benches cannot catch it, and at a release it
 stays a survivor.
 
 The top-level bench signs off ``halibut``, with the partitions inside it as
@@ -516,6 +516,20 @@ run             what it covers
                 or lowers ``PEAK``, and a core reset during a transfer that
                 carries it
 =============== ===========================================================
+
+The top-level bench reads ``REVISION`` as 0x21 in its ``peak_reset`` run,
+on the RTL and, in the sign-off's gate-level runs, on the netlist. Two
+checks of our own read each level's final layout. ``make check-spares``
+holds the final DEF to the rules of "Spare cells" and "Revision set in
+metal", pin by pin: every group with every cell of its count, every spare
+gate input on a tie cell of its group and every output open, every spare
+flip-flop with ``D`` tied, its clock on a clock net and ``Q`` only on the next
+scan input or a scan output, every revision bit on its named tie cell of the
+right polarity with its partner within five sites, and every logic cell
+within the fixed reach. ``make test-checks`` shows it fail on a layout with
+a group removed, with a spare input left open and with a revision partner
+removed. ``make check-spare-power`` sums the spares' power as "Spare cells"
+gives it and fails at 1%.
 
 Floorplan and clocking
 ----------------------
@@ -567,6 +581,144 @@ which binds at the slow corner (about 1.0 ns on ``A_DIN`` and ``A_BM``).
 A partition's read-back returns ``acc_rvalid`` 20 cycles after ``acc_valid``
 reaches its pins.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a late fix of a few tens of
+gates can be made in the metal layers alone. A group holds 21 cells of the
+approved list, 323 um2 at the Liberty areas:
+
+=================== ===== =========================================
+cell                count use
+=================== ===== =========================================
+``inv_2``           2     an inverted term
+``buf_4``           1     a buffer or a stronger driver
+``nand2_2``         2     a gated or missing term
+``nor2_2``          2
+``nand3_1``         1
+``nor3_2``          1
+``a21oi_2``         1
+``o21ai_1``         1
+``xor2_1``          1     a changed polarity under control
+``mux2_2``          1     a swapped select
+``sdfrbpq_1``       2     a register or two
+``antennanp``       2     diodes for the new wires of a change
+``tiehi``           2     constants for the inputs
+``tielo``           2
+=================== ===== =========================================
+
+The gates and flip-flops tie 30 inputs, and a tie cell may drive eight (the
+cells' fanout limit, which the sign-off applies to tie nets too), so a group
+has two tie cells of each polarity. Four-input gates and muxes, latches and
+delay cells are not on the approved list, and a change that needs more than
+a few tens of gates or a new register field needs new base layers anyway.
+
+Every spare is named ``spare_<column>_<row>_<cell>_<n>``, with column 0 at
+the west and row 0 at the south, for example ``spare_3_1_nand2_2_0``. The
+groups stand on a grid over the area where the function's logic lies:
+
+============ ====== ==================================== ========== ===========
+level        grid   area (um)                            grid reach fixed reach
+============ ====== ==================================== ========== ===========
+converter    7 x 3  band between the bank rows, x 5.28   187.5 um   200 um
+                    to 1,631.04, y 354.02 to 1,236.98
+halibut      3 x 6  spine, x 1,656.48 to 2,785.92,       329.0 um   350 um
+                    y 11.34 to 3,250.80
+============ ====== ==================================== ========== ===========
+
+A group is placed at the centre of its grid cell, in two rows. Where that
+place is taken by a macro, its keep-out or a placement blockage, the group
+moves to the nearest free rows on the side that faces the middle of the
+area. At the top this moves the groups of the south and north rows off the
+row stores and the corridors beside them, to y = 366.66 and 2,887.92 um.
+Groups that fall in a placement region (the partition's middle region) join
+it. The reach is the straight distance from a cell's centre to the centre of
+the nearest group (the mean of its cells' centres). It is fixed above, not
+measured from a layout, and every logic cell of the level must be within it.
+These cells are left out, each for its reason:
+
+=================================== =========================================================
+cells                               reason
+=================================== =========================================================
+buffers and inverters on a port     they stand at the pins on the die edge, and a change
+                                    there has the port's own repeaters to use
+buffers and inverters outside the   channel repeaters, with nothing to fix beside them
+area
+antenna diodes                      not logic
+fill cells                          not logic
+tie cells                           each stands at its load, which is counted
+clock tree buffers                  a change of the tree is not made with spares
+macros and the spares themselves
+=================================== =========================================================
+
+The gates take every input from the group's tie cells, eight inputs to a tie
+cell, and drive nothing. They are dont_touch, so repair never removes or
+resizes them. The diodes are unconnected.
+
+The flip-flops are made in the same step, before the scan chains are
+stitched. Each takes the clock port's net of the flip-flops around it (the
+domain of most of the 16 nearest), the synchronized reset net of most of the
+16 nearest flip-flops of that domain, and ``scan_en``, with ``D`` on a tie
+cell. The chains, the reset and scan-enable trees and the clock tree then
+take them as members, so full scan holds and a change rewires only ``D`` and
+``Q``. A flip-flop with a tied clock would need a new clock leaf in the
+change, and the leaves already drive eight sinks each. The flip-flops are
+not dont_touch, since that stops the clock tree builder. At the top the group
+``spare_0_2``, the one nearest the ring registers, is on ``ring_clk`` and the
+ring reset; every other group is on ``clk``.
+
+The tree builder gives a group far from other registers a leaf or a branch of
+its own. After the tree is built, each spare flip-flop therefore moves to the
+nearest ungated leaf of its clock, within 150 um, that has room and serves
+other registers, and a branch that then serves spares alone is taken out,
+its flip-flops hanging on the net above it. In the partition 31 of the 42
+spare flip-flops moved and 6 clock buffers went, at the top 13 of 36 and 8.
+Every spare flip-flop stays on an ungated net of its clock's tree.
+
+The spares draw power only through their flip-flops and the clock tree that
+serves them, since their inputs are constant. Their own power is summed from
+the sign-off's power of each instance: the ``spare_`` cells, and for each
+clock buffer above a spare flip-flop its power times the share of the
+registers below it that are spares (``make check-spare-power``). It must stay
+under 1% of the level's power. In the partition it does. At the top the 36
+flip-flops alone take about 0.67%, and the top's ungated registers carry
+about 2.0 uW of tree power each, so the figure cannot come under about 1.0%
+at that share. The record of release 2.1 gives the figures, and the README
+lists the top's as open.
+
+Revision set in metal
+---------------------
+
+``REVISION`` reads the release number, the major digit in bits 7:4 and the
+minor digit in bits 3:0. Each bit comes from a tie cell in a wrapper of its
+own (``rtl/revision_bit.sv``), whose ports synthesis keeps. The floorplan
+step keeps these cells as they are, since its tie repair would replace every
+other tie cell by a new one at its load. After global placement each cell
+gets a partner of the other polarity, named ``spare_revision_<bit>``, which
+abuts it on its east side and is unconnected. The eight pairs stand in one
+row, held in place, next to the register read-back logic:
+
+===== ================================================= ============ ======================= ===========
+bit   tie cell                                          cell (0x21)  partner                 x (um)
+===== ================================================= ============ ======================= ===========
+0     ``u_registers.g_revision[0].u_bit/g_tie.u_cell``  ``tiehi``    ``spare_revision_0``    1,808.16
+1     ``u_registers.g_revision[1].u_bit/g_tie.u_cell``  ``tielo``    ``spare_revision_1``    1,812.00
+2     ``u_registers.g_revision[2].u_bit/g_tie.u_cell``  ``tielo``    ``spare_revision_2``    1,815.84
+3     ``u_registers.g_revision[3].u_bit/g_tie.u_cell``  ``tielo``    ``spare_revision_3``    1,819.68
+4     ``u_registers.g_revision[4].u_bit/g_tie.u_cell``  ``tielo``    ``spare_revision_4``    1,823.52
+5     ``u_registers.g_revision[5].u_bit/g_tie.u_cell``  ``tiehi``    ``spare_revision_5``    1,827.36
+6     ``u_registers.g_revision[6].u_bit/g_tie.u_cell``  ``tielo``    ``spare_revision_6``    1,831.20
+7     ``u_registers.g_revision[7].u_bit/g_tie.u_cell``  ``tielo``    ``spare_revision_7``    1,835.04
+===== ================================================= ============ ======================= ===========
+
+The x coordinate is the tie cell's lower-left corner, y = 1,557.36 um for all
+of them, and each partner starts 1.92 um further east. A bit is flipped by
+moving its load, one input of the read-back logic, from the tie cell's output
+pin to the partner's. The change touches only the wires and vias from Metal1
+up to that load (Via1 to Via4 and Metal2 to Metal5, with Metal1 only outside
+the cells); the cells, and so the base layers, stay as they are. The old tie
+cell is then left unconnected.
+
 Releases
 --------
 
@@ -577,19 +729,28 @@ release     commit   change
 1.1         620d83a  ``CONTROL.PEAK`` and ``REVISION`` in the top, as a
                      functional ECO of release 1.0's routed top, with the
                      partition of release 1.0
-2.0         (README) the word hold in each bank, as a new layout of both
+2.0         226f0e5  the word hold in each bank, as a new layout of both
                      levels from release 1.1's function
+2.1         (README) spare cells at both levels and ``REVISION`` set in metal
+                     (0x21), as a new layout of both levels
 =========== ======== ==========================================================
 
 Release 2.0 is a new implementation, not an ECO, because the partition's RTL
 changes. Its function, ports, registers and the cycle of every transfer at
 the ports are those of release 1.1, and both levels are laid out again from
 their netlists. The partition keeps release 1.1's outline, pin placement and
-port timing, so the top's floorplan is unchanged. The locked testbenches and
+port timing, so the top's floorplan is unchanged. The testbenches and
 reference model are release 1.1's, so the power figures of the two releases
-come from the same workload.
+come from the same workload. Release 2.1 changes only the revision that the
+top-level bench expects.
 
-The main saving is the word hold. In release 1.1 every inside pixel read all
+Release 2.1 is a new base too, since cells are added and every place
+changes. Its function, ports, cycles and clock are those of release 2.0,
+and only ``REVISION`` reads a new value. The partition keeps its outline and
+pins, so the top's floorplan holds. The GDS files have zero header times,
+so that two builds of one commit give the same bytes.
+
+The main saving of release 2.0 is the word hold. In release 1.1 every inside pixel read all
 four banks, and at 91.8 pJ a read (typical corner) the banks took 33.0 mW of
 the partition's 50.6 mW in the workload frames. The read registers and the
 bank address registers were also loaded in every cycle. In release 2.0 they

@@ -244,3 +244,39 @@ Each run's record is the file named in the first column.
      - 0
      - 0 (DRC)
      - 458,943
+   * - ``13-release-2.1-spares``
+     - converter
+     - first layout with spares, whole sign-off, PASS but for the record
+     - +1.212
+     - 0
+     - +0.049
+     - 0
+     - 0 (DRC)
+     - 349,180
+   * - ``13-release-2.1-spares``
+     - halibut
+     - first layout with spares, whole sign-off, FAIL (port buffers)
+     - +2.686
+     - 0
+     - +0.084
+     - 0
+     - 0 (DRC)
+     - 454,720
+   * - ``13-release-2.1-spares``
+     - converter
+     - whole sign-off with ``--record``, PASS
+     - +1.292
+     - 0
+     - +0.073
+     - 0
+     - 0 (DRC)
+     - 351,877
+   * - ``13-release-2.1-spares``
+     - halibut
+     - whole sign-off with ``--record``, PASS
+     - +1.914
+     - 0
+     - +0.099
+     - 0
+     - 0 (DRC)
+     - 461,623
