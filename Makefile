@@ -235,9 +235,10 @@ handoff: build/converter/abstract/converter.lef build/halibut/abstract/halibut.l
 	        -allow 'RM_IHPSG13_*' -allow converter -reader $(CHECK_CELLS_READER) \
 	        $$folder/synth/$$level.v $$folder/final.v $$layouts > $(HANDOFF)/$$level/cell_check.txt \
 	        || { cat $(HANDOFF)/$$level/cell_check.txt; exit 1; }; \
-	    python3 scripts/checks/spare_cells.py $$folder/final.def $(SPARES_WORDS_$$level) --list $(HANDOFF)/$$level/spares.tsv \
-	        > $(HANDOFF)/$$level/spare_check.txt || { cat $(HANDOFF)/$$level/spare_check.txt; exit 1; }; \
 	done
+	$(foreach level,converter halibut,python3 scripts/checks/spare_cells.py $(handoff_folder_$(level))/final.def \
+	    $(SPARES_WORDS_$(level)) --list $(HANDOFF)/$(level)/spares.tsv > $(HANDOFF)/$(level)/spare_check.txt \
+	    || { cat $(HANDOFF)/$(level)/spare_check.txt; exit 1; };)
 	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
 	@awk '{print $$2}' $(HANDOFF)/SHA256SUMS
 
