@@ -665,7 +665,7 @@ take them as members, so full scan holds and a change rewires only ``D`` and
 change, and the leaves already drive eight sinks each. The flip-flops are
 not dont_touch, since that stops the clock tree builder. At the top the group
 ``spare_0_2``, the one nearest the ring registers, is on ``ring_clk`` and the
-ring reset; every other group is on ``clk``.
+ring reset, and every other group is on ``clk``.
 
 The tree builder gives a group far from other registers a leaf or a branch of
 its own. After the tree is built, each spare flip-flop therefore moves to the
@@ -716,7 +716,7 @@ of them, and each partner starts 1.92 um further east. A bit is flipped by
 moving its load, one input of the read-back logic, from the tie cell's output
 pin to the partner's. The change touches only the wires and vias from Metal1
 up to that load (Via1 to Via4 and Metal2 to Metal5, with Metal1 only outside
-the cells); the cells, and so the base layers, stay as they are. The old tie
+the cells). The cells, and so the base layers, stay as they are. The old tie
 cell is then left unconnected.
 
 Releases
