@@ -88,8 +88,8 @@ was not measured. The other rows repair hold to 0.14 ns in the partition and
 leaves and branches of their own, up to a leaf buffer of 16 uW for four
 spare flip-flops. Taking the flip-flops off the tree and hanging each on the
 nearest net of the finished tree gave the lowest figure, but spares on a
-branch are clocked up to a nanosecond early, and hold repair then padded
-their scan outputs with 945 more buffers at the top. The released layout
+branch are clocked earlier than the registers around them, and hold repair
+then padded their scan outputs with 945 more buffers at the top. The released layout
 moves each spare flip-flop to the nearest leaf of other registers within
 150 um that has room, and takes out what then serves spares alone. In the
 partition that is 0.06 points above taking out the spare-only leaves alone,
@@ -109,14 +109,27 @@ repaired to 0.1 ns, on ``cfg_radial_scale`` into the walker's gated
 registers: the layout times the ports from a register at the mean clock
 arrival as it sees it, the sign-off from its own, and the two differ by a few
 tens of picoseconds. At 0.12 ns it was +0.060 ns and at 0.14 ns +0.073 ns,
-which is kept. The hold repair pads the reset removal paths by sizing the
-reset tree's buffers down, and at 0.14 ns the partition's shift setup, from
-``rst_n`` through that tree, fell from +2.673 to +1.292 ns of its 40 ns
-period.
+which is kept. The partition's shift setup, from ``rst_n`` through its reset
+tree, is +1.292 ns of its 40 ns period against +2.673 ns in release 2.0. The
+tree's buffers, made as ``sg13g2_buf_4`` in three levels, come out of repair
+as chains of up to 20 buffers, most of them ``buf_1`` and ``buf_2``, as they
+did in release 2.0 (up to 21).
 
 At the top the hold repair aims at 0.13 ns (0.11 ns in release 2.0), where
 0.11 ns left +0.083 ns inside the segment queues. A trial at 0.15 ns added
-764 hold buffers and changed nothing at sign-off.
+764 hold buffers, left the flow's final hold at +0.096 ns and took the flat
+hold to +0.038 ns, so it was not kept.
+
+The top's worst functional setup path is the pixel port's output
+``pix_data[24]`` at +2.678 ns, with the ``pix_ready`` paths into the pixel
+stream's buffer within 0.07 ns of it. Both are port budgets, counted from the
+mean clock arrival at the top's registers, and they move with where the tree
+puts the pixel stream's gated registers against that mean (+2.742 ns in
+release 2.0, +2.53 to +2.69 ns over the layouts of this run). The flat hold
+is +0.045 ns on the pass-through input ``pt_in[52]`` into its first stage. Flat
+timing counts that input's budget from the mean arrival over every register,
+the partitions' included, which lies 0.06 ns before the top's own mean, and
+the top's run gives the same path +0.099 ns.
 
 Setup repair on the top's global route took out the buffers of two beam
 port inputs, and the sign-off's electrical check failed
