@@ -245,6 +245,34 @@ and they lie inside the partition's outline, which it takes as a black box
 and which the partition's own run checks with the extra rules. Release 2.1's
 GDS has none.
 
+Release
+-------
+
+An export of commit 7c358c3 without history (``git archive`` into a fresh
+folder, with a fresh build folder) ran ``make release`` in 77 minutes. It
+rebuilt the routed DEF, netlist, SPEF, LEF and GDS of both levels byte for
+byte equal to the working build's, and gave::
+
+    SIGNOFF PASS converter: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS halibut: 31 passed; not applicable: frozen, rebuilt, faults
+
+in the whole runs, and the same under ``--release``. At the release the
+partition's own bench caught 27 of 30 mutants and 19 of 20 in control logic
+(the survivors are the two lost resets and the two that disable the word
+hold, as in release 2.0), and the top's 26 and 16. The checks of our own
+passed but for the top's spare power, and ``make release`` ends on that
+failure::
+
+    check-spare-power: FAIL halibut, 386 spare cells: own 0.1467 mW, clock tree share 0.1148 mW
+      over 52 buffers, together 0.2615 mW of 21.770 mW (1.20%), not under 1%
+    own-checks: check-spare-power failed
+
+Its hand-off equals the working build's file for file, the two GDS files
+included (``runs/release-2.1-handoff.sha256``). CI (``.ci/run`` with an empty
+``HOME``) passed its 11 steps in 14 minutes on a clean clone of commit
+0ecab4f, which differs from 7c358c3 only in the hand-off's spare lists and
+documents.
+
 What was not done or not checked
 --------------------------------
 

@@ -280,3 +280,30 @@ Each run's record is the file named in the first column.
      - 0
      - 0 (DRC)
      - 461,623
+   * - ``13-release-2.1-spares``
+     - converter
+     - release sign-off of an export, PASS
+     - +1.292
+     - 0
+     - +0.073
+     - 0
+     - 0 (DRC)
+     - 351,877
+   * - ``13-release-2.1-spares``
+     - halibut
+     - release sign-off of an export, PASS
+     - +1.914
+     - 0
+     - +0.099
+     - 0
+     - 0 (DRC)
+     - 461,623
+   * - ``13-release-2.1-spares``
+     - halibut
+     - DRC with the kit's extra rules (862), PASS
+     - --
+     - --
+     - --
+     - --
+     - 0 (DRC)
+     - 461,623
