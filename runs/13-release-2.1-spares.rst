@@ -191,7 +191,8 @@ top hold, fast                          +0.092             +0.099
 flat setup ``func`` / ``shift``, hold   +1.090 / +1.871,   +1.233 / +0.230,
                                         +0.058             +0.045
 cells at synthesis, partition / top     18,482 / 12,302    18,482 / 12,322
-cells as placed, all levels             84,143             84,140
+logic cells, all levels (sign-off)      84,143             84,140
+placed cells, partition / top           22,803 / 19,844    23,557 / 20,091
 cell area, partition / top (um2)        342,591 / 458,943  351,877 / 461,623
 hold buffers, partition / top           1.07% / 0.72%      1.86% / 1.03%
 IR drop ``VDD``, partition + top        0.0595% + 0.1120%  0.0648% + 0.1164%
@@ -204,9 +205,11 @@ The top's worst functional setup path is the pixel port's output
 ``pix_data[24]`` (+2.678 ns), and its ``pix_ready`` paths into the pixel
 stream's buffer follow within 0.07 ns, as in release 2.0. The partition's
 worst hold is a write data register of the access port into bank 3
-(+0.073 ns). The cells as placed barely change, since the spares take the
-place of repair and hold buffers that the new layout did not need (the
-sign-off counts cells without fill, taps and diodes).
+(+0.073 ns). The sign-off's count of logic cells over all levels comes from
+the synthesized netlists without buffers and ties, so the spares do not
+appear in it. The placed cells without fill grew by 754 in the partition,
+with 441 spares and 382 more hold buffers but fewer other repair buffers,
+and by 247 at the top, with 386 spares and 190 more hold buffers.
 
 Routing demand around the groups, from RUDY maps of the placed levels
 (``scripts/rudy_map.tcl`` in openroad, then
