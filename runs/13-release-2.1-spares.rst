@@ -151,7 +151,10 @@ SIGNOFF_FLAGS=--record``)::
     figures: ... power_mw=129.3 period_ns=10 setup_slack_ns=1.9143 hold_slack_ns=0.099425
     SIGNOFF PASS halibut: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-Every check of our own passed but the top's spare power::
+The sign-off's equivalence of the final netlists with the synthesized ones
+passed at both levels with the spares in (6 of 6 items each), and so did the
+proof of the placed partition, spares included, against its RTL in CI
+(``lec-placed``). Every check of our own passed but the top's spare power::
 
     check-spare-power: PASS converter, 441 spare cells: own 0.1894 mW, clock tree share 0.0625 mW
       over 36 buffers, together 0.2518 mW of 26.882 mW (0.94%), under 1%
