@@ -152,9 +152,11 @@ SIGNOFF_FLAGS=--record``)::
     SIGNOFF PASS halibut: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 The sign-off's equivalence of the final netlists with the synthesized ones
-passed at both levels with the spares in (6 of 6 items each), and so did the
-proof of the placed partition, spares included, against its RTL in CI
-(``lec-placed``). Every check of our own passed but the top's spare power::
+passed at both levels with the spares in (6 of 6 items each). It proves
+every output and every register of the synthesized netlist (4,852 at the
+top), and the spare flip-flops, which have no counterpart there, are not
+compared. CI's proof of the placed partition, spares included, against its
+RTL (``lec-placed``) passed too. Every check of our own passed but the top's spare power::
 
     check-spare-power: PASS converter, 441 spare cells: own 0.1894 mW, clock tree share 0.0625 mW
       over 36 buffers, together 0.2518 mW of 26.882 mW (0.94%), under 1%
