@@ -40,7 +40,7 @@ module halibut_registers #(
   localparam logic [7:0] WEIGHT_ADDRESS = 8'h20;
   localparam logic [7:0] STATUS_ADDRESS = 8'h30;
   localparam logic [7:0] REVISION_ADDRESS = 8'h34;
-  localparam logic [7:0] REVISION_VALUE = 8'h21;
+  localparam logic [7:0] REVISION_VALUE = 8'h22;
   localparam int PEAK_BIT = 277;
 
   // CONTROL to BACKGROUND sit at 0x01 to 0x15, the weights from 0x20
