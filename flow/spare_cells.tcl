@@ -2,9 +2,11 @@
 #
 # Each group of spares sits at the centre of one cell of a SPARE_GRID over
 # SPARE_AREA. Gates take their inputs from the group's tie cells and drive
-# nothing. The flip-flops are made here, ahead of stitching, on the clock,
+# nothing. The flip-flops are made here, ahead of stitching, on the
 # synchronized reset and scan enable of the flops around them, so that the
-# chains, the reset tree and the clock tree take them as members.
+# chains and the reset tree take them as members. They are clocked through
+# the group's own clock gate, whose GATE is tied low, so they only see clock
+# edges in shift.
 
 source [file join [file dirname [info script]] scan_util.tcl]
 set block [ord::get_db_block]
@@ -16,10 +18,15 @@ set core [$block getCoreArea]
 set spare_kinds {
   sg13g2_inv_2 2 sg13g2_buf_4 1 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_nand3_1 1
   sg13g2_nor3_2 1 sg13g2_a21oi_2 1 sg13g2_o21ai_1 1 sg13g2_xor2_1 1 sg13g2_mux2_2 1
-  sg13g2_sdfrbpq_1 2 sg13g2_antennanp 2 sg13g2_tiehi 2 sg13g2_tielo 2
+  sg13g2_sdfrbpq_1 2 sg13g2_slgcp_1 1 sg13g2_antennanp 2 sg13g2_tiehi 2 sg13g2_tielo 2
 }
-# The gates and flip-flops tie 30 inputs, and a tie cell may drive eight
+
+# Tie slots by polarity
+# A tie cell may drive eight inputs. The tie-highs take 15 gate inputs, the
+# tie-lows the other 13, both D pins and GATE. One tie-high slot stays free,
+# so that a metal change can move GATE onto it and still meet the fanout.
 set tie_fanout 8
+set high_inputs 15
 set tie_pin {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
 
 # Area of the grid
@@ -123,11 +130,19 @@ proc port_net_of {block name} {
 }
 
 # Scan flops by place, for the clock and reset of each group
+# The clock is that of every flop around the group, the reset that of those
+# with one. Many of the ring's registers have no reset, and a vote among
+# flops with a reset alone gave a group beside them the core clock.
 set flops {}
+set reset_flops {}
 foreach inst [$block getInsts] {
-  if {[is_scan_flop $inst] && [has_reset $inst]} {
+  if {[is_scan_flop $inst]} {
     lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y [clock_root $inst]]
+    set flop [list $inst $x $y [clock_root $inst]]
+    lappend flops $flop
+    if {[has_reset $inst]} {
+      lappend reset_flops $flop
+    }
   }
 }
 
@@ -156,6 +171,16 @@ proc majority {items} {
     }
   }
   return $best
+}
+
+proc take_slot {polarity} {
+  upvar slots slots used used prefix prefix
+  set index [dict get $used $polarity]
+  if {$index >= [llength [dict get $slots $polarity]]} {
+    utl::error FLW 974 "$prefix has no free $polarity slot"
+  }
+  dict incr used $polarity
+  return [lindex [dict get $slots $polarity] $index]
 }
 
 set scan_enable [port_net_of $block scan_en]
@@ -220,49 +245,65 @@ for {set column 0} {$column < $columns} {incr column} {
     # Clock and reset of the flops around the group
     set domain [majority [lmap item [nearest_flops $flops $center_x $center_y 16] {lindex $item 2}]]
     set resets {}
-    foreach item [nearest_flops $flops $center_x $center_y 16 $domain] {
+    foreach item [nearest_flops $reset_flops $center_x $center_y 16 $domain] {
       lappend resets [[[lindex $item 1] findITerm RESET_B] getNet]
     }
     set reset [majority $resets]
     set clock [port_net_of $block $domain]
 
-    # Tie nets, eight inputs to a tie cell
-    set slots {}
+    # Tie nets
+    set slots {sg13g2_tiehi {} sg13g2_tielo {}}
     foreach inst $cells {
       set master_name [[$inst getMaster] getName]
       if {[dict exists $tie_pin $master_name]} {
         set net [odb::dbNet_create $block [$inst getName]_net]
         [$inst findITerm [dict get $tie_pin $master_name]] connect $net
-        lappend slots {*}[lrepeat $tie_fanout $net]
+        dict lappend slots $master_name {*}[lrepeat $tie_fanout $net]
       }
     }
-    set slot 0
+    set used {sg13g2_tiehi 0 sg13g2_tielo 0}
 
+    # Clock gate and flip-flops
     foreach inst $cells {
-      set master_name [[$inst getMaster] getName]
-      if {[string match sg13g2_tie* $master_name] || [string match sg13g2_antenna* $master_name]} {
-        continue
+      if {[is_clock_gate $inst]} {
+        set gate $inst
       }
+    }
+    set gated_clock [odb::dbNet_create $block ${prefix}_gated_clock]
+    $gated_clock setSigType CLOCK
+    [$gate findITerm CLK] connect $clock
+    [$gate findITerm SCE] connect $scan_enable
+    [$gate findITerm GATE] connect [take_slot sg13g2_tielo]
+    [$gate findITerm GCLK] connect $gated_clock
+    foreach inst $cells {
       if {[is_scan_flop $inst]} {
-        [$inst findITerm CLK] connect $clock
+        [$inst findITerm CLK] connect $gated_clock
         [$inst findITerm RESET_B] connect $reset
         [$inst findITerm SCE] connect $scan_enable
-        [$inst findITerm D] connect [lindex $slots $slot]
-        incr slot
+        [$inst findITerm D] connect [take_slot sg13g2_tielo]
+      }
+    }
+
+    # Gate inputs
+    set gate_inputs 0
+    foreach inst $cells {
+      set master_name [[$inst getMaster] getName]
+      if {[string match sg13g2_tie* $master_name] || [string match sg13g2_antenna* $master_name]
+          || [is_scan_flop $inst] || [is_clock_gate $inst]} {
         continue
       }
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
-          $iterm connect [lindex $slots $slot]
-          incr slot
+          $iterm connect [take_slot [expr {$gate_inputs < $high_inputs ? "sg13g2_tiehi" : "sg13g2_tielo"}]]
+          incr gate_inputs
         }
       }
     }
-    if {$slot > [llength $slots]} {
-      utl::error FLW 974 "$prefix ties $slot inputs on [llength $slots] tie slots"
-    }
+
+    # The clock gate stays free of dont_touch, which would stop the tree
+    # builder at it
     foreach inst $cells {
-      if {![is_scan_flop $inst]} {
+      if {![is_scan_flop $inst] && ![is_clock_gate $inst]} {
         $inst setDoNotTouch 1
       }
     }

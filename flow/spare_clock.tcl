@@ -1,8 +1,8 @@
-# Spare flip-flops on the leaves of the registers around them
+# Spare clock gates on the leaves of the registers around them
 
 # The tree builder gives a spare group far from other registers a leaf or a
-# branch of its own, which more than doubles the spare flip-flops' clock
-# power. Each spare flip-flop therefore moves to the nearest ungated leaf of
+# branch of its own, which more than doubles the spares' share of the tree's
+# power. Each spare clock gate therefore moves to the nearest ungated leaf of
 # its clock within 150 um that has room and serves other registers. One with
 # no such leaf, on a branch that serves spares alone, hangs on the net above
 # the branch where that net's buffer has room. Buffers left with no load go.
@@ -16,14 +16,14 @@ proc clock_sinks {net} {
   return $sinks
 }
 
-proc spare_flops {block} {
-  set flops {}
+proc spare_gates {block} {
+  set gates {}
   foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] && [is_scan_flop $inst]} {
-      lappend flops $inst
+    if {[string match spare_* [$inst getName]] && [is_clock_gate $inst]} {
+      lappend gates $inst
     }
   }
-  return $flops
+  return $gates
 }
 
 proc spare_leaves {block reach} {
@@ -56,16 +56,16 @@ proc spare_leaves {block reach} {
   }
 
   set moved 0
-  foreach flop [spare_flops $block] {
-    set clock_pin [$flop findITerm CLK]
+  foreach gate [spare_gates $block] {
+    set clock_pin [$gate findITerm CLK]
     set old [$clock_pin getNet]
     set root [port_behind $old]
-    lassign [$flop getLocation] flop_x flop_y
+    lassign [$gate getLocation] gate_x gate_y
     set best NULL
     set nearest $reach
     foreach leaf $leaves {
       lassign $leaf net leaf_root x y
-      set distance [expr {hypot($x - $flop_x, $y - $flop_y)}]
+      set distance [expr {hypot($x - $gate_x, $y - $gate_y)}]
       if {$net ne $old && $leaf_root eq $root && $distance < $nearest && [llength [clock_sinks $net]] < 8} {
         set best $net
         set nearest $distance
@@ -85,8 +85,8 @@ proc spare_branches {block} {
   set changed 1
   while {$changed} {
     set changed 0
-    foreach flop [spare_flops $block] {
-      set net [[$flop findITerm CLK] getNet]
+    foreach gate [spare_gates $block] {
+      set net [[$gate findITerm CLK] getNet]
       set driver [driver_of $net]
       if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
         continue
@@ -145,4 +145,4 @@ set block [ord::get_db_block]
 set moved [spare_leaves $block [expr {150 * [$block getDbUnitsPerMicron]}]]
 set lifted [spare_branches $block]
 set removed [remove_idle_buffers $block]
-utl::info FLW 976 "spare flip-flops: $moved moved to other registers' leaves; [expr {$lifted + $removed}] clock buffers that served spares alone taken out"
+utl::info FLW 976 "spare clock gates: $moved moved to other registers' leaves; [expr {$lifted + $removed}] clock buffers that served spares alone taken out"
