@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Spare cells of a level's DEF: groups, ties, scan path, revision tie cells and reach."""
+"""Spare cells of a level's DEF: groups, ties, clock gates, scan path, revision tie cells and reach."""
 
 import argparse
+import heapq
 import math
 import re
 import sys
@@ -9,7 +10,7 @@ from pathlib import Path
 
 GROUP_KINDS = {
     "inv_2": 2, "buf_4": 1, "nand2_2": 2, "nor2_2": 2, "nand3_1": 1, "nor3_2": 1, "a21oi_2": 1,
-    "o21ai_1": 1, "xor2_1": 1, "mux2_2": 1, "sdfrbpq_1": 2, "antennanp": 2, "tiehi": 2, "tielo": 2,
+    "o21ai_1": 1, "xor2_1": 1, "mux2_2": 1, "sdfrbpq_1": 2, "slgcp_1": 1, "antennanp": 2, "tiehi": 2, "tielo": 2,
 }
 GROUP_CELL = re.compile(r"spare_(\d+)_(\d+)_(\w+)_(\d+)$")
 PARTNER = re.compile(r"spare_revision_(\d+)$")
@@ -21,6 +22,9 @@ ORIENTATIONS = {"N", "S", "FN", "FS"} | SWAPPED
 TIE_MASTERS = {"sg13g2_tiehi": "sg13g2_tielo", "sg13g2_tielo": "sg13g2_tiehi"}
 PARTNER_SITES = 5
 LISTED = 5
+TIE_FANOUT = 8
+DOMAIN_FLOPS = 16
+SCAN_ENABLE = "scan_en"
 
 
 class Unreadable(Exception):
@@ -381,7 +385,37 @@ class Level:
         for net in design.nets.values():
             if net.ports:
                 self.ported.add(net.name)
+        self.port_chain = self.repeater_chains()
         self.plain_names = {}
+
+    def repeater_chains(self):
+        """Nets that carry a port's signal through buffers and inverters alone,
+        from an input port forward and from an output port back."""
+        chain = set()
+        queue = []
+        for net in self.design.nets.values():
+            ways = {self.design.port_direction.get(port) for port in net.ports}
+            if ways & {"INPUT", "INOUT"}:
+                queue.append((net.name, "forward"))
+            if ways & {"OUTPUT", "INOUT"}:
+                queue.append((net.name, "back"))
+        while queue:
+            name, way = queue.pop()
+            if (name, way) in chain:
+                continue
+            chain.add((name, way))
+            for member, pin in self.design.nets[name].members:
+                component = self.design.components[member]
+                if not BUFFER.match(component.master):
+                    continue
+                direction = self.direction(member, pin)
+                wanted = "INPUT" if way == "forward" else "OUTPUT"
+                if direction != wanted:
+                    continue
+                for other, other_net in component.pins.items():
+                    if other != pin and other_net and self.direction(member, other) in ("INPUT", "OUTPUT"):
+                        queue.append((other_net, way))
+        return {name for name, _ in chain}
 
     def master(self, component):
         return self.macros[component.master]
@@ -488,6 +522,10 @@ def is_flop(master):
     return master.startswith("sg13g2_sdfrbpq")
 
 
+def is_clock_gate(master):
+    return master.startswith("sg13g2_slgcp")
+
+
 def is_tie(master):
     return master.startswith("sg13g2_tie")
 
@@ -497,7 +535,8 @@ def is_diode(master):
 
 
 def tie_nets_of(level, group, cells, faults):
-    nets = set()
+    """The group's tie nets, each with the master of its tie cell."""
+    nets = {}
     members = {cell.name for cell in cells}
     for cell in cells:
         if not is_tie(cell.master):
@@ -506,7 +545,7 @@ def tie_nets_of(level, group, cells, faults):
             net = level.net_of(cell, pin)
             if net is None:
                 continue
-            nets.add(net.name)
+            nets[net.name] = cell.master
             strangers = [name for name, _ in net.members if name not in members]
             if strangers or net.ports:
                 reached = (strangers + [f"PIN {port}" for port in net.ports])
@@ -515,6 +554,21 @@ def tie_nets_of(level, group, cells, faults):
             if len(level.drivers(net)) != 1:
                 faults.add("tie", f"tie net {net.name} of {group} has {len(level.drivers(net))} drivers")
     return nets
+
+
+def check_tie_slots(level, cells, group, faults):
+    # A metal change that enables the group's flip-flops moves GATE onto a
+    # tie-high, which needs a slot under the fanout limit.
+    loads = []
+    for cell in cells:
+        if cell.master != "sg13g2_tiehi":
+            continue
+        for pin in level.master(cell).signal_pins("OUTPUT"):
+            net = level.net_of(cell, pin)
+            loads.append((0 if net is None else len(net.members) - 1 + len(net.ports), cell.name, pin))
+    if not any(count < TIE_FANOUT for count, _, _ in loads):
+        drives = ", ".join(f"{name} {pin} drives {count}" for count, name, pin in loads) or "it has no tie-high"
+        faults.add("tie", f"group {group} has no free tie-high slot ({drives})")
 
 
 def check_gate(level, cell, tie_nets, group, faults):
@@ -536,6 +590,125 @@ def check_gate(level, cell, tie_nets, group, faults):
         else:
             faults.add("gate", f"{cell.master} pin {pin} has no direction in the LEF")
     return inputs
+
+
+# Clock domains
+
+def trace_back(level, net, through_gates):
+    """The port behind a net across buffers and inverters, and across clock gates if asked.
+
+    Gives the port, the cells passed and, where the trace stops short of a port, the reason.
+    """
+    passed = []
+    seen = set()
+    while True:
+        if net.name in seen:
+            return None, passed, f"{net.name} loops back"
+        seen.add(net.name)
+        drivers = level.drivers(net)
+        if len(drivers) != 1:
+            return None, passed, f"{net.name} has {plural(len(drivers), 'driver')}"
+        name, pin = drivers[0]
+        if name == "PIN":
+            return pin, passed, None
+        component = level.design.components[name]
+        if BUFFER.match(component.master):
+            after = "A"
+        elif through_gates and is_clock_gate(component.master) and pin == "GCLK":
+            after = "CLK"
+        else:
+            return None, passed, f"{net.name} is driven by {name} {pin}, a {component.master}"
+        passed.append(component)
+        net = level.net_of(component, after)
+        if net is None:
+            return None, passed, f"{name} {after} is open"
+
+
+def scan_flop_domains(level):
+    """Centre and clock port of each scan flip-flop outside the spares."""
+    found = []
+    ports = {}
+    for component in level.design.components.values():
+        if not is_flop(component.master) or component.name.startswith("spare_") or not component.placed:
+            continue
+        net = level.net_of(component, "CLK")
+        if net is not None and net.name not in ports:
+            ports[net.name] = trace_back(level, net, True)[0]
+        x, y = level.centre(component)
+        found.append((x, y, ports[net.name] if net is not None else None))
+    return found
+
+
+def group_domain(flops, centre):
+    """The clock port most common among the scan flip-flops nearest the centre.
+
+    Of two ports with as many flip-flops, the one with the nearest flip-flop wins, as when the spares
+    were placed.
+    """
+    x, y = centre
+    nearest = heapq.nsmallest(DOMAIN_FLOPS, flops, key=lambda flop: math.hypot(flop[0] - x, flop[1] - y))
+    counts = {}
+    for _, _, port in nearest:
+        counts[port] = counts.get(port, 0) + 1
+    if not counts:
+        return None, 0, 0
+    port = max(counts, key=counts.get)
+    return port, counts[port], len(nearest)
+
+
+# Group members
+
+def check_clock_gate(level, cell, tie_nets, group, domain, flops, faults):
+    def fault(text):
+        faults.add("clock gate", f"spare clock gate {cell.name} {text}")
+
+    net = level.net_of(cell, "GATE")
+    if net is None:
+        fault("GATE is open")
+    elif net.name not in tie_nets:
+        fault(f"GATE is on {net.name}, not a tie-low net of {group}")
+    elif tie_nets[net.name] != "sg13g2_tielo":
+        fault(f"GATE is on {net.name}, a tie-high net of {group}, not a tie-low")
+
+    net = level.net_of(cell, "SCE")
+    if net is None:
+        fault("SCE is open")
+    else:
+        port, passed, problem = trace_back(level, net, False)
+        inverters = sum(1 for component in passed if component.master.startswith("sg13g2_inv"))
+        if problem:
+            fault(f"SCE is not on PIN {SCAN_ENABLE} through buffers ({problem})")
+        elif plain(port) != SCAN_ENABLE:
+            fault(f"SCE comes from PIN {port}, not PIN {SCAN_ENABLE}")
+        elif inverters % 2:
+            fault(f"SCE takes PIN {SCAN_ENABLE} through {plural(inverters, 'inverter')}, so it is inverted")
+
+    net = level.net_of(cell, "CLK")
+    if net is None:
+        fault("CLK is open")
+    else:
+        port, passed, problem = trace_back(level, net, False)
+        if problem:
+            fault(f"CLK is not on a clock pin through buffers ({problem})")
+        elif domain is not None and port != domain:
+            fault(f"CLK comes from PIN {port}, not PIN {domain}, the clock of the flops around {group}")
+        else:
+            print(f"spares: {cell.name} CLK from PIN {port} through {plural(len(passed), 'buffer')}")
+
+    net = level.net_of(cell, "GCLK")
+    if net is None:
+        fault("GCLK is open")
+        return
+    wanted = {(flop.name, "CLK") for flop in flops}
+    loads = [member for member in net.members if member != (cell.name, "GCLK")]
+    loads += [("PIN", port) for port in net.ports]
+    strangers = [f"{name} {pin}" for name, pin in loads if (name, pin) not in wanted]
+    if strangers:
+        fault(f"GCLK drives {plural(len(strangers), 'pin')} beside the flip-flops of {group}, first {strangers[0]}")
+    for name, pin in sorted(wanted - set(loads)):
+        fault(f"GCLK on {net.name} does not reach {name} {pin}")
+    if len(level.drivers(net)) != 1:
+        fault(f"GCLK is on {net.name}, which has {plural(len(level.drivers(net)), 'driver')}")
 
 
 def follow_scan(level, cell, net):
@@ -569,19 +742,22 @@ def follow_scan(level, cell, net):
         return None, f"net {net.name} ends on {name}/{pin}"
 
 
-def check_flop(level, cell, tie_nets, group, faults):
+def check_flop(level, cell, tie_nets, gates, group, faults):
     def is_tie_net(net):
         return any(name != "PIN" and is_tie(level.design.components[name].master)
                    for name, _ in level.drivers(net))
 
     net = level.net_of(cell, "D")
-    if net is None or net.name not in tie_nets:
+    if net is None or tie_nets.get(net.name) != "sg13g2_tielo":
         faults.add("flip-flop", f"spare flip-flop {cell.name} D is {'open' if net is None else 'on ' + net.name}, "
-                                f"not a tie net of {group}")
+                                f"not a tie-low net of {group}")
     net = level.net_of(cell, "CLK")
-    if net is None or net.use != "CLOCK":
-        faults.add("flip-flop", f"spare flip-flop {cell.name} CLK is "
-                                f"{'open' if net is None else 'on ' + net.name + ', not a clock net'}")
+    gated = {gate.pins["GCLK"] for gate in gates if "GCLK" in gate.pins}
+    if net is None:
+        faults.add("flip-flop", f"spare flip-flop {cell.name} CLK is open")
+    elif net.name not in gated:
+        own = " or ".join(f"{gate.name} GCLK" for gate in gates) or f"a clock gate of {group}"
+        faults.add("flip-flop", f"spare flip-flop {cell.name} CLK is on {net.name}, not {own}")
     for pin in ("RESET_B", "SCE", "SCD"):
         net = level.net_of(cell, pin)
         if net is None:
@@ -601,11 +777,30 @@ def check_flop(level, cell, tie_nets, group, faults):
     return end, detail
 
 
-def check_groups(level, groups, faults):
-    gates = inputs = flops = diodes = 0
+def check_groups(level, groups, centres, faults):
+    gates = inputs = clock_gates = flops = diodes = 0
+    scan_flops = scan_flop_domains(level)
     for (column, row), cells in sorted(groups.items()):
         group = f"spare_{column}_{row}"
         tie_nets = tie_nets_of(level, group, cells, faults)
+        check_tie_slots(level, cells, group, faults)
+        own_gates = [cell for cell in cells if is_clock_gate(cell.master)]
+        own_flops = [cell for cell in cells if is_flop(cell.master)]
+
+        # Clock domain of the flops around the group
+        domain = None
+        if group in centres:
+            domain, count, nearest = group_domain(scan_flops, centres[group])
+            if nearest == 0:
+                faults.add("domain", f"group {group} has no clock domain, as there are no scan flip-flops "
+                                     f"outside the spares")
+            elif domain is None:
+                faults.add("domain", f"group {group} has no clock domain, as CLK of {count} of its {nearest} "
+                                     f"nearest scan flip-flops reaches no pin")
+            else:
+                print(f"spares: group {group} in the {domain} domain, {count} of its {nearest} nearest "
+                      f"scan flip-flops")
+
         for cell in cells:
             if is_tie(cell.master):
                 continue
@@ -615,16 +810,20 @@ def check_groups(level, groups, faults):
                 joined = [pin for pin in pins if pin in cell.pins]
                 if joined:
                     faults.add("diode", f"spare diode {cell.name} pin {joined[0]} is on {cell.pins[joined[0]]}")
+            elif is_clock_gate(cell.master):
+                clock_gates += 1
+                check_clock_gate(level, cell, tie_nets, group, domain, own_flops, faults)
             elif is_flop(cell.master):
                 flops += 1
-                end = check_flop(level, cell, tie_nets, group, faults)
+                end = check_flop(level, cell, tie_nets, own_gates, group, faults)
                 if end:
                     through = f" through {plural(end[1], 'buffer')}" if end[1] else ""
                     print(f"spares: {cell.name} Q to {end[0]}{through}")
             else:
                 gates += 1
                 inputs += check_gate(level, cell, tie_nets, group, faults)
-    print(f"spares: {gates} spare gates with {inputs} inputs, {flops} spare flip-flops, {diodes} spare diodes")
+    print(f"spares: {gates} spare gates with {inputs} inputs, {plural(clock_gates, 'clock gate')}, "
+          f"{flops} spare flip-flops, {diodes} spare diodes")
 
 
 # Revision
@@ -706,8 +905,8 @@ def left_out(level, component, area):
         outputs = [level.net_of(component, pin) for pin in master.signal_pins("OUTPUT")]
         if any(net is not None and net.use == "CLOCK" for net in outputs):
             return "clock tree buffers"
-        if any(net in level.ported for net in component.pins.values()):
-            return "port buffers"
+        if any(net in level.port_chain for net in component.pins.values()):
+            return "buffers and inverters on a port"
         x, y = level.centre(component)
         if not (area[0] <= x <= area[2] and area[1] <= y <= area[3]):
             return "channel repeaters"
@@ -739,7 +938,7 @@ def check_reach(level, centres, reach, area, faults):
             largest = (distance, component, group)
         if distance > reach:
             beyond.append((distance, component, group))
-    order = ("spares", "macros", "fill", "antenna diodes", "tie cells", "clock tree buffers", "port buffers",
+    order = ("spares", "macros", "fill", "antenna diodes", "tie cells", "clock tree buffers", "buffers and inverters on a port",
              "channel repeaters")
     print("spares: left out of the reach: " + ", ".join(f"{excluded.get(reason, 0)} {reason}" for reason in order))
     distance, component, group = largest
@@ -767,6 +966,8 @@ def check_reach(level, centres, reach, area, faults):
 def kind_label(master):
     if is_flop(master):
         return "flip-flop"
+    if is_clock_gate(master):
+        return "clock gate"
     if is_tie(master):
         return "tie"
     if is_diode(master):
@@ -834,7 +1035,7 @@ def main():
 
         faults = Faults()
         groups, centres = collect_groups(level, columns, rows, faults)
-        check_groups(level, groups, faults)
+        check_groups(level, groups, centres, faults)
         revision = []
         if options.revision is not None:
             revision = check_revision(level, options.revision, options.revision_bits, options.revision_cell, faults)

@@ -1,7 +1,10 @@
-"""Writes the spare-cell cases, a good DEF and three with one fault each, sized from the kit's LEF.
+"""Writes the spare-cell cases, a good DEF and five with one fault each, sized from the kit's LEF.
 
 The input buffer, clock buffer and channel repeater stand over 200 um from
 every group, so the good case fails unless the check leaves them out.
+Two of the three other flip-flops are on clk, one of them behind a clock
+gate, and the third is on ring_clk, which makes clk the domain of every
+group.
 """
 
 import os
@@ -14,8 +17,9 @@ GRID = ((0, 0), (1, 0), (0, 1), (1, 1))
 CENTRES = {(0, 0): (200.0, 105.0), (1, 0): (400.0, 105.0), (0, 1): (200.0, 295.0), (1, 1): (400.0, 295.0)}
 GROUP_CELLS = (("inv_2", 2), ("buf_4", 1), ("nand2_2", 2), ("nor2_2", 2), ("nand3_1", 1), ("nor3_2", 1),
                ("a21oi_2", 1), ("o21ai_1", 1), ("xor2_1", 1), ("mux2_2", 1), ("sdfrbpq_1", 2),
-               ("antennanp", 2), ("tiehi", 2), ("tielo", 2))
+               ("slgcp_1", 1), ("antennanp", 2), ("tiehi", 2), ("tielo", 2))
 TIE_PIN = {"tiehi": "L_HI", "tielo": "L_LO"}
+HIGH_INPUTS = 15
 REVISION_CELL = r"u_registers.g_revision\[{bit}\].u_bit/g_tie.u_cell"
 
 
@@ -89,7 +93,7 @@ class Case:
         Path(path).write_text("\n".join(lines))
 
 
-def spare_group(case, column, row):
+def spare_group(case, column, row, gate_on_high=None, flop_on_tree=None):
     prefix = f"spare_{column}_{row}"
     cells = [(f"{prefix}_{kind}_{index}", kind) for kind, count in GROUP_CELLS for index in range(count)]
 
@@ -108,36 +112,43 @@ def spare_group(case, column, row):
         case.place(name, kind, x, y, "N" if round(y / ROW) % 2 == 0 else "FS")
         x += cell_width
 
-    # Eight inputs to a tie cell
-    slots = []
+    # Tie slots by polarity, eight to a tie cell
+    slots = {"tiehi": [], "tielo": []}
     for name, kind in cells:
         if kind in TIE_PIN:
             net = f"{name}_net"
             case.join(net, f"{name} {TIE_PIN[kind]}")
-            slots += [net] * 8
+            slots[kind] += [net] * 8
     inputs = []
     for name, kind in cells:
-        if kind == "sdfrbpq_1":
-            inputs.append(f"{name} D")
-        elif kind not in TIE_PIN and kind != "antennanp":
+        if kind not in ("tiehi", "tielo", "antennanp", "sdfrbpq_1", "slgcp_1"):
             inputs += [f"{name} {pin}" for pin in case.macros[f"sg13g2_{kind}"]["inputs"]]
-    for slot, member in enumerate(inputs):
-        case.join(slots[slot], member)
+    for index, member in enumerate(inputs):
+        case.join(slots["tiehi" if index < HIGH_INPUTS else "tielo"].pop(0), member)
 
+    # Clock gate and flip-flops
+    gate = f"{prefix}_slgcp_1_0"
+    gated = f"{prefix}_gated_clock"
+    case.join(slots["tiehi" if gate == gate_on_high else "tielo"].pop(0), f"{gate} GATE")
+    case.join("clk_tree", f"{gate} CLK", use="CLOCK")
+    case.join("scan_en", f"{gate} SCE")
+    case.join(gated, f"{gate} GCLK", use="CLOCK")
     flops = [name for name, kind in cells if kind == "sdfrbpq_1"]
     for flop in flops:
-        case.join("clk_tree", f"{flop} CLK", use="CLOCK")
+        case.join(slots["tielo"].pop(0), f"{flop} D")
+        case.join("clk_tree" if flop == flop_on_tree else gated, f"{flop} CLK", use="CLOCK")
         case.join("rst_n", f"{flop} RESET_B")
         case.join("scan_en", f"{flop} SCE")
     return flops
 
 
-def build(macros, missing_group=None, open_input=None, missing_partner=None):
+def build(macros, missing_group=None, open_input=None, missing_partner=None, gate_on_high=None,
+          flop_on_tree=None):
     case = Case(macros)
-    for name, direction, x, y in (("clk", "INPUT", 600.0, 20.0), ("rst_n", "INPUT", 0.0, 380.0),
-                                  ("scan_en", "INPUT", 0.0, 360.0), ("scan_in", "INPUT", 0.0, 340.0),
-                                  ("data_in", "INPUT", 0.0, 20.0), ("data_out", "OUTPUT", 600.0, 200.0),
-                                  ("scan_out[0]", "OUTPUT", 600.0, 380.0)):
+    for name, direction, x, y in (("clk", "INPUT", 600.0, 20.0), ("ring_clk", "INPUT", 600.0, 60.0),
+                                  ("rst_n", "INPUT", 0.0, 380.0), ("scan_en", "INPUT", 0.0, 360.0),
+                                  ("scan_in", "INPUT", 0.0, 340.0), ("data_in", "INPUT", 0.0, 20.0),
+                                  ("data_out", "OUTPUT", 600.0, 200.0), ("scan_out[0]", "OUTPUT", 600.0, 380.0)):
         case.port(name, direction, x, y)
 
     # Logic
@@ -149,24 +160,28 @@ def build(macros, missing_group=None, open_input=None, missing_partner=None):
     case.place("data_q_0", "sdfrbpq_1", 150.0, 151.2, "FS")
     case.place("data_q_1", "sdfrbpq_1", 320.16, 245.7)
     case.place("scan_buffer", "buf_1", 300.0, 105.84)
+    case.place("data_gate", "slgcp_1", 300.0, 249.48, "FS")
+    case.place("ring_q", "sdfrbpq_1", 440.16, 162.54)
     case.join("clk", "PIN clk", "clock_buffer A", use="CLOCK")
-    case.join("clk_tree", "clock_buffer X", "data_q_0 CLK", "data_q_1 CLK", use="CLOCK")
-    case.join("rst_n", "PIN rst_n", "data_q_0 RESET_B", "data_q_1 RESET_B")
-    case.join("scan_en", "PIN scan_en", "data_q_0 SCE", "data_q_1 SCE")
+    case.join("clk_tree", "clock_buffer X", "data_q_0 CLK", "data_gate CLK", use="CLOCK")
+    case.join("data_clock", "data_gate GCLK", "data_q_1 CLK", use="CLOCK")
+    case.join("ring_clk", "PIN ring_clk", "ring_q CLK", use="CLOCK")
+    case.join("rst_n", "PIN rst_n", "data_q_0 RESET_B", "data_q_1 RESET_B", "ring_q RESET_B")
+    case.join("scan_en", "PIN scan_en", "data_q_0 SCE", "data_q_1 SCE", "data_gate SCE", "ring_q SCE")
     case.join("data_in", "PIN data_in", "input_buffer A")
     case.join("data_buffered", "input_buffer X", "select_nand A")
-    case.join("select", "select_nand Y", "channel_repeater A")
+    case.join("select", "select_nand Y", "channel_repeater A", "data_gate GATE", "ring_q D")
     case.join("select_repeated", "channel_repeater X", "data_q_0 D")
     case.join("data_q_0", "data_q_0 Q", "select_nor B", "data_q_1 SCD")
     case.join("next_data", "select_nor Y", "data_q_1 D")
-    case.join("scan_in", "PIN scan_in", "data_q_0 SCD")
+    case.join("scan_in", "PIN scan_in", "data_q_0 SCD", "ring_q SCD")
 
     # Spares, with the chain from data_q_1 through every spare flip-flop and
     # one buffer after the second
     chain = []
     for column, row in GRID:
         if (column, row) != missing_group:
-            chain += spare_group(case, column, row)
+            chain += spare_group(case, column, row, gate_on_high, flop_on_tree)
     case.join("data_out", "data_q_1 Q", "PIN data_out", f"{chain[0]} SCD")
     for index, flop in enumerate(chain):
         net = f"{flop}__q"
@@ -211,6 +226,8 @@ def main():
     build(macros, missing_group=(1, 0)).write(folder / "spares_no_group.def")
     build(macros, open_input=("spare_0_1_nand2_2_0", "B")).write(folder / "spares_open_input.def")
     build(macros, missing_partner=1).write(folder / "spares_no_partner.def")
+    build(macros, gate_on_high="spare_0_0_slgcp_1_0").write(folder / "spares_gate_high.def")
+    build(macros, flop_on_tree="spare_1_1_sdfrbpq_1_0").write(folder / "spares_flop_ungated.def")
 
 
 main()
