@@ -162,7 +162,7 @@ SPARES_DEF_halibut ?= build/$(CHECK_TOP)/final.def
 SPARES_WORDS_converter := --grid 7x3 --reach 200 --area 5.28 354.02 1631.04 1236.98 \
     $(addprefix --lef ,$(CHECK_TECH_LEFS) $(CHECK_SRAM)/lef/$(CHECK_BANK).lef)
 SPARES_WORDS_halibut := --grid 3x6 --reach 350 --area 1656.48 11.34 2785.92 3250.80 \
-    --revision 0x21 --revision-cell 'u_registers.g_revision[{bit}].u_bit/g_tie.u_cell' $(addprefix --lef ,$(TM2_LEFS))
+    --revision 0x22 --revision-cell 'u_registers.g_revision[{bit}].u_bit/g_tie.u_cell' $(addprefix --lef ,$(TM2_LEFS))
 
 check-spares:
 	@mkdir -p $(CHECKS); failed=0; \
@@ -258,10 +258,12 @@ test-checks:
 	$(call expect,spares_no_group,fail,group spare_1_0 is missing,$(call spares_case,spares_no_group)) \
 	$(call expect,spares_open_input,fail,spare_0_1_nand2_2_0 pin B is open,$(call spares_case,spares_open_input)) \
 	$(call expect,spares_no_partner,fail,bit 1: partner spare_revision_1 is missing,$(call spares_case,spares_no_partner)) \
+	$(call expect,spares_gate_high,fail,spare_0_0_slgcp_1_0 GATE is on spare_0_0_tiehi_1_net. a tie-high,$(call spares_case,spares_gate_high)) \
+	$(call expect,spares_flop_ungated,fail,spare_1_1_sdfrbpq_1_0 CLK is on clk_tree. not spare_1_1_slgcp_1_0 GCLK,$(call spares_case,spares_flop_ungated)) \
 	python3 $(CASES)/spares/power_case.py $(TESTS)/spares/spares_good.def $(TESTS)/spares/power_good.tsv 4; \
 	python3 $(CASES)/spares/power_case.py $(TESTS)/spares/spares_good.def $(TESTS)/spares/power_bad.tsv 100; \
 	$(call expect,spare_power_good,pass,check-spare-power: PASS,$(call spare_power_case,power_good)) \
-	$(call expect,spare_power_bad,fail,11.86%.* not under 1%,$(call spare_power_case,power_bad)) \
+	$(call expect,spare_power_bad,fail,9.16%.* not under 1%,$(call spare_power_case,power_bad)) \
 	$(call expect,hold_bench,pass,BENCH PASS,$(call hold_bench_case,hold_bench,)) \
 	$(call expect,hold_across_write,fail,not read for a pixel that needs address,$(call hold_bench_case,hold_across_write,hold_across_write.patch)) \
 	$(call expect,hold_disabled,fail,read for a pixel whose word,$(call hold_bench_case,hold_disabled,hold_disabled.patch)) \
