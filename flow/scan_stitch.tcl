@@ -284,11 +284,55 @@ foreach net [$block getNets] {
     lappend reset_nets [list $net $resets]
   }
 }
+
+# Spare flip-flops on the nearest leaf
+# We build the tree over the registers alone and hang each spare on the
+# nearest leaf with room. With the spares among them, the clustering put
+# groups of neighbouring grid columns on shared leaves (four spares and one
+# register across 364 um), and repair then took out 216 of the tree's 584
+# buffers and strung its leaves into chains of up to 20, 1.4 ns more in shift.
+proc spare_resets {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "RESET_B" && [string match spare_* [[$iterm getInst] getName]]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc hang_on_leaves {block net prefix pins} {
+  set leaves {}
+  for {set index 0} {[set buffer [$block findInst ${prefix}_buffer_0_$index]] ne "NULL"} {incr index} {
+    lassign [$buffer getLocation] x y
+    lappend leaves [list [[$buffer findITerm X] getNet] $x $y]
+  }
+  foreach iterm $pins {
+    lassign [[$iterm getInst] getLocation] x y
+    set best $net
+    set nearest inf
+    foreach leaf $leaves {
+      lassign $leaf branch leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $nearest && [llength [$branch getITerms]] <= 8} {
+        set best $branch
+        set nearest $distance
+      }
+    }
+    $iterm connect $best
+  }
+}
+
 set index 0
 foreach item $reset_nets {
   lassign $item net resets
+  set spares [spare_resets $net]
+  foreach iterm $spares {
+    $iterm disconnect
+  }
   set levels [buffer_tree $block $net reset_$index]
-  utl::info FLW 934 "reset tree of [$net getName] to $resets flops: $levels levels"
+  hang_on_leaves $block $net reset_$index $spares
+  utl::info FLW 934 "reset tree of [$net getName] to $resets flops: $levels levels, [llength $spares] spares on its leaves"
   incr index
 }
 global_connect

@@ -3,7 +3,8 @@
 # The tree builder gives a spare group far from other registers a leaf or a
 # branch of its own, which more than doubles the spares' share of the tree's
 # power. Each spare clock gate therefore moves to the nearest ungated leaf of
-# its clock within 150 um that has room and serves other registers. One with
+# its clock within 150 um that has room and serves other registers, or
+# farther, if that leaf is still nearer than the buffer that drives it. One with
 # no such leaf, on a branch that serves spares alone, hangs on the net above
 # the branch where that net's buffer has room. Buffers left with no load go.
 proc clock_sinks {net} {
@@ -63,6 +64,11 @@ proc spare_leaves {block reach} {
     lassign [$gate getLocation] gate_x gate_y
     set best NULL
     set nearest $reach
+    set driver [driver_of $old]
+    if {$driver ne "NULL"} {
+      lassign [[$driver getInst] getLocation] x y
+      set nearest [expr {max($reach, hypot($x - $gate_x, $y - $gate_y))}]
+    }
     foreach leaf $leaves {
       lassign $leaf net leaf_root x y
       set distance [expr {hypot($x - $gate_x, $y - $gate_y)}]
@@ -141,8 +147,40 @@ proc remove_idle_buffers {block} {
   return $removed
 }
 
+# The gate's two flip-flops sit beside it, so a buffer that the tree
+# builder puts on a spare gate's output goes again
+proc spare_gated_buffers {block} {
+  set removed 0
+  foreach gate [spare_gates $block] {
+    set net [[$gate findITerm GCLK] getNet]
+    set buffers {}
+    foreach iterm [clock_sinks $net] {
+      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend buffers [$iterm getInst]
+      }
+    }
+    while {[llength $buffers] > 0} {
+      set buffer [lindex $buffers 0]
+      set buffers [lrange $buffers 1 end]
+      set branch [[$buffer findITerm X] getNet]
+      foreach sink [clock_sinks $branch] {
+        $sink disconnect
+        $sink connect $net
+        if {[string match sg13g2_buf_* [[[$sink getInst] getMaster] getName]]} {
+          lappend buffers [$sink getInst]
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $branch
+      incr removed
+    }
+  }
+  return $removed
+}
+
 set block [ord::get_db_block]
+set unbuffered [spare_gated_buffers $block]
 set moved [spare_leaves $block [expr {150 * [$block getDbUnitsPerMicron]}]]
 set lifted [spare_branches $block]
 set removed [remove_idle_buffers $block]
-utl::info FLW 976 "spare clock gates: $moved moved to other registers' leaves; [expr {$lifted + $removed}] clock buffers that served spares alone taken out"
+utl::info FLW 976 "spare clock gates: $moved moved to other registers' leaves; [expr {$lifted + $removed + $unbuffered}] clock buffers that served spares alone taken out"
