@@ -18,6 +18,12 @@ set_timing_derate -late 1.05 -net_delay
 if {[info exists ::env(SIGNOFF_MODE)]} {
     # scan_en is low in functional operation, so scan data pins and clock gate test pins are idle
     set_case_analysis 0 [get_ports scan_en]
+    # The spare flip-flops' clock gates are held off with scan_en, so after the reset
+    # that starts functional operation the spares hold 0 and see no clock edge
+    set spare_outputs [get_pins -quiet spare_*_sdfrbpq_1_*/Q]
+    if {[llength $spare_outputs] > 0} {
+        set_case_analysis 0 $spare_outputs
+    }
 }
 # scan_mode is low in functional operation, so registers take their resets from the synchronizers
 set_case_analysis 0 [get_ports scan_mode]

@@ -5,8 +5,8 @@
 # nothing. The flip-flops are made here, ahead of stitching, on the
 # synchronized reset and scan enable of the flops around them, so that the
 # chains and the reset tree take them as members. They are clocked through
-# the group's own clock gate, whose GATE is tied low, so they only see clock
-# edges in shift.
+# the group's own clock gate, whose GATE and SCE are both on scan_en, so they
+# only see clock edges in shift.
 
 source [file join [file dirname [info script]] scan_util.tcl]
 set block [ord::get_db_block]
@@ -23,8 +23,9 @@ set spare_kinds {
 
 # Tie slots by polarity
 # A tie cell may drive eight inputs. The tie-highs take 15 gate inputs, the
-# tie-lows the other 13, both D pins and GATE. One tie-high slot stays free,
-# so that a metal change can move GATE onto it and still meet the fanout.
+# tie-lows the other 13 and both D pins. One tie-high slot stays free, so
+# that a metal change can move the clock gate's GATE onto it and still meet
+# the fanout.
 set tie_fanout 8
 set high_inputs 15
 set tie_pin {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
@@ -273,7 +274,10 @@ for {set column 0} {$column < $columns} {incr column} {
     $gated_clock setSigType CLOCK
     [$gate findITerm CLK] connect $clock
     [$gate findITerm SCE] connect $scan_enable
-    [$gate findITerm GATE] connect [take_slot sg13g2_tielo]
+    # GATE on scan_en is the same function as a tie-low beside SCE, but the
+    # sign-off's timer takes a gate with GATE tied low as stopped in shift
+    # too, and would leave the spare flip-flops unclocked there
+    [$gate findITerm GATE] connect $scan_enable
     [$gate findITerm GCLK] connect $gated_clock
     foreach inst $cells {
       if {[is_scan_flop $inst]} {

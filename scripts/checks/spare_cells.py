@@ -662,26 +662,23 @@ def check_clock_gate(level, cell, tie_nets, group, domain, flops, faults):
     def fault(text):
         faults.add("clock gate", f"spare clock gate {cell.name} {text}")
 
-    net = level.net_of(cell, "GATE")
-    if net is None:
-        fault("GATE is open")
-    elif net.name not in tie_nets:
-        fault(f"GATE is on {net.name}, not a tie-low net of {group}")
-    elif tie_nets[net.name] != "sg13g2_tielo":
-        fault(f"GATE is on {net.name}, a tie-high net of {group}, not a tie-low")
-
-    net = level.net_of(cell, "SCE")
-    if net is None:
-        fault("SCE is open")
-    else:
+    # GATE on scan_en beside SCE keeps the gate off outside shift, as a tie-low would
+    for pin in ("GATE", "SCE"):
+        net = level.net_of(cell, pin)
+        if net is None:
+            fault(f"{pin} is open")
+            continue
+        if net.name in tie_nets:
+            fault(f"{pin} is on {net.name}, a tie net of {group}, not {SCAN_ENABLE}")
+            continue
         port, passed, problem = trace_back(level, net, False)
         inverters = sum(1 for component in passed if component.master.startswith("sg13g2_inv"))
         if problem:
-            fault(f"SCE is not on PIN {SCAN_ENABLE} through buffers ({problem})")
+            fault(f"{pin} is not on PIN {SCAN_ENABLE} through buffers ({problem})")
         elif plain(port) != SCAN_ENABLE:
-            fault(f"SCE comes from PIN {port}, not PIN {SCAN_ENABLE}")
+            fault(f"{pin} comes from PIN {port}, not PIN {SCAN_ENABLE}")
         elif inverters % 2:
-            fault(f"SCE takes PIN {SCAN_ENABLE} through {plural(inverters, 'inverter')}, so it is inverted")
+            fault(f"{pin} takes PIN {SCAN_ENABLE} through {plural(inverters, 'inverter')}, so it is inverted")
 
     net = level.net_of(cell, "CLK")
     if net is None:

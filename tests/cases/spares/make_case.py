@@ -129,7 +129,10 @@ def spare_group(case, column, row, gate_on_high=None, flop_on_tree=None):
     # Clock gate and flip-flops
     gate = f"{prefix}_slgcp_1_0"
     gated = f"{prefix}_gated_clock"
-    case.join(slots["tiehi" if gate == gate_on_high else "tielo"].pop(0), f"{gate} GATE")
+    if gate == gate_on_high:
+        case.join(slots["tiehi"].pop(0), f"{gate} GATE")
+    else:
+        case.join("scan_en", f"{gate} GATE")
     case.join("clk_tree", f"{gate} CLK", use="CLOCK")
     case.join("scan_en", f"{gate} SCE")
     case.join(gated, f"{gate} GCLK", use="CLOCK")
