@@ -258,7 +258,7 @@ test-checks:
 	$(call expect,spares_no_group,fail,group spare_1_0 is missing,$(call spares_case,spares_no_group)) \
 	$(call expect,spares_open_input,fail,spare_0_1_nand2_2_0 pin B is open,$(call spares_case,spares_open_input)) \
 	$(call expect,spares_no_partner,fail,bit 1: partner spare_revision_1 is missing,$(call spares_case,spares_no_partner)) \
-	$(call expect,spares_gate_high,fail,spare_0_0_slgcp_1_0 GATE is on spare_0_0_tiehi_1_net. a tie-high,$(call spares_case,spares_gate_high)) \
+	$(call expect,spares_gate_high,fail,spare_0_0_slgcp_1_0 GATE is on spare_0_0_tiehi_1_net. a tie net of spare_0_0. not scan_en,$(call spares_case,spares_gate_high)) \
 	$(call expect,spares_flop_ungated,fail,spare_1_1_sdfrbpq_1_0 CLK is on clk_tree. not spare_1_1_slgcp_1_0 GCLK,$(call spares_case,spares_flop_ungated)) \
 	python3 $(CASES)/spares/power_case.py $(TESTS)/spares/spares_good.def $(TESTS)/spares/power_good.tsv 4; \
 	python3 $(CASES)/spares/power_case.py $(TESTS)/spares/spares_good.def $(TESTS)/spares/power_bad.tsv 100; \
