@@ -244,3 +244,36 @@ the metal layers can set. The review of its plan added the rows below.
      - minor
      - ``REVISION`` is the release number, the major digit high and the minor digit low.
      - the top-level bench's revision checks in RTL and gate-level runs
+
+Release 2.2 puts the spare flip-flops behind a clock gate in each group and
+finds the cause of the partition's lower shift margin on its reset tree. The
+review of its plan added the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - Tie slots were filled in cell order. The 28 gate inputs took both tie-highs (8 and 8) and 12 tie-low slots, the ``D`` pins two more and ``GATE`` a seventh on the second tie-low. A metal-only change that turns on the flip-flops of group ``spare_3_1`` moves ``GATE`` to a tie-high, which then drives 9 loads against the fanout limit of 8 that the sign-off applies to tie nets, so the change fails its electrical check.
+     - serious
+     - Tie slots by polarity: 15 gate inputs on the tie-highs, and 13 gate inputs and both ``D`` pins (15 loads) on the tie-lows, so each group keeps one free tie-high slot. ``GATE`` itself went on ``scan_en`` in the end (two rows below), which leaves a tie-low slot free too. The spare check holds the tie-high slot free, and the integration notes name it.
+     - ``make check-spares``, and its case with ``GATE`` on a tie-high in ``make test-checks``
+   * - The power estimate halved release 2.1's tree share of 0.115 mW for one sink in place of two. That share came from the spare clock step moving spare flip-flops onto other registers' leaves, and the step selected scan flip-flops only. Behind a gate the flip-flops have no leaf to move to, so the gates would stay where the tree builder puts them, on leaves of their own. That was run 13's worst case (1.13% in the partition against 0.94%), and at 1.8 times the shared-leaf share the top would come out at 1.1 to 1.2% in all.
+     - serious
+     - The spare clock step moves each spare gate's ``CLK`` to the nearest ungated leaf that serves other registers and has room, within 150 um or nearer than its buffer, then takes out branches that serve spare gates alone. Estimate redone: about 0.09 mW at the top (0.4%).
+     - ``make check-spare-power`` at both levels
+   * - The spare step tied every input of a cell that is not a flip-flop. For the gate that is ``GATE``, ``SCE`` and ``CLK``, 33 inputs on 32 slots, so the step would stop. It also set the gate dont_touch, which stops the tree builder.
+     - minor
+     - The gate is connected like a flip-flop: ``CLK`` on the domain's clock, ``SCE`` on ``scan_en``, and no dont_touch flag in the database. ``GATE`` was to go on a tie-low. The layout of run 14 showed that the sign-off's timer then takes the gate as stopped in shift too, so ``GATE`` is on ``scan_en`` beside ``SCE``, which is the same function.
+     - the spare step's log, the sign-off's clock and ``constrained`` checks
+   * - Release 2.0 had chains of repair buffers on the reset tree too (21 buffers) at +2.673 ns shift setup, so counting buffers before and after cannot explain the fall to +1.292 ns. The hold margin (0.10 to 0.14 ns) and the 42 spare flip-flops on the tree changed between the two.
+     - minor
+     - The worst shift path of releases 2.0 and 2.1 is compared stage by stage with its delays, beside the worst removal path before repair.
+     - the reset tree section of run 14's record
+   * - A partition's gates add 21 x 30.84 = 647.7 um2, not 651.
+     - minor
+     - Corrected.
+     - the spare area in run 14's record

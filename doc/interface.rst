@@ -172,7 +172,7 @@ address name             access reset       meaning
 0x31    ``DROPPED``      RO     0x00        quads above 111 since the core reset, saturating at 255
 0x32    ``FRAMES``       RO     0x00        frames sent on the pixel port since the core reset, modulo 256
 0x33    ``HAZARDS``      RO     0x00        waits for a repeated quad since the core reset, saturating
-0x34    ``REVISION``     RO     0x21        release number, major digit in bits 7:4, minor in bits 3:0
+0x34    ``REVISION``     RO     0x22        release number, major digit in bits 7:4, minor in bits 3:0
 ======= ================ ====== =========== ==========================================================
 
 In release 1.0 ``CONTROL`` had bits 1:0 only, with bits 7:2 reading 0, and
@@ -190,11 +190,12 @@ release  ``REVISION``
 1.1      0x11
 2.0      0x11
 2.1      0x21
+2.2      0x22
 ======== ==========
 
 Release 2.0 kept the value of 1.1, so software cannot tell those two apart.
-Releases 2.0 and 2.1 keep the ports, registers and cycles of release 1.1, but
-for ``REVISION``.
+Releases 2.0, 2.1 and 2.2 keep the ports, registers and cycles of release
+1.1, but for ``REVISION``.
 
 Bits 0 and 1 of ``STATUS`` and registers 0x31 to 0x33 come from the core
 through the status snapshot, so they lag the core by a few ``ring_clk``

@@ -411,6 +411,13 @@ partition, four core chains and one ring chain in the top. ``scan_mode``
 makes the reset pins drive the registers directly. Clock gates use the
 scan-enabled latch cell, with its test enable on ``scan_en``.
 
+In the partition the synchronized core reset reaches 2,326 registers and 42
+spare flip-flops. Placement gives it a tree of ``buf_4`` in three levels,
+clustered by place eight to a buffer over the registers alone, and each spare
+flip-flop then joins the nearest leaf that has room. In shift ``rst_n``
+drives the tree directly, so its depth counts against the top's bound on
+``rst_n``.
+
 Verification
 ------------
 
@@ -517,18 +524,23 @@ run             what it covers
                 carries it
 =============== ===========================================================
 
-The top-level bench reads ``REVISION`` as 0x21 in its ``peak_reset`` run,
+The top-level bench reads ``REVISION`` as 0x22 in its ``peak_reset`` run,
 on the RTL and, in the sign-off's gate-level runs, on the netlist. Two
 checks of our own read each level's final layout. ``make check-spares``
 holds the final DEF to the rules of "Spare cells" and "Revision set in
 metal", pin by pin: every group with every cell of its count, every spare
-gate input on a tie cell of its group and every output open, every spare
-flip-flop with ``D`` tied, its clock on a clock net and ``Q`` only on the next
-scan input or a scan output, every revision bit on its named tie cell of the
-right polarity with its partner within five sites, and every logic cell
-within the fixed reach. ``make test-checks`` shows it fail on a layout with
-a group removed, with a spare input left open and with a revision partner
-removed. ``make check-spare-power`` sums the spares' power as "Spare cells"
+gate input on a tie cell of its group and every output open, one free
+tie-high slot in each group, every spare clock gate with ``GATE`` and
+``SCE`` on ``scan_en``, ``CLK`` through the tree's
+buffers to the clock port of the domain around the group and ``GCLK`` on the
+group's two flip-flops alone, every spare flip-flop clocked from its own
+group's gate with ``D`` on a tie-low and ``Q`` only on the next scan input or
+a scan output, every revision bit on its named tie cell of the right
+polarity with its partner within five sites, and every logic cell within the
+fixed reach. ``make test-checks`` shows it fail on a layout with a group
+removed, with a spare input left open, with a revision partner removed, with
+a clock gate's ``GATE`` on a tie-high and with a spare flip-flop clocked from
+the tree past its gate. ``make check-spare-power`` sums the spares' power as "Spare cells"
 gives it and fails at 1%.
 
 Floorplan and clocking
@@ -585,8 +597,8 @@ Spare cells
 -----------
 
 Both levels carry groups of spare cells, so that a late fix of a few tens of
-gates can be made in the metal layers alone. A group holds 21 cells of the
-approved list, 323 um2 at the Liberty areas:
+gates can be made in the metal layers alone. A group holds 22 cells of the
+approved list, 354 um2 at the Liberty areas:
 
 =================== ===== =========================================
 cell                count use
@@ -602,16 +614,23 @@ cell                count use
 ``xor2_1``          1     a changed polarity under control
 ``mux2_2``          1     a swapped select
 ``sdfrbpq_1``       2     a register or two
+``slgcp_1``         1     the flip-flops' clock, running in shift only
 ``antennanp``       2     diodes for the new wires of a change
 ``tiehi``           2     constants for the inputs
 ``tielo``           2
 =================== ===== =========================================
 
-The gates and flip-flops tie 30 inputs, and a tie cell may drive eight (the
-cells' fanout limit, which the sign-off applies to tie nets too), so a group
-has two tie cells of each polarity. Four-input gates and muxes, latches and
-delay cells are not on the approved list, and a change that needs more than
-a few tens of gates or a new register field needs new base layers anyway.
+The gates and the flip-flops tie 30 inputs, and a tie cell may drive eight
+(the cells' fanout limit, which the sign-off applies to tie nets too), so a
+group has two tie cells of each polarity. The slots are assigned by
+polarity, since the level of an unused gate input does not matter: 15 gate
+inputs go on the two tie-highs, and the other 13 gate inputs and both ``D``
+pins (15 loads) on the two tie-lows. Each group so keeps a free slot on a
+tie-high, which a change that turns on the group's flip-flops needs for the
+clock gate's ``GATE``. Four-input gates and
+muxes, latches and delay cells are not on the approved list, and a change
+that needs more than a few tens of gates or a new register field needs new
+base layers anyway.
 
 Every spare is named ``spare_<column>_<row>_<cell>_<n>``, with column 0 at
 the west and row 0 at the south, for example ``spare_3_1_nand2_2_0``. The
@@ -640,8 +659,10 @@ These cells are left out, each for its reason:
 =================================== =========================================================
 cells                               reason
 =================================== =========================================================
-buffers and inverters on a port     they stand at the pins on the die edge, and a change
-                                    there has the port's own repeaters to use
+buffers and inverters on a port     they carry a port's signal alone, from the pin to the
+                                    first logic cell or partition pin, mostly along the die
+                                    edge, and a change there has the port's own repeaters
+                                    to use
 buffers and inverters outside the   channel repeaters, with nothing to fix beside them
 area
 antenna diodes                      not logic
@@ -655,36 +676,75 @@ The gates take every input from the group's tie cells, eight inputs to a tie
 cell, and drive nothing. They are dont_touch, so repair never removes or
 resizes them. The diodes are unconnected.
 
-The flip-flops are made in the same step, before the scan chains are
-stitched. Each takes the clock port's net of the flip-flops around it (the
-domain of most of the 16 nearest), the synchronized reset net of most of the
-16 nearest flip-flops of that domain, and ``scan_en``, with ``D`` on a tie
-cell. The chains, the reset and scan-enable trees and the clock tree then
-take them as members, so full scan holds and a change rewires only ``D`` and
-``Q``. A flip-flop with a tied clock would need a new clock leaf in the
-change, and the leaves already drive eight sinks each. The flip-flops are
-not dont_touch, since that stops the clock tree builder. At the top the group
-``spare_0_2``, the one nearest the ring registers, is on ``ring_clk`` and the
-ring reset, and every other group is on ``clk``.
+The flip-flops and the clock gate are made in the same step, before the
+scan chains are stitched. The group's domain is the clock of most of the 16
+scan flip-flops nearest to it, and its reset the synchronized reset of most
+of the 16 nearest flip-flops of that domain that have one. Many of the ring's
+registers have no reset, so a vote among flip-flops with a reset alone would
+put a group beside them on ``clk``. At the top the groups ``spare_0_2`` and
+``spare_1_2``, beside the ring registers, are on ``ring_clk`` and the ring
+reset, and every other group is on ``clk``.
 
-The tree builder gives a group far from other registers a leaf or a branch of
-its own. After the tree is built, each spare flip-flop therefore moves to the
-nearest ungated leaf of its clock, within 150 um, that has room and serves
-other registers, and a branch that then serves spares alone is taken out,
-its flip-flops hanging on the net above it. In the partition 31 of the 42
-spare flip-flops moved and 6 clock buffers went, at the top 13 of 36 and 8.
-Every spare flip-flop stays on an ungated net of its clock's tree.
+The clock gate (``spare_<column>_<row>_slgcp_1_0``) has ``CLK`` on the
+domain's clock and both ``GATE`` and ``SCE`` on ``scan_en``, and its
+``GCLK`` clocks the group's two flip-flops and nothing else. In functional
+mode and in capture ``GCLK`` stays low, so the flip-flops hold their value
+and their clock pins see no edges. In shift ``scan_en`` is high, and they
+shift with their chain. A tie-low on ``GATE`` would give the same function,
+but the sign-off's timer then takes the gate as stopped in shift too (its
+output is a constant 0 there although ``SCE`` is high), leaves the spare
+flip-flops unclocked in shift and counts the scan inputs after them as
+unconstrained. With ``GATE`` on ``scan_en`` it times every spare flip-flop
+in shift. In functional mode the sign-off's constraints hold the spare
+flip-flops' outputs at 0 by case analysis, since after the reset that starts
+functional operation they hold 0 and see no clock edge, so the scan inputs
+after them are idle there like every other scan input. Each flip-flop has
+its synchronized reset, ``scan_en`` and ``D`` on a tie-low. The chains, the
+reset and scan-enable trees and the clock tree take them as members, so full
+scan holds and a change rewires only ``GATE``, ``D`` and ``Q``. The clock
+gate and the flip-flops are not dont_touch, since that stops the clock tree
+builder. The approved list has no other size of the clock gate for repair to
+choose, and the spare check finds every gate in its group after layout.
 
-The spares draw power only through their flip-flops and the clock tree that
-serves them, since their inputs are constant. Their own power is summed from
-the sign-off's power of each instance: the ``spare_`` cells, and for each
-clock buffer above a spare flip-flop its power times the share of the
-registers below it that are spares (``make check-spare-power``). It must stay
-under 1% of the level's power. In the partition it does. At the top the 36
-flip-flops alone take about 0.67%, and the top's ungated registers carry
-about 2.0 uW of tree power each, so the figure cannot come under about 1.0%
-at that share. The record of release 2.1 gives the figures, and the README
-lists the top's as open.
+The clock tree balances the gate's ``CLK`` as it does the design's own clock
+gates, and the flip-flops are clocked one gate delay later than the
+registers around them. The case to read is hold at their scan inputs, where
+the data comes from a neighbour in the chain. The final stage reports the
+worst hold there and the hold buffers in front of them. The tree builder
+gives a group far from other registers a leaf or a branch of its own, or
+hangs its gate on a net high in the tree, several hundred microns away.
+After the tree is built, each spare clock gate therefore moves to the nearest
+ungated leaf of its clock that has room and serves other registers, within
+150 um or, beyond that, where the leaf is still nearer than the buffer that
+drives the gate now. A branch that then serves spare gates alone is taken
+out, and a buffer that the builder put on a gate's ``GCLK`` is removed. Every
+spare gate stays on an ungated net of its clock's tree.
+
+The spares draw power only through their clock gates and the clock tree that
+serves them, since their inputs are constant and the flip-flops see no clock
+edges. Their own power is summed from the sign-off's power of each instance:
+the ``spare_`` cells, and for each clock buffer above a spare clock gate its
+power times the share of the sinks below it that are spares
+(``make check-spare-power``). It must stay under 1% of the level's power.
+Release 2.1 clocked the spare flip-flops on every edge, and the top's
+spares took 1.20%, since a flip-flop's clock pin costs about 0.0107 pJ an
+edge and a gate's about 0.0073 pJ, and the gates halve the number of clock
+sinks. In release 2.2 they take 0.38% of the partition's power and 0.39% of
+the top's own power (run 14), whose record gives the figures.
+
+The spare flip-flops are on the synchronized reset too. The partition's
+reset tree (section "Modes and test") is built over the registers alone, and
+each spare flip-flop then joins the nearest leaf of the tree that has room.
+In release 2.1 the spares were clustered with the registers, and groups of
+neighbouring grid columns shared leaves, one of them with four spares and a
+register across 364 um. The setup repair after the clock tree then took out
+216 of the tree's 584 buffers and strung its leaves into chains of up to 20,
+each a ``buf_1`` or ``buf_2`` driving its flip-flops and the next leaf. That
+cost 1.4 ns in shift, where the reset port drives the tree directly: the
+partition's shift setup fell from +2.673 ns in release 2.0 to +1.292 ns. The
+hold margin, which changed from 0.10 to 0.14 ns in the same release, had no
+part in it, since the tree's removal checks have more than 0.5 ns before any
+repair.
 
 Revision set in metal
 ---------------------
@@ -699,16 +759,16 @@ abuts it on its east side and is unconnected. The eight pairs stand in one
 row, held in place, next to the register read-back logic:
 
 ===== ================================================= ============ ======================= ===========
-bit   tie cell                                          cell (0x21)  partner                 x (um)
+bit   tie cell                                          cell (0x22)  partner                 x (um)
 ===== ================================================= ============ ======================= ===========
-0     ``u_registers.g_revision[0].u_bit/g_tie.u_cell``  ``tiehi``    ``spare_revision_0``    1,808.16
-1     ``u_registers.g_revision[1].u_bit/g_tie.u_cell``  ``tielo``    ``spare_revision_1``    1,812.00
-2     ``u_registers.g_revision[2].u_bit/g_tie.u_cell``  ``tielo``    ``spare_revision_2``    1,815.84
-3     ``u_registers.g_revision[3].u_bit/g_tie.u_cell``  ``tielo``    ``spare_revision_3``    1,819.68
-4     ``u_registers.g_revision[4].u_bit/g_tie.u_cell``  ``tielo``    ``spare_revision_4``    1,823.52
-5     ``u_registers.g_revision[5].u_bit/g_tie.u_cell``  ``tiehi``    ``spare_revision_5``    1,827.36
-6     ``u_registers.g_revision[6].u_bit/g_tie.u_cell``  ``tielo``    ``spare_revision_6``    1,831.20
-7     ``u_registers.g_revision[7].u_bit/g_tie.u_cell``  ``tielo``    ``spare_revision_7``    1,835.04
+0     ``u_registers.g_revision[0].u_bit/g_tie.u_cell``  ``tielo``    ``spare_revision_0``    1,810.08
+1     ``u_registers.g_revision[1].u_bit/g_tie.u_cell``  ``tiehi``    ``spare_revision_1``    1,813.92
+2     ``u_registers.g_revision[2].u_bit/g_tie.u_cell``  ``tielo``    ``spare_revision_2``    1,817.76
+3     ``u_registers.g_revision[3].u_bit/g_tie.u_cell``  ``tielo``    ``spare_revision_3``    1,821.60
+4     ``u_registers.g_revision[4].u_bit/g_tie.u_cell``  ``tielo``    ``spare_revision_4``    1,825.44
+5     ``u_registers.g_revision[5].u_bit/g_tie.u_cell``  ``tiehi``    ``spare_revision_5``    1,829.28
+6     ``u_registers.g_revision[6].u_bit/g_tie.u_cell``  ``tielo``    ``spare_revision_6``    1,833.12
+7     ``u_registers.g_revision[7].u_bit/g_tie.u_cell``  ``tielo``    ``spare_revision_7``    1,836.96
 ===== ================================================= ============ ======================= ===========
 
 The x coordinate is the tie cell's lower-left corner, y = 1,557.36 um for all
@@ -731,8 +791,11 @@ release     commit   change
                      partition of release 1.0
 2.0         226f0e5  the word hold in each bank, as a new layout of both
                      levels from release 1.1's function
-2.1         (README) spare cells at both levels and ``REVISION`` set in metal
+2.1         f51190c  spare cells at both levels and ``REVISION`` set in metal
                      (0x21), as a new layout of both levels
+2.2         (README) a clock gate in each spare group, ``REVISION`` 0x22 and
+                     the partition's reset tree over its registers alone, as
+                     a new layout of both levels
 =========== ======== ==========================================================
 
 Release 2.0 is a new implementation, not an ECO, because the partition's RTL
@@ -749,6 +812,13 @@ changes. Its function, ports, cycles and clock are those of release 2.0,
 and only ``REVISION`` reads a new value. The partition keeps its outline and
 pins, so the top's floorplan holds. The GDS files have zero header times,
 so that two builds of one commit give the same bytes.
+
+Release 2.2 is a new base as well, since each spare group gains a cell. Its
+function, ports, cycles, clocks, outlines and pins are those of release 2.1.
+``REVISION`` reads 0x22, the spare flip-flops see no clock edge outside
+shift, and the partition's shift margin on ``rst_n`` is back above release
+2.0's. The testbenches and reference model are release 2.1's, but for the
+revision that the top-level bench expects.
 
 The main saving of release 2.0 is the word hold. In release 1.1 every inside pixel read all
 four banks, and at 91.8 pJ a read (typical corner) the banks took 33.0 mW of
