@@ -8,74 +8,97 @@ top was laid out, timed and signed off with them. The ports are described in
 the interface description (*Halibut-DSC interface*) and the function in the
 specification (*Halibut-DSC specification*).
 
-This is release 2.1. It keeps the function of release 2.0, whose word hold in
+This is release 2.2. It keeps the function of release 2.0, whose word hold in
 each bank of the partition reads a bank only when a pixel needs a word other
-than the one it holds (*Halibut-DSC specification*, section "Word hold"), and
-adds spare cells at both levels and a ``REVISION`` value that a change in the
-metal layers alone can set (*Halibut-DSC specification*, sections "Spare
-cells" and "Revision set in metal"). Both levels were laid out again. The
-figures here come from run 13, which built both levels from the repository
-(``make final-converter final-halibut``), ran the sign-off on each as a whole
+than the one it holds (*Halibut-DSC specification*, section "Word hold").
+Release 2.1 added spare cells at both levels and a ``REVISION`` value that a
+change in the metal layers alone can set (*Halibut-DSC specification*,
+sections "Spare cells" and "Revision set in metal"). Release 2.2 gives each
+spare group a clock gate, so that the spare flip-flops are clocked in shift
+only, reads ``REVISION`` as 0x22 and rebuilds the partition's reset tree.
+Both levels were laid out again. The figures here come from run 14, which
+built both levels from the repository, ran the sign-off on each as a whole
 run and ran the checks of our own.
 
-Release 2.1
+Release 2.2
 -----------
 
-The ports, cycles and clocks are those of release 2.0 (and of release 1.1),
-and so are the constraint files of both levels. Both levels now hold groups of
-21 spare cells. The two ``sdfrbpq_1`` flip-flops of each group are on the
-clock tree and in the scan chains, while the spare gates have their inputs
-tied and their outputs open (section "Spare cells and metal-only changes").
-``REVISION`` reads 0x21, so software can tell release 2.1 from 2.0 and 1.1,
-which both read 0x11 (*Halibut-DSC interface*, section Registers). Each of its
-bits comes from a tie cell of its own, with an unconnected partner of the
-other polarity beside it. Both levels keep the outlines and pin places of
-release 2.0, which are those of release 1.1 (section Pins), and the top keeps
-the places of the partitions and row stores, so the chip's wiring to the top
-is unchanged.
+The ports, cycles and clocks are those of release 2.1 (and of releases 2.0
+and 1.1). Both levels keep the outlines and pin places of release 1.1
+(section Pins), and the top keeps the places of the partitions and row
+stores, so the chip's wiring to the top is unchanged. Against release 2.1 we
+changed three things:
+
+- Each spare group has a scan clock gate, ``sg13g2_slgcp_1``, whose output
+  clocks the group's two flip-flops and nothing else. Its ``GATE`` and
+  ``SCE`` are both on ``scan_en``, so the spare flip-flops shift with their
+  chains and see no clock edge in functional mode (section "Spare cells and
+  metal-only changes"). A group is now 22 cells and 353.8 um2 instead of 21
+  cells and 323.0 um2, which adds 647.7 um2 to a partition and 555.2 um2 to
+  the top. The tie slots are assigned by polarity, and every group keeps a
+  free tie-high slot for a change that turns its flip-flops on.
+- ``REVISION`` reads 0x22. Release 2.1 read 0x21, and releases 2.0 and 1.1
+  both read 0x11 (*Halibut-DSC interface*, section Registers). Bit 0 now
+  comes from a tie-low and bit 1 from a tie-high, each with its unconnected
+  partner of the other polarity beside it.
+- The partition's reset tree is built over the registers alone, and the 42
+  spare flip-flops are hung on its leaves afterwards. In release 2.1 the
+  spares of different grid columns shared leaves, and the repair after the
+  clock tree rebuilt the tree into chains of buffers, which cost 1.4 ns of
+  the partition's shift setup on ``rst_n``. That slack is +2.878 ns in run
+  14, against +1.292 ns in release 2.1 and +2.673 ns in release 2.0.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 72
 
    * - view
-     - in release 2.1, against release 2.0
+     - in release 2.2, against release 2.1
    * - LEF of ``converter``
      - the same outline, pins and obstructions, shape for shape, with new
-       antenna figures on the pins
+       antenna figures on 319 of the 332 pins
    * - LEF of ``halibut``
      - the same outline, pins and obstructions, shape for shape, with new
-       antenna figures on the pins
+       antenna figures on 463 of the 470 pins
    * - GDS, routed database, DEF, netlist, SPEF
      - new at both levels
    * - Liberty, three corners
      - new figures at both levels, with the same pins and arcs
-   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+   * - ``LEVEL_func.sdc``
+     - changed at both levels by a case analysis, read by the sign-off
+       alone, that holds the spare flip-flops' outputs at 0
+   * - ``LEVEL_shift.sdc``
      - unchanged
    * - scan
-     - new chains at both levels, with the spare flip-flops in them
-       (section Scan)
+     - new chains at both levels (section Scan)
    * - ``spares.tsv``
-     - new at both levels, the list of spare cells (section Views)
+     - new at both levels, and it now lists the clock gates (section Views)
 
-A partition takes 26.88 mW at the typical corner in run 13, against
-26.32 mW in release 2.0, and its spares take 0.94% of that (section Power).
+For the LEF we compared the header, the ``PIN`` sections and the ``OBS``
+section of each level with release 2.1's, line by line and by the shapes of
+each pin and of the obstructions. Only ``ANTENNA`` lines differ. For the
+Liberty views we compared, at each corner, the pins with their directions and
+the timing arcs (pin, related pin, timing type and sense) with release
+2.1's. They are the same at both levels and corners, 657 arcs in the
+partition's views and 939 in the top's.
+
+A partition takes 26.74 mW at the typical corner in run 14, against
+26.88 mW in release 2.1, and its spares take 0.38% of that (section Power).
 
 ``make handoff`` collects the views with their checksums (section Views).
-The GDS files are now written with zero header times, so two builds of one
-commit give the same bytes and the hand-off's checksums cover the GDS files
-as well. In release 2.0 a GDS checksum held only for the build that wrote it.
-The hand-off's ``SHA256SUMS`` of release 2.1 is committed with the run
-records as ``runs/release-2.1-handoff.sha256``, beside those of the earlier
-releases (``runs/release-1.0-handoff.sha256``,
-``runs/release-1.1-handoff.sha256`` and
-``runs/release-2.0-handoff.sha256``). The repository builds release 2.1
+Since release 2.1 the GDS files are written with zero header times, so two
+builds of one commit give the same bytes and the hand-off's checksums cover
+the GDS files as well. The hand-off's ``SHA256SUMS`` of release 2.2 is
+committed with the run records as ``runs/release-2.2-handoff.sha256``, beside
+those of the earlier releases (``runs/release-1.0-handoff.sha256`` to
+``runs/release-2.1-handoff.sha256``). The repository builds release 2.2
 only, in ``build/converter`` and ``build/halibut``. ``make signoff`` signs
 both levels off and runs the checks of our own, and ``make release`` adds the
 release bars and the hand-off. An earlier release is rebuilt from an export
 of its commit (``git archive`` of d0aafcc for release 1.0, of 620d83a for
-release 1.1 and of 226f0e5 for release 2.0), in which ``make release``
-builds both levels, signs them off and writes the hand-off.
+release 1.1, of 226f0e5 for release 2.0 and of f51190c for release 2.1), in
+which ``make release`` builds both levels, signs them off and writes the
+hand-off.
 
 Lengths and coordinates are in um and times in ns unless a unit is given.
 
@@ -84,7 +107,7 @@ Outlines and placement
 
 Both levels are ``CLASS BLOCK`` macros whose origin is the lower-left corner of
 the die, and their LEF shifts it by nothing (``FOREIGN`` at 0 0, no
-``ORIGIN``). The outlines are (run 13):
+``ORIGIN``). The outlines are (run 14):
 
 ========= ================= ================= ==================================== ==========
 level     die               core              core from and to                     core area
@@ -93,7 +116,7 @@ converter 1636.32 x 1591.38 1625.76 x 1576.26 (5.28, 7.56) to (1631.04, 1583.82)
 halibut   4442.64 x 3262.76 4422.24 x 3239.46 (10.08, 11.34) to (4432.32, 3250.80) 14.326 mm2
 ========= ================= ================= ==================================== ==========
 
-The partitions stand two by two beside the spine (run 13):
+The partitions stand two by two beside the spine (run 14):
 
 ============= ================== =========== =================== =========
 instance      placed at          orientation partition origin at pins face
@@ -118,10 +141,10 @@ Pins
 
 Every signal pin of both levels is 0.20 um wide and reaches 0.72 um in from
 the die edge. Each LEF holds every pin, so only the groups are given here.
-Both levels' pins are held at release 1.1's places. For run 13 we compared
-each LEF with release 2.0's, both line by line and by the shapes of each pin
-and of the obstructions. Only the antenna figures on the pins differ, so the
-outline, every pin shape and every obstruction are the same.
+Both levels' pins are held at release 1.1's places. The LEF of run 14 has
+the outline, every pin shape and every obstruction of release 2.1's, and
+differs from it only in the antenna figures on the pins (section "Release
+2.2").
 
 The partition has its 330 signal pins on the east edge, between y = 365.40 and
 1225.98. They are spread evenly, one pin on Metal3 or Metal5 every 2.52 or
@@ -165,7 +188,7 @@ Supply
 ------
 
 Both levels have one supply, ``VDD`` and ``VSS``, at 1.2 V. The grids are
-(run 13):
+(run 14):
 
 ========= ========= ========== ===== ============== =============================================
 level     layer     direction  width pitch per rail extent
@@ -185,7 +208,7 @@ block and leaves TopMetal2 free.
 
 The top joins the partitions only where its TopMetal2 straps cross their
 TopMetal1 pins. Every crossing of two straps of one rail carries a TopVia2
-array of 5 by 3 cuts. In run 13 that makes 702 arrays for each rail and
+array of 5 by 3 cuts. In run 14 that makes 702 arrays for each rail and
 partition (27 pins by 26 straps), counted in the top's routed DEF, and each
 partition of the north pair has 27 narrower ones on ``VDD``, where a strap
 ends. At both levels the rails reach TopMetal1 through stacks four cuts
@@ -203,23 +226,23 @@ on ``VSS``, as the top's sign-off configuration lists them.
 
 The requirement is a static drop of at most 3% on each rail, the two levels'
 drops added, and it is split as 1% inside a partition and 2% at the top (the
-specification's limits in each level's sign-off). The sign-off gives (run 13):
+specification's limits in each level's sign-off). The sign-off gives (run 14):
 
 ========= ==== ================== ===== ==================
 level     rail worst static drop  limit worst point
 ========= ==== ================== ===== ==================
-converter VDD  0.0648% (0.777 mV) 1%    (1624.28, 706.41)
-converter VSS  0.0545% (0.654 mV) 1%    (1624.28, 710.34)
-halibut   VDD  0.1164% (1.40 mV)  2%    (1783.52, 1036.21)
-halibut   VSS  0.1112% (1.33 mV)  2%    (2632.70, 1069.39)
-sum       VDD  0.181% (2.17 mV)   3%
-sum       VSS  0.166% (1.99 mV)   3%
+converter VDD  0.0942% (1.13 mV)  1%    (700.83, 646.55)
+converter VSS  0.0508% (0.61 mV)  1%    (1624.28, 703.38)
+halibut   VDD  0.1107% (1.33 mV)  2%    (2622.48, 1073.52)
+halibut   VSS  0.1157% (1.39 mV)  2%    (2773.14, 1667.29)
+sum       VDD  0.205% (2.46 mV)   3%
+sum       VSS  0.167% (2.00 mV)   3%
 ========= ==== ================== ===== ==================
 
 Both analyses are static, with the power of each level's workload at the
-typical corner (section Power). The top drew 129.3 mW, each partition counted
-with the 26.88 mW of its own run (release 2.0: 126.4 and 26.32 mW, with sums
-of 0.172% and 0.171%). The partition is fed ideally at its TopMetal1 pins, the
+typical corner (section Power). The top drew 128.5 mW, each partition counted
+with the 26.74 mW of its own run (release 2.1: 129.3 and 26.88 mW, with sums
+of 0.181% and 0.166%). The partition is fed ideally at its TopMetal1 pins, the
 top at its feed points. The two levels' worst points lie in different places,
 so the sums overstate the drop that any one cell sees. Dynamic drop and
 electromigration were not checked.
@@ -230,14 +253,14 @@ Power
 The sign-off computes the power at the typical corner from each level's
 workload: the frames of the partition bench's workload in a partition, and the
 top-level bench's workload at the top, where each partition counts with the
-figure of its own run. The levels take (run 13, in mW):
+figure of its own run. The levels take (run 14, in mW):
 
 ========= =========== ====== ===== ========== ============= ========
-level     release 2.0 total  clock sequential combinational memories
+level     release 2.1 total  clock sequential combinational memories
 ========= =========== ====== ===== ========== ============= ========
-converter 26.32       26.88  3.50  9.22       4.80          9.36
-halibut   21.17       21.77  4.18  10.04      2.49          5.06
-whole     126.44      129.30
+converter 26.88       26.74  3.47  9.05       4.86          9.36
+halibut   21.77       21.53  4.19  9.81       2.47          5.06
+whole     129.30      128.47
 ========= =========== ====== ===== ========== ============= ========
 
 The top's row is its own cells and row stores, the whole design less four
@@ -249,16 +272,27 @@ took 33.0 mW (*Halibut-DSC specification*, section "Releases"). With the word
 hold a bank is read only for a new word, and its read and address registers
 are loaded only for a read or write of their bank.
 
-The spare flip-flops are clocked, so the spares draw power through them and
-through the part of the clock tree that serves them. The partition's spares
-take 0.2518 mW with their share of the tree, 0.94% of its 26.88 mW, and the
-top's take 0.2615 mW, 1.20% of its own 21.77 mW. The target is under 1% of
-a level's power, so the top's figure stands as an open item in
-``signoff/pending``. A clock buffer's share is its power times the fraction
-of the registers below it that are spares (*13: release 2.1, spare cells and
-a revision set in metal*, section "Spare power"). The partition draws
-0.56 mW more than in release 2.0, 0.25 mW of it in its spares, and the top's
-own cells 0.60 mW more, 0.26 mW of it in theirs.
+The spare flip-flops see no clock edge in the functional mode. The spares
+still draw power through their clock gates, whose ``CLK`` pins are on the
+clock tree, and through the part of the tree that serves those gates. Our
+spare power check gives (run 14):
+
+========= =========== ========= ============== ====== =============
+level     spare cells own (mW)  tree share     total  of the level
+                                (mW, buffers)  (mW)
+========= =========== ========= ============== ====== =============
+converter 462         0.0405    0.0609, 21     0.1013 0.38% of 26.74
+halibut   404         0.0247    0.0584, 34     0.0831 0.39% of 21.53
+========= =========== ========= ============== ====== =============
+
+Both are under the target of 1% of a level's power. In release 2.1, whose
+spare flip-flops were clocked on every edge, they took 0.94% and 1.20%. A
+clock buffer's share is its power times the fraction of the sinks below it
+that are spares (*14: release 2.2, clock-gated spare flip-flops and the reset
+tree*, section "Spare power"). The top's row counts its own cells and power
+alone. The partition draws 0.15 mW less than in release 2.1, and its spares
+0.15 mW less. The top's own cells draw 0.24 mW less, 0.18 mW of it in their
+spares.
 
 Clocks
 ------
@@ -271,24 +305,24 @@ are asynchronous. The constraints of both levels use 0.3 ns of setup and
 Our own clock report times the partition alone from its routed netlist and
 SPEF, and the top together with its four partitions, flat. It gives the
 arrival of the rising edge at the clock pins, counted from the clock port,
-with the tree propagated and no source latency (run 13):
+with the tree propagated and no source latency (run 14):
 
 ========= ============ ====== =================== ============== ========
 level     clock        corner registers           port registers memories
                               min, mean, max      mean, spread   mean
 ========= ============ ====== =================== ============== ========
-converter ``clk``      slow   1.065, 1.296, 1.538 1.333, 0.163   0.613
-converter ``clk``      fast   0.456, 0.546, 0.645 0.564, 0.071   0.274
-halibut   ``clk``      slow   2.104, 2.410, 2.625 2.482, 0.161   1.699
-halibut   ``clk``      fast   0.899, 1.026, 1.116 1.056, 0.066   0.740
-halibut   ``ring_clk`` slow   1.647, 1.679, 1.710 1.687, 0.049
-halibut   ``ring_clk`` fast   0.719, 0.734, 0.748 0.739, 0.022
+converter ``clk``      slow   1.199, 1.297, 1.532 1.311, 0.117   0.618
+converter ``clk``      fast   0.507, 0.548, 0.650 0.555, 0.053   0.276
+halibut   ``clk``      slow   2.282, 2.445, 2.824 2.558, 0.164   1.734
+halibut   ``clk``      fast   0.979, 1.053, 1.208 1.098, 0.075   0.766
+halibut   ``ring_clk`` slow   1.509, 1.648, 1.847 1.651, 0.040
+halibut   ``ring_clk`` fast   0.661, 0.719, 0.805 0.722, 0.016
 ========= ============ ====== =================== ============== ========
 
 The partition has 2,370 registers, 42 spare flip-flops and 316 port registers
-among them, and 4 memories. At the top ``clk`` reaches 13,475 registers, the
+among them, and 4 memories. At the top ``clk`` reaches 13,473 registers, the
 partitions' included, of which 588 are the top's port registers, and 18
-memories (16 banks and 2 row stores). ``ring_clk`` reaches 893 registers, 298
+memories (16 banks and 2 row stores). ``ring_clk`` reaches 895 registers, 298
 of them port registers. The spread is the latest arrival less the earliest.
 The memories are clocked from an early branch, so they lead the registers. The
 report runs at the slow and fast corners only.
@@ -296,21 +330,26 @@ report runs at the slow and fast corners only.
 The sign-off's clock check covers the typical corner as well. It gives the
 mean arrival at the level's own registers, where each partition in the top
 stands as its Liberty model with its tree delay inside. In parentheses is the
-largest distance of a port register's arrival from that mean (run 13):
+largest distance of a port register's arrival from that mean, in the
+functional mode (run 14):
 
 ========= ============ ============= ============= =============
 level     clock        slow          typical       fast
 ========= ============ ============= ============= =============
-converter ``clk``      1.275 (0.091) 0.790 (0.060) 0.510 (0.044)
-halibut   ``clk``      2.520 (0.093) 1.561 (0.063) 1.020 (0.053)
-halibut   ``ring_clk`` 1.671 (0.033) 1.040 (0.018) 0.685 (0.017)
+converter ``clk``      1.282 (0.076) 0.799 (0.051) 0.519 (0.034)
+halibut   ``clk``      2.588 (0.082) 1.617 (0.060) 1.070 (0.049)
+halibut   ``ring_clk`` 1.637 (0.022) 1.019 (0.012) 0.671 (0.012)
 ========= ============ ============= ============= =============
+
+In the functional mode ``scan_en`` holds the spare clock gates off, so the
+spare flip-flops are left out. The shift mode, which counts them, gives means
+within 0.002 ns of these.
 
 The top's own registers are clocked about a partition's insertion delay after
 the partitions' clock pins, so that they meet the partitions' registers. This
 is why the sign-off's mean at the top, which leaves the partitions' registers
-out, is later than the flat report's mean for the same layout (2.520 against
-2.410 at the slow corner in run 13).
+out, is later than the flat report's mean for the same layout (2.588 against
+2.445 at the slow corner in run 14).
 
 Resets
 ------
@@ -350,20 +389,20 @@ Scan
 ----
 
 Every flip-flop is a scan flip-flop and no chain mixes clocks. The chains were
-stitched in the layout of release 2.1 (run 13):
+stitched in the layout of release 2.2 (run 14):
 
 ========= ============ ====== =================================== ==================
 level     clock        chains ports                               flops a chain
 ========= ============ ====== =================================== ==================
 converter ``clk``      4      ``scan_in[3:0]``, ``scan_out[3:0]`` 592, 593, 592, 593
 halibut   partitions   16     bits 0 to 15                        592, 593, 592, 593
-halibut   ``clk``      4      bits 16 to 19                       998, 999, 999, 999
-halibut   ``ring_clk`` 1      bit 20                              893
+halibut   ``clk``      4      bits 16 to 19                       998, 998, 998, 999
+halibut   ``ring_clk`` 1      bit 20                              895
 ========= ============ ====== =================================== ==================
 
 At the top, chain ``c`` of partition ``p`` comes out on bit ``4p + c``. The
 chains hold the spare flip-flops too, 42 in each partition and 36 at the top
-(two of them on ``ring_clk``). The longest chain takes 999 shift cycles, which
+(four of them on ``ring_clk``). The longest chain takes 999 shift cycles, which
 is 40.0 us at 25 MHz. The chip must hold the test pins as follows:
 
 ========================= =============== ===============
@@ -430,15 +469,19 @@ top's register and the wire across the channel. ``rst_n`` is bounded to
 10.0 ns in the same way (36.0 ns in the shift mode). The top meets these budgets
 through the partition's Liberty views.
 
-In run 13 the sign-off finds the top's worst functional setup at the slow
-corner on an output, ``pix_data[24]``, which keeps 2.678 ns. Its worst input
-path runs from ``pix_ready`` to ``u_pixel_stream.buffer[0][2]`` with 2.743 ns
-of slack, and in releases 1.0 and 2.0 the worst path started at ``pix_ready``
-too. Its 5.0 ns input delay counts from the clock of the reference register,
-which the tree reaches at 2.65 ns, and from the pin, which carries 235 fF,
-eight inverters, a ``nor2b_2`` and a ``mux2_1`` take 1.335 ns. In the
-partition the worst output keeps 1.525 ns (``acc_rdata[11]``), and the worst
-hold path of all, with 0.073 ns at the fast corner, runs from
+In run 14 the sign-off finds the top's worst functional setup at the slow
+corner inside the top, from the read data of the row store ``g_store[0]``
+(``A_DOUT[11]``) to ``u_pixel_stream.buffer[0][11]``, which keeps 2.474 ns.
+Of the port paths, the worst output, ``pix_data[38]``, keeps 2.791 ns, and
+the worst input path runs from ``pix_ready`` to
+``u_pixel_stream.buffer[1][58]`` with 2.696 ns of slack. In releases 1.0 and
+2.0 the worst path of all started at ``pix_ready``, and in release 2.1 it
+ended at ``pix_data[24]`` (2.678 ns). In run 13 the 5.0 ns input delay of
+``pix_ready`` counted from the clock of the reference register, which the
+tree reached at 2.65 ns, and from the pin, which carried 235 fF, eight
+inverters, a ``nor2b_2`` and a ``mux2_1`` took 1.335 ns. In the
+partition the worst output keeps 1.468 ns (``ready``), and the worst hold
+path of all, with 0.063 ns at the fast corner, runs from
 ``u_access.access_data[31]`` into the write data of bank 3 (``A_DIN[63]``).
 
 Release 1.1's worst functional setup path (1.630 ns in run 10) ran from the
@@ -447,13 +490,14 @@ partition port (``g_port[0].u_port.acc_data[25]``), where the ECO had left an
 ``a221oi_1`` that took 1.33 ns to drive 57 fF. Since release 2.0 the top is
 synthesized afresh from its RTL. Release 2.0's synthesis found its worst path
 into the persistence tracker (``u_persistence.ended``), through an
-``a221oi_1`` of 0.34 ns into 6 fF. In run 13 the worst setup path that starts
-or ends at a persistence register keeps 3.263 ns (from
-``u_persistence.negative[3]`` to ``g_port[1].u_port.acc_data[31]``), 0.584 ns
+``a221oi_1`` of 0.34 ns into 6 fF. In run 14 the worst setup path that starts
+or ends at a persistence register keeps 3.146 ns (from
+``u_persistence.negative[3]`` to ``g_port[1].u_port.acc_data[31]``), 0.672 ns
 more than the top's worst.
 
-Our own flat timing of the top with its partitions finds its worst hold,
-0.045 ns, at the fast corner in both modes.
+Our own flat timing of the top with its partitions finds its worst hold at
+the fast corner, 0.030 ns in the functional mode and 0.019 ns in the shift
+mode.
 
 Pass-through bus
 ----------------
@@ -463,7 +507,7 @@ stall. Each bit passes two registers. Stage 1 (``u_pass_through.middle``)
 stands about a third of the way up the die and stage 2
 (``u_pass_through.pt_out``) about two thirds, with the low half of the bus in
 the west corridor and the high half in the east one. Their placement regions
-are (run 13):
+are (run 14):
 
 ===== ========= ========================================
 stage bits      region
@@ -491,16 +535,36 @@ layers are kept.
 A spare gate takes each input from one of its group's four tie cells, on nets
 named ``spare_<column>_<row>_tie<hi|lo>_<n>_net``, and its output is open. A
 change takes an input off its tie net and onto the signal, and joins the
-output to its loads. A spare flip-flop is already on its clock, its domain's
-synchronized reset and ``scan_en``, and in a scan chain. A change takes ``D``
-off its tie net and onto the new logic and joins ``Q`` to its loads. ``Q``
-keeps driving the next scan input (through hold buffers in some chains),
-which matters only while the chains shift. The spare flip-flops sit on leaves
-of the tree like other registers, or where no leaf with room was near, on a
-branch net, so their clock arrives up to 0.21 ns (top) and 0.03 ns
-(partition) before that of the registers within 100 um at the slow corner. A change that uses one must time its new paths at
-both corners. Each group's two antenna diodes are unconnected and serve the
-new wires of a change.
+output to its loads.
+
+A spare flip-flop is already on its domain's synchronized reset and
+``scan_en``, in a scan chain, and clocked by its group's clock gate
+``spare_<column>_<row>_slgcp_1_0``. The gate's ``CLK`` is on a leaf of the
+clock tree and both ``GATE`` and ``SCE`` are on ``scan_en``, so the
+flip-flops shift with their chain and see no clock edge in functional mode.
+A change that uses them does three things:
+
+- It moves ``GATE`` from ``scan_en`` to the free slot of the group's second
+  tie-high (``spare_<column>_<row>_tiehi_1``, which drives seven inputs), or
+  to a functional enable, which must then meet the gate's setup and hold
+  against ``CLK`` like any clock gate enable. The case analysis of the
+  sign-off's functional constraints, which holds the spare flip-flops'
+  outputs at 0, must then leave out the flip-flops that the change uses.
+- It takes ``D`` off its tie-low and onto the new logic.
+- It joins ``Q`` to its loads. ``Q`` keeps driving the next scan input
+  (through hold buffers in some chains), which matters only while the
+  chains shift.
+
+No clock wire is added or cut, and the new clock is a leaf that the tree has
+already balanced. The flip-flops are clocked one gate delay after the leaf
+that drives the gate's ``CLK``. At the slow corner their clock arrives 0.14
+to 0.22 ns later than that of the registers within 100 um in the partition,
+and between 0.15 ns earlier and 0.28 ns later at the top (run 14, on the
+final databases with their SPEF). A change that uses them must time its new
+paths at both corners. Moving ``GATE`` touches Metal1 to Metal5 and Via1 to
+Via4 between the gate, the tie cell a few microns away in the group and the
+branch of the scan-enable tree that it leaves. Each group's two antenna
+diodes are unconnected and serve the new wires of a change.
 
 The change runs on the routed database of the level, as any functional ECO of
 the router does: ``global_route -start_incremental``, the connections changed
@@ -512,10 +576,9 @@ timed with it again.
 
 A metal change sets ``REVISION`` to a new value by moving the load of each
 bit that changes from its tie cell to the partner beside it. For example,
-release 2.2 would read 0x22: bit 0 moves from
-``u_registers.g_revision[0].u_bit/g_tie.u_cell`` (``tiehi``) to
-``spare_revision_0`` (``tielo``), and bit 1 from its ``tielo`` to
-``spare_revision_1`` (``tiehi``). The pairs abut in one row at y = 1,557.36
+a metal change of release 2.2 to read 0x23 would move bit 0 from
+``u_registers.g_revision[0].u_bit/g_tie.u_cell`` (``tielo``) to
+``spare_revision_0`` (``tiehi``). The pairs abut in one row at y = 1,557.36
 um (*Halibut-DSC specification*, section "Revision set in metal"), so the new
 wire is a few microns long.
 
@@ -609,13 +672,14 @@ The kit's reference Liberty (``libs.ref``) gives 0.064 pF as shipped, and our
 own checks read that. A tool that reads the platform's files unchanged will
 see a limit that no wire meets.
 
-In run 13 the partition's whole sign-off ran the kit's main and extra rules
+In run 14 the partition's whole sign-off ran the kit's main and extra rules
 (862 rules), and the top's whole sign-off the main rules alone (590 rules).
 The top's whole and release runs leave the extra rules out, as a release of
 over 10,000 cells does, because on the whole die they take about half an
-hour. Instead the top's final GDS of run 13 was checked once with the extra
-rules as well, by ``make signoff-extra-rules``, which ran 862 rules and found
-no marker in 1,582 s. The top takes each partition's GDS as a black box on the
+hour. Instead the top's final GDS is checked with the extra rules as well
+once a release, by ``make signoff-extra-rules``. On the top's GDS of run 14
+it ran 862 rules and found no marker in 1,463 s (run 13: 862 rules, no
+marker, 1,582 s). The top takes each partition's GDS as a black box on the
 strength of the partition's own run, and the row stores as the kit's.
 
 Density and metal fill were not checked at either level in the sign-off. Both
@@ -627,7 +691,7 @@ A trial of the kit's density rules on release 1.0's partition GDS (run 09),
 with the memories read as black boxes, failed every minimum-density rule: the
 global minima of Activ, Metal1 to Metal5 (35%) and TopMetal1 and TopMetal2
 (25%), and the 25% minimum of Metal1 to Metal5 over 800 by 800 um windows.
-Release 2.1's GDS holds no metal fill either, so the chip's fill must cover
+Release 2.2's GDS holds no metal fill either, so the chip's fill must cover
 the blocks.
 
 The timing views are written one corner a session, from the functional

@@ -307,3 +307,39 @@ Each run's record is the file named in the first column.
      - --
      - 0 (DRC)
      - 461,623
+   * - ``14-release-2.2-gated-spares``
+     - converter
+     - first layout with gated spares, ``GATE`` tied low, whole sign-off, FAIL (constrained)
+     - +1.320
+     - 0
+     - +0.082
+     - 0
+     - 0 (DRC)
+     - 355,150
+   * - ``14-release-2.2-gated-spares``
+     - halibut
+     - first layout with gated spares, ``GATE`` tied low, whole sign-off, FAIL (constrained, levels)
+     - +2.089
+     - 0
+     - +0.102
+     - 0
+     - 0 (DRC)
+     - 467,960
+   * - ``14-release-2.2-gated-spares``
+     - converter
+     - whole sign-off with ``--record``, PASS
+     - +1.272
+     - 0
+     - +0.063
+     - 0
+     - 0 (DRC)
+     - 353,469
+   * - ``14-release-2.2-gated-spares``
+     - halibut
+     - whole sign-off with ``--record``, PASS
+     - +2.474
+     - 0
+     - +0.092
+     - 0
+     - 0 (DRC)
+     - 469,489
