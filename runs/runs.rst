@@ -343,3 +343,30 @@ Each run's record is the file named in the first column.
      - 0
      - 0 (DRC)
      - 469,489
+   * - ``14-release-2.2-gated-spares``
+     - converter
+     - release sign-off of an export, PASS
+     - +1.272
+     - 0
+     - +0.063
+     - 0
+     - 0 (DRC)
+     - 353,469
+   * - ``14-release-2.2-gated-spares``
+     - halibut
+     - release sign-off of an export, PASS
+     - +2.474
+     - 0
+     - +0.092
+     - 0
+     - 0 (DRC)
+     - 469,489
+   * - ``14-release-2.2-gated-spares``
+     - halibut
+     - DRC with the kit's extra rules (862), PASS
+     - --
+     - --
+     - --
+     - --
+     - 0 (DRC)
+     - 469,489
