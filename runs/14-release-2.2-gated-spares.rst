@@ -320,8 +320,9 @@ the top's 26 and 16. Every check of our own passed, the spare power
 check included, with the figures of the working build. Its hand-off equals
 the working build's file for file, the two GDS files included (34 files,
 ``runs/release-2.2-handoff.sha256``). CI (``.ci/run`` with an empty ``HOME``)
-passed its 11 steps in 13 minutes on a clean clone of commit fda6000, which
-differs from 2548f75 only in documents.
+passed its 11 steps in 13 minutes on a clean clone of commit fda6000, and
+in 14 minutes on one of a9891bf, which differ from 2548f75 only in
+documents.
 
 What was not done or not checked
 --------------------------------
