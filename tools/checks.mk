@@ -9,6 +9,7 @@ PNR ?= laypnr
 CHECK_TOP ?= halibut
 CHECKS ?= build/checks
 XPROP_DESIGN ?= designs/halibut.json
+CHECK_TOP_SDC ?= constraints/halibut_func.sdc
 CHECK_THREADS := 2
 
 # Tool command lines
@@ -112,7 +113,7 @@ check-flat-timing:
 	@status=0; FLAT_TOP=halibut FLAT_NETLISTS="$(CHECKS)/flat/halibut.v $(CHECKS)/flat/converter.v" \
 	    FLAT_LIBS_slow="$(CHECK_SLOW_LIBS)" FLAT_LIBS_fast="$(CHECK_FAST_LIBS)" \
 	    FLAT_SPEF="halibut $(FLAT_HALIBUT_SPEF) converter $(FLAT_CONVERTER_SPEF)" \
-	    FLAT_MODES="func constraints/halibut_func.sdc shift constraints/halibut_shift.sdc" \
+	    FLAT_MODES="func $(CHECK_TOP_SDC) shift constraints/halibut_shift.sdc" $(if $(SPARE_USED),SPARE_USED=$(SPARE_USED)) \
 	    FLAT_REPORTS=$(CHECKS)/flat/reports \
 	    $(CHECK_PNR) scripts/checks/flat_timing.tcl > $(CHECKS)/flat/timing.log 2>&1 || status=$$?; \
 	    grep -E '^(drivers|scene|func|shift|check-flat-timing)|VIOLATED' $(CHECKS)/flat/timing.log || true; \
@@ -145,7 +146,7 @@ check-clocks:
 	$(foreach corner,slow fast,$(call clock_report,converter,converter,$(CHECKS)/flat/converter.v,\
 	    converter $(FLAT_CONVERTER_SPEF),constraints/converter_func.sdc,$(corner))) \
 	$(foreach corner,slow fast,$(call clock_report,halibut,halibut,$(CHECKS)/flat/halibut.v $(CHECKS)/flat/converter.v,\
-	    halibut $(FLAT_HALIBUT_SPEF) converter $(FLAT_CONVERTER_SPEF),constraints/halibut_func.sdc,$(corner))) \
+	    halibut $(FLAT_HALIBUT_SPEF) converter $(FLAT_CONVERTER_SPEF),$(CHECK_TOP_SDC),$(corner))) \
 	exit $$status
 
 # Antennas across the partitions' edges, which the sign-off's check cannot see
@@ -198,11 +199,18 @@ clock_case = CLOCK_TOP=flat_top CLOCK_NETLISTS="$(CASES)/flat_timing/top.v $(CAS
     CLOCK_CORNER=slow CLOCK_LIBS="$(CLOCK_STDCELL_slow)" CLOCK_TABLE=$(TESTS)/clock.txt \
     $(CHECK_PNR) scripts/checks/clock_report.tcl
 antenna_case = $(PYTHON_EXE) scripts/checks/antenna_strict.py $(TESTS)/$1.gds --top antenna_case --work $(TESTS)/$1
+# $(call spares_case,CASE,REVISION or none for 0x2,USED LIST or none)
 spares_case = python3 scripts/checks/spare_cells.py $(TESTS)/spares/$1.def $(addprefix --lef ,$(CHECK_TECH_LEFS)) \
-    --grid 2x2 --reach 200 --area 100 10 500 390 --revision 0x2 --revision-bits 2 \
-    --revision-cell 'u_registers.g_revision[{bit}].u_bit/g_tie.u_cell'
-spare_power_case = python3 scripts/spare_power.py $(TESTS)/spares/$1.tsv $(TESTS)/spares/spares_good.def \
-    --limit $(SPARE_POWER_LIMIT) --name case
+    --grid 2x2 --reach 200 --area 100 10 500 390 --revision $(or $2,0x2) --revision-bits 2 \
+    --revision-cell 'u_registers.g_revision[{bit}].u_bit/g_tie.u_cell' $(if $3,--used $(TESTS)/spares/$3.txt)
+# $(call spare_power_case,TABLE,DEF or none for spares_good,USED LIST or none)
+spare_power_case = python3 scripts/spare_power.py $(TESTS)/spares/$1.tsv $(TESTS)/spares/$(or $2,spares_good).def \
+    --limit $(SPARE_POWER_LIMIT) --name case $(if $3,--used $(TESTS)/spares/$3.txt)
+# $(call mask_case,CASE,narrow or wide)
+CASE_MASKS_narrow := Metal2,Via1
+CASE_MASKS_wide := Metal1,Metal2,Via1
+mask_case = $(PYTHON_EXE) scripts/checks/mask_list.py $(TESTS)/masks/masks_old.gds $(TESTS)/masks/masks_$1.gds \
+    --allowed $(CASE_MASKS_$2)
 flat_case = FLAT_TOP=flat_top FLAT_NETLISTS="$(CASES)/flat_timing/top.v $(CASES)/flat_timing/tile_$1.v" \
     FLAT_LIBS_slow="$(CHECK_SLOW_LIBS)" FLAT_LIBS_fast="$(CHECK_FAST_LIBS)" \
     FLAT_SPEF="flat_top $(CASES)/flat_timing/top.spef tile $(CASES)/flat_timing/tile_$1.spef" \
@@ -260,10 +268,24 @@ test-checks:
 	$(call expect,spares_no_partner,fail,bit 1: partner spare_revision_1 is missing,$(call spares_case,spares_no_partner)) \
 	$(call expect,spares_gate_high,fail,spare_0_0_slgcp_1_0 GATE is on spare_0_0_tiehi_1_net. a tie net of spare_0_0. not scan_en,$(call spares_case,spares_gate_high)) \
 	$(call expect,spares_flop_ungated,fail,spare_1_1_sdfrbpq_1_0 CLK is on clk_tree. not spare_1_1_slgcp_1_0 GCLK,$(call spares_case,spares_flop_ungated)) \
+	$(call expect,spares_drives_logic,fail,unused spare gate spare_0_1_nand2_2_1 output Y drives 1 load on spare_logic,$(call spares_case,spares_drives_logic)) \
+	$(call expect,spares_revision_moved,fail,revision bit 0: the load is on spare_revision_0. a sg13g2_tiehi. so the bit reads 1. not 0,$(call spares_case,spares_revision_moved)) \
+	$(call expect,spares_used,pass,check-spares: PASS spare_case. 4 groups on a 2x2 grid. 6 used spares. revision 0x03,$(call spares_case,spares_used,0x3,spares_used)) \
+	$(call expect,spares_used_unknown,fail,data_q_0 in the used list is not a spare of a group,$(call spares_case,spares_used,0x3,spares_used_unknown)) \
+	$(call expect,spares_used_tied,fail,used spare spare_1_1_nor2_2_0 pin A is still on spare_1_1_tiehi_0_net. a tie net of spare_1_1,$(call spares_case,spares_used,0x3,spares_used_tied)) \
 	python3 $(CASES)/spares/power_case.py $(TESTS)/spares/spares_good.def $(TESTS)/spares/power_good.tsv 4; \
 	python3 $(CASES)/spares/power_case.py $(TESTS)/spares/spares_good.def $(TESTS)/spares/power_bad.tsv 100; \
+	python3 $(CASES)/spares/power_case.py $(TESTS)/spares/spares_used.def $(TESTS)/spares/power_used.tsv 4 \
+	    $(TESTS)/spares/spares_used.txt; \
 	$(call expect,spare_power_good,pass,check-spare-power: PASS,$(call spare_power_case,power_good)) \
 	$(call expect,spare_power_bad,fail,9.16%.* not under 1%,$(call spare_power_case,power_bad)) \
+	$(call expect,spare_power_used,pass,check-spare-power: PASS case. 84 spare cells .6 used cells left out,$(call spare_power_case,power_used,spares_used,spares_used)) \
+	$(call expect,spare_power_used_unlisted,fail,38.55%.* not under 1%,$(call spare_power_case,power_used,spares_used)) \
+	$(PYTHON_EXE) $(CASES)/masks/make_case.py $(TESTS)/masks; \
+	$(call expect,masks_metal,pass,mask-list: PASS. masks that differ: Metal2. Via1. all within,$(call mask_case,metal,narrow)) \
+	$(call expect,masks_base,fail,Activ.drawing .1/0. differs outside the allowed masks,$(call mask_case,base,wide)) \
+	$(call expect,masks_child,fail,cell inverter differs in shapes on Metal1.drawing,$(call mask_case,child,wide)) \
+	$(call expect,masks_moved,fail,placements of 1 cell other than vias differ: inverter,$(call mask_case,moved,wide)) \
 	$(call expect,hold_bench,pass,BENCH PASS,$(call hold_bench_case,hold_bench,)) \
 	$(call expect,hold_across_write,fail,not read for a pixel that needs address,$(call hold_bench_case,hold_across_write,hold_across_write.patch)) \
 	$(call expect,hold_disabled,fail,read for a pixel whose word,$(call hold_bench_case,hold_disabled,hold_disabled.patch)) \

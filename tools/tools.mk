@@ -66,15 +66,15 @@ endef
 LEC_NETLIST ?= $(CONVERTER_SYNTH)/converter.v
 LEC_TOP_NETLIST ?= $(HALIBUT_SYNTH)/halibut.v
 
-# $(call equivalence_rules,LEVEL,NETLIST,RTL,LIBERTY,CLOCKS,REFERENCE_WORDS,JOB_RULES)
+# $(call equivalence_rules,LEVEL,NETLIST,RTL,LIBERTY,CLOCKS,REFERENCE_WORDS,JOB_RULES,SYNTH_FOLDER)
 define equivalence_rules
-build/$(1)/synth/lec/inputs.sha256: FORCE $(2) build/$(1)/synth/$(1).v
-	$$(call content_stamp,$$@,$(2) build/$(1)/synth/$(1).v tools/eqcheck_job.yaml tools/strip_port.tcl $(3),$(LEC) $(2) $(5) $(7) $(LEC_THREADS) $(LEC_BUDGET_S))
+$(8)/lec/inputs.sha256: FORCE $(2) $(8)/$(1).v
+	$$(call content_stamp,$$@,$(2) $(8)/$(1).v tools/eqcheck_job.yaml tools/strip_port.tcl $(3),$(LEC) $(2) $(5) $(7) $(LEC_THREADS) $(LEC_BUDGET_S))
 
-build/$(1)/synth/lec/verdict.txt: build/$(1)/synth/lec/inputs.sha256
+$(8)/lec/verdict.txt: $(8)/lec/inputs.sha256
 	@rm -rf $$(@D)/in $$@
 	@mkdir -p $$(@D)/in
-	@cp -r build/$(1)/synth/stages $$(@D)/in/stages
+	@cp -r $(8)/stages $$(@D)/in/stages
 	@$(SYNTH) ref --top $(1) $(addprefix --lib ,$(4)) $(6) --remove-port scan_out \
 	    -o $$(@D)/in/reference.v $(3) > $$(@D)/reference.log 2>&1 \
 	    || { tail -20 $$(@D)/reference.log; exit 1; }
@@ -96,5 +96,5 @@ endef
 
 # The top has two clocks, so the rule against new pulses on clocks and resets is off
 # there and the crossings rest on the sign-off's own check.
-$(eval $(call equivalence_rules,converter,$(LEC_NETLIST),$(CONVERTER_RTL),$(STDCELL_SLOW_LIB) $(call sram_slow_lib,$(BANK_MACRO)),clk,,))
-$(eval $(call equivalence_rules,halibut,$(LEC_TOP_NETLIST),$(HALIBUT_RTL),$(STDCELL_SLOW_LIB) $(call sram_slow_lib,$(ROW_STORE_MACRO)),clk$(COMMA) ring_clk,--blackbox converter,control_rule: off))
+$(eval $(call equivalence_rules,converter,$(LEC_NETLIST),$(CONVERTER_RTL),$(STDCELL_SLOW_LIB) $(call sram_slow_lib,$(BANK_MACRO)),clk,,,$(CONVERTER_SYNTH)))
+$(eval $(call equivalence_rules,halibut,$(LEC_TOP_NETLIST),$(HALIBUT_RTL),$(STDCELL_SLOW_LIB) $(call sram_slow_lib,$(ROW_STORE_MACRO)),clk$(COMMA) ring_clk,--blackbox converter,control_rule: off,$(HALIBUT_SYNTH)))
