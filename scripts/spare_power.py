@@ -11,6 +11,7 @@ from pathlib import Path
 NET = re.compile(r"^\s*-\s+(\S+)(.*)")
 PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 CLOCK_BUFFER = re.compile(r"sg13g2_(buf|inv)_\d+$")
+CLOCK_GATE = re.compile(r"sg13g2_slgcp_\d+$")
 
 
 def fail(message):
@@ -52,6 +53,23 @@ def read_def(path):
     return masters, clock_nets
 
 
+def read_used(path, masters):
+    """A metal change's list of used spares: one instance a line, '#' comments."""
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path} ({error.strerror})")
+    used = set()
+    for number, line in enumerate(lines, 1):
+        words = line.split("#", 1)[0].split()
+        if len(words) > 1:
+            fail(f"{path} line {number}: one instance a line, not '{line.strip()}'")
+        if words and words[0] not in masters:
+            fail(f"{words[0]} of {path} is not a component of the DEF")
+        used.update(words)
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("instances", help="the sign-off's power/instances.tsv")
@@ -59,6 +77,7 @@ def main():
     parser.add_argument("--prefix", default="spare_")
     parser.add_argument("--limit", type=float, help="largest share of the level's power, in percent")
     parser.add_argument("--name", default="level")
+    parser.add_argument("--used", help="a metal change's list of used spares, left out of the sum")
     options = parser.parse_args()
 
     for path in (options.instances, options.def_file):
@@ -71,6 +90,16 @@ def main():
     if not power:
         fail(f"no instances in {options.instances}")
     masters, clock_nets = read_def(options.def_file)
+    used = read_used(options.used, masters) if options.used else set()
+
+    def is_spare(instance):
+        return instance.startswith(options.prefix) and instance not in used
+
+    # A used clock gate is functional, so the tree passes through it to the
+    # group's other flip-flop, which is still a spare and now clocked.
+    def passes_clock(instance):
+        master = masters.get(instance, "")
+        return bool(CLOCK_BUFFER.match(master)) or (instance in used and bool(CLOCK_GATE.match(master)))
 
     # Each clock net's driver and sinks; a sink buffer carries the sinks below it
     driver_of = {}
@@ -92,8 +121,8 @@ def main():
         if instance in leaves:
             return leaves[instance]
         net = net_of_driver.get(instance)
-        if net is None or not CLOCK_BUFFER.match(masters.get(instance, "")):
-            leaves[instance] = (1, 1 if instance.startswith(options.prefix) else 0)
+        if net is None or not passes_clock(instance):
+            leaves[instance] = (1, 1 if is_spare(instance) else 0)
             return leaves[instance]
         total = spare = 0
         for sink in sinks_of[net]:
@@ -103,14 +132,17 @@ def main():
         leaves[instance] = (total, spare)
         return leaves[instance]
 
-    own = sum(watts for name, watts in power.items() if name.startswith(options.prefix))
-    spare_cells = sum(1 for name in power if name.startswith(options.prefix))
+    own = sum(watts for name, watts in power.items() if is_spare(name))
+    spare_cells = sum(1 for name in power if is_spare(name))
     if spare_cells == 0:
         fail(f"no {options.prefix} instance in {options.instances}")
+    missing = sorted(name for name in used if name not in power)
+    if missing:
+        fail(f"no power for used cell {missing[0]} in {options.instances}")
     share = 0.0
     buffers = 0
-    for instance, master in masters.items():
-        if instance not in net_of_driver or not CLOCK_BUFFER.match(master):
+    for instance in masters:
+        if instance not in net_of_driver or not passes_clock(instance):
             continue
         total, spare = leaf_count(instance)
         if spare and total:
@@ -120,7 +152,8 @@ def main():
             buffers += 1
     level = sum(power.values())
     percent = 100 * (own + share) / level
-    figures = (f"{spare_cells} spare cells: own {own * 1e3:.4f} mW, clock tree share {share * 1e3:.4f} mW "
+    left_out = f" ({len(used)} used cells left out)" if options.used else ""
+    figures = (f"{spare_cells} spare cells{left_out}: own {own * 1e3:.4f} mW, clock tree share {share * 1e3:.4f} mW "
                f"over {buffers} buffers, together {(own + share) * 1e3:.4f} mW of {level * 1e3:.3f} mW "
                f"({percent:.2f}%)")
     if options.limit is None:

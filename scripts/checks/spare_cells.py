@@ -518,6 +518,31 @@ def collect_groups(level, columns, rows, faults):
     return groups, centres
 
 
+def read_used(path, level, groups, faults):
+    """Names in a metal change's list of used spares, each checked against the groups."""
+    try:
+        lines = Path(path).read_text().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        raise Unreadable(f"cannot read the used list {path} ({getattr(error, 'strerror', None) or error})")
+    spares = {cell.name for cells in groups.values() for cell in cells}
+    used = set()
+    for number, line in enumerate(lines, 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) > 1:
+            raise Unreadable(f"{path} line {number}: one instance a line, not '{line.strip()}'")
+        name = words[0]
+        if name in used:
+            faults.add("used", f"{name} is twice in the used list")
+        elif name not in spares:
+            known = "a component" if name in level.design.components else "no component"
+            faults.add("used", f"{name} in the used list is not a spare of a group ({known} of the DEF)")
+        used.add(name)
+    print(f"spares: {plural(len(used), 'used spare')} listed in {path}")
+    return used
+
+
 def is_flop(master):
     return master.startswith("sg13g2_sdfrbpq")
 
@@ -534,12 +559,12 @@ def is_diode(master):
     return master.startswith("sg13g2_antenna")
 
 
-def tie_nets_of(level, group, cells, faults):
+def tie_nets_of(level, group, cells, used, faults):
     """The group's tie nets, each with the master of its tie cell."""
     nets = {}
     members = {cell.name for cell in cells}
     for cell in cells:
-        if not is_tie(cell.master):
+        if not is_tie(cell.master) or cell.name in used:
             continue
         for pin in level.master(cell).signal_pins("OUTPUT"):
             net = level.net_of(cell, pin)
@@ -556,12 +581,12 @@ def tie_nets_of(level, group, cells, faults):
     return nets
 
 
-def check_tie_slots(level, cells, group, faults):
+def check_tie_slots(level, cells, group, used, faults):
     # A metal change that enables the group's flip-flops moves GATE onto a
     # tie-high, which needs a slot under the fanout limit.
     loads = []
     for cell in cells:
-        if cell.master != "sg13g2_tiehi":
+        if cell.master != "sg13g2_tiehi" or cell.name in used:
             continue
         for pin in level.master(cell).signal_pins("OUTPUT"):
             net = level.net_of(cell, pin)
@@ -586,10 +611,37 @@ def check_gate(level, cell, tie_nets, group, faults):
         elif direction in ("OUTPUT", "INOUT"):
             if net is not None and (len(net.members) > 1 or net.ports):
                 loads = plural(len(net.members) - 1 + len(net.ports), "load")
-                faults.add("gate", f"spare gate {cell.name} output {pin} drives {loads} on {net.name}")
+                faults.add("gate", f"unused spare gate {cell.name} output {pin} drives {loads} on {net.name}")
         else:
             faults.add("gate", f"{cell.master} pin {pin} has no direction in the LEF")
     return inputs
+
+
+def drives(level, cell, pin):
+    net = level.net_of(cell, pin)
+    return net is not None and (len(net.members) > 1 or bool(net.ports))
+
+
+def on_tie(level, net):
+    return any(name != "PIN" and is_tie(level.design.components[name].master) for name, _ in level.drivers(net))
+
+
+def check_used_cell(level, cell, spare_ties, faults):
+    def fault(text):
+        faults.add("used", f"used spare {cell.name} {text}")
+
+    master = level.master(cell)
+    for pin in master.signal_pins("INPUT"):
+        net = level.net_of(cell, pin)
+        if net is None:
+            fault(f"pin {pin} is open")
+        elif net.name in spare_ties:
+            fault(f"pin {pin} is still on {net.name}, a tie net of {spare_ties[net.name]}")
+        elif not level.drivers(net):
+            fault(f"pin {pin} is on {net.name}, which has no driver")
+    outputs = master.signal_pins("OUTPUT")
+    if outputs and not any(drives(level, cell, pin) for pin in outputs):
+        fault(f"drives nothing from {' or '.join(outputs)}")
 
 
 # Clock domains
@@ -658,9 +710,21 @@ def group_domain(flops, centre):
 
 # Group members
 
-def check_clock_gate(level, cell, tie_nets, group, domain, flops, faults):
+def scan_enable_problem(level, net):
+    port, passed, problem = trace_back(level, net, False)
+    inverters = sum(1 for component in passed if component.master.startswith("sg13g2_inv"))
+    if problem:
+        return f"is not on PIN {SCAN_ENABLE} through buffers ({problem})"
+    if plain(port) != SCAN_ENABLE:
+        return f"comes from PIN {port}, not PIN {SCAN_ENABLE}"
+    if inverters % 2:
+        return f"takes PIN {SCAN_ENABLE} through {plural(inverters, 'inverter')}, so it is inverted"
+    return None
+
+
+def check_clock_gate(level, cell, tie_nets, group, domain, flops, used, spare_ties, faults):
     def fault(text):
-        faults.add("clock gate", f"spare clock gate {cell.name} {text}")
+        faults.add("clock gate", f"{'used' if cell.name in used else 'spare'} clock gate {cell.name} {text}")
 
     # GATE on scan_en beside SCE keeps the gate off outside shift, as a tie-low would
     for pin in ("GATE", "SCE"):
@@ -668,17 +732,18 @@ def check_clock_gate(level, cell, tie_nets, group, domain, flops, faults):
         if net is None:
             fault(f"{pin} is open")
             continue
+        if pin == "GATE" and cell.name in used:
+            if net.name in spare_ties:
+                fault(f"GATE is still on {net.name}, a tie net of {spare_ties[net.name]}")
+            elif not level.drivers(net):
+                fault(f"GATE is on {net.name}, which has no driver")
+            continue
         if net.name in tie_nets:
             fault(f"{pin} is on {net.name}, a tie net of {group}, not {SCAN_ENABLE}")
             continue
-        port, passed, problem = trace_back(level, net, False)
-        inverters = sum(1 for component in passed if component.master.startswith("sg13g2_inv"))
+        problem = scan_enable_problem(level, net)
         if problem:
-            fault(f"{pin} is not on PIN {SCAN_ENABLE} through buffers ({problem})")
-        elif plain(port) != SCAN_ENABLE:
-            fault(f"{pin} comes from PIN {port}, not PIN {SCAN_ENABLE}")
-        elif inverters % 2:
-            fault(f"{pin} takes PIN {SCAN_ENABLE} through {plural(inverters, 'inverter')}, so it is inverted")
+            fault(f"{pin} {problem}")
 
     net = level.net_of(cell, "CLK")
     if net is None:
@@ -696,10 +761,11 @@ def check_clock_gate(level, cell, tie_nets, group, domain, flops, faults):
     if net is None:
         fault("GCLK is open")
         return
-    wanted = {(flop.name, "CLK") for flop in flops}
+    wanted = {(flop.name, "CLK") for flop in flops if flop.name not in used}
+    allowed = {(flop.name, "CLK") for flop in flops}
     loads = [member for member in net.members if member != (cell.name, "GCLK")]
     loads += [("PIN", port) for port in net.ports]
-    strangers = [f"{name} {pin}" for name, pin in loads if (name, pin) not in wanted]
+    strangers = [f"{name} {pin}" for name, pin in loads if (name, pin) not in allowed]
     if strangers:
         fault(f"GCLK drives {plural(len(strangers), 'pin')} beside the flip-flops of {group}, first {strangers[0]}")
     for name, pin in sorted(wanted - set(loads)):
@@ -740,10 +806,6 @@ def follow_scan(level, cell, net):
 
 
 def check_flop(level, cell, tie_nets, gates, group, faults):
-    def is_tie_net(net):
-        return any(name != "PIN" and is_tie(level.design.components[name].master)
-                   for name, _ in level.drivers(net))
-
     net = level.net_of(cell, "D")
     if net is None or tie_nets.get(net.name) != "sg13g2_tielo":
         faults.add("flip-flop", f"spare flip-flop {cell.name} D is {'open' if net is None else 'on ' + net.name}, "
@@ -761,7 +823,7 @@ def check_flop(level, cell, tie_nets, gates, group, faults):
             faults.add("flip-flop", f"spare flip-flop {cell.name} {pin} is open")
         elif not level.drivers(net):
             faults.add("flip-flop", f"spare flip-flop {cell.name} {pin} is on {net.name}, which has no driver")
-        elif pin != "SCD" and is_tie_net(net):
+        elif pin != "SCD" and on_tie(level, net):
             faults.add("flip-flop", f"spare flip-flop {cell.name} {pin} is on the tie net {net.name}")
     net = level.net_of(cell, "Q")
     if net is None:
@@ -774,13 +836,70 @@ def check_flop(level, cell, tie_nets, gates, group, faults):
     return end, detail
 
 
-def check_groups(level, groups, centres, faults):
+def check_used_flop(level, cell, spare_ties, faults):
+    def fault(text):
+        faults.add("used", f"used spare flip-flop {cell.name} {text}")
+
+    # D and CLK may be functional, while SCE and the place in the chain stay
+    for pin in ("D", "CLK", "RESET_B", "SCE", "SCD"):
+        net = level.net_of(cell, pin)
+        if net is None:
+            fault(f"{pin} is open")
+        elif net.name in spare_ties:
+            fault(f"{pin} is still on {net.name}, a tie net of {spare_ties[net.name]}")
+        elif not level.drivers(net):
+            fault(f"{pin} is on {net.name}, which has no driver")
+        elif pin in ("CLK", "RESET_B", "SCE") and on_tie(level, net):
+            fault(f"{pin} is on the tie net {net.name}")
+        elif pin == "SCE":
+            problem = scan_enable_problem(level, net)
+            if problem:
+                fault(f"SCE {problem}")
+
+    net = level.net_of(cell, "Q")
+    if net is None:
+        fault("Q is open")
+        return None
+    ends = []
+    loads = [(name, pin) for name, pin in net.members if name != cell.name]
+    loads += [("PIN", port) for port in net.ports]
+    for name, pin in loads:
+        if name == "PIN":
+            if SCAN_OUT.match(plain(pin)):
+                ends.append((f"PIN {pin}", 0))
+            continue
+        master = level.design.components[name].master
+        if is_flop(master) and pin == "SCD":
+            ends.append((f"{name}/SCD", 0))
+        elif master.startswith("sg13g2_buf_") and pin == "A":
+            after = level.net_of(level.design.components[name], "X")
+            end, hops = follow_scan(level, (name, "X"), after) if after else (None, 0)
+            if end:
+                ends.append((end, hops + 1))
+    if len(ends) != 1:
+        first = f", first {ends[0][0]}" if ends else ""
+        fault(f"Q on {net.name} reaches {plural(len(ends), 'scan input')}, not one{first}")
+        return None
+    return ends[0][0], ends[0][1], len(loads) - 1
+
+
+def check_groups(level, groups, centres, used, faults):
     gates = inputs = clock_gates = flops = diodes = 0
+    listed = {}
     scan_flops = scan_flop_domains(level)
+
+    # Tie nets of every group first, since a used cell must be off all of them
+    ties = {}
+    spare_ties = {}
     for (column, row), cells in sorted(groups.items()):
         group = f"spare_{column}_{row}"
-        tie_nets = tie_nets_of(level, group, cells, faults)
-        check_tie_slots(level, cells, group, faults)
+        ties[group] = tie_nets_of(level, group, cells, used, faults)
+        spare_ties.update({net: group for net in ties[group]})
+
+    for (column, row), cells in sorted(groups.items()):
+        group = f"spare_{column}_{row}"
+        tie_nets = ties[group]
+        check_tie_slots(level, cells, group, used, faults)
         own_gates = [cell for cell in cells if is_clock_gate(cell.master)]
         own_flops = [cell for cell in cells if is_flop(cell.master)]
 
@@ -799,6 +918,20 @@ def check_groups(level, groups, centres, faults):
                       f"scan flip-flops")
 
         for cell in cells:
+            if cell.name in used:
+                kind = kind_label(cell.master)
+                listed[kind] = listed.get(kind, 0) + 1
+                if is_clock_gate(cell.master):
+                    check_clock_gate(level, cell, tie_nets, group, domain, own_flops, used, spare_ties, faults)
+                elif is_flop(cell.master):
+                    end = check_used_flop(level, cell, spare_ties, faults)
+                    if end:
+                        through = f" through {plural(end[1], 'buffer')}" if end[1] else ""
+                        print(f"spares: used {cell.name} Q to {end[0]}{through} and "
+                              f"{plural(end[2], 'functional load')}")
+                else:
+                    check_used_cell(level, cell, spare_ties, faults)
+                continue
             if is_tie(cell.master):
                 continue
             if is_diode(cell.master):
@@ -809,7 +942,7 @@ def check_groups(level, groups, centres, faults):
                     faults.add("diode", f"spare diode {cell.name} pin {joined[0]} is on {cell.pins[joined[0]]}")
             elif is_clock_gate(cell.master):
                 clock_gates += 1
-                check_clock_gate(level, cell, tie_nets, group, domain, own_flops, faults)
+                check_clock_gate(level, cell, tie_nets, group, domain, own_flops, used, spare_ties, faults)
             elif is_flop(cell.master):
                 flops += 1
                 end = check_flop(level, cell, tie_nets, own_gates, group, faults)
@@ -821,14 +954,29 @@ def check_groups(level, groups, centres, faults):
                 inputs += check_gate(level, cell, tie_nets, group, faults)
     print(f"spares: {gates} spare gates with {inputs} inputs, {plural(clock_gates, 'clock gate')}, "
           f"{flops} spare flip-flops, {diodes} spare diodes")
+    if used:
+        print(f"spares: used {', '.join(plural(count, kind) for kind, count in sorted(listed.items()))}")
 
 
 # Revision
 
+def outside_loads(level, cell):
+    loads = []
+    for pin in level.master(cell).signal_pins("OUTPUT"):
+        net = level.net_of(cell, pin)
+        if net is not None:
+            loads += [name for name, _ in net.members if name != cell.name and not name.startswith("spare_")]
+            loads += [f"PIN {port}" for port in net.ports]
+    return loads
+
+
 def check_revision(level, value, bits, pattern, faults):
+    # Each bit's load sits on the named tie cell or on its partner, whichever
+    # has the polarity of the value, so a metal change can flip the bit.
     found = []
     for bit in range(bits):
-        expected = "sg13g2_tiehi" if value >> bit & 1 else "sg13g2_tielo"
+        reads = value >> bit & 1
+        wanted = "sg13g2_tiehi" if reads else "sg13g2_tielo"
         name = pattern.replace("{bit}", str(bit))
         tie = level.find(name)
         partner = level.design.components.get(f"spare_revision_{bit}")
@@ -837,26 +985,30 @@ def check_revision(level, value, bits, pattern, faults):
             problems.append(f"no tie cell {name}")
         else:
             found.append((tie, "revision tie", f"revision_{bit}"))
-            if tie.master != expected:
-                problems.append(f"{tie.name} is a {tie.master}, not {expected}")
-            loads = []
-            for pin in level.master(tie).signal_pins("OUTPUT"):
-                net = level.net_of(tie, pin)
-                if net is not None:
-                    loads += [name for name, _ in net.members if name != tie.name and not name.startswith("spare_")]
-                    loads += [f"PIN {port}" for port in net.ports]
-            if not loads:
-                problems.append(f"{tie.name} drives no load outside the spares")
+            if tie.master not in TIE_MASTERS:
+                problems.append(f"{tie.name} is a {tie.master}, not a tie cell")
         if partner is None:
             problems.append(f"partner spare_revision_{bit} is missing")
         else:
             found.append((partner, "revision partner", f"revision_{bit}"))
-            if partner.master != TIE_MASTERS[expected]:
-                problems.append(f"partner {partner.name} is a {partner.master}, not {TIE_MASTERS[expected]}")
-            for pin in level.master(partner).signal_pins("OUTPUT"):
-                net = level.net_of(partner, pin)
-                if net is not None and (len(net.members) > 1 or net.ports):
-                    problems.append(f"partner {partner.name} output {pin} is on {net.name}")
+            if tie is not None and tie.master in TIE_MASTERS and partner.master != TIE_MASTERS[tie.master]:
+                problems.append(f"partner {partner.name} is a {partner.master}, not {TIE_MASTERS[tie.master]}")
+
+        # The load on the cell of the value's polarity, the other cell idle
+        carrier = idle = None
+        if not problems:
+            carrier, idle = (tie, partner) if tie.master == wanted else (partner, tie)
+            busy = [pin for pin in level.master(idle).signal_pins("OUTPUT") if drives(level, idle, pin)]
+            if not outside_loads(level, carrier) and busy:
+                problems.append(f"the load is on {idle.name}, a {idle.master}, so the bit reads {1 - reads}, "
+                                f"not {reads}")
+            else:
+                if not outside_loads(level, carrier):
+                    problems.append(f"{carrier.name}, the {wanted} of the bit, drives no load outside the spares")
+                for pin in busy:
+                    problems.append(f"{idle.name} output {pin} is on {level.net_of(idle, pin).name}, "
+                                    f"though the bit reads {reads} from {carrier.name}")
+
         gap = None
         if tie is not None and partner is not None:
             if not (tie.placed and partner.placed):
@@ -878,9 +1030,12 @@ def check_revision(level, value, bits, pattern, faults):
         if problems:
             for problem in problems:
                 faults.add("revision", f"revision bit {bit}: {problem}")
-        else:
-            print(f"spares: revision bit {bit} {expected} {tie.name}, partner {partner.name} {partner.master} "
+        elif carrier is tie:
+            print(f"spares: revision bit {bit} {tie.master} {tie.name}, partner {partner.name} {partner.master} "
                   f"{gap:.2f} um away")
+        else:
+            print(f"spares: revision bit {bit} reads {reads} from {carrier.name} {carrier.master}, "
+                  f"{idle.name} {idle.master} idle {gap:.2f} um away")
     return found
 
 
@@ -1012,6 +1167,7 @@ def main():
     parser.add_argument("--revision-bits", type=int, default=8)
     parser.add_argument("--revision-cell", help="name of a revision bit's tie cell, with {bit} for the bit")
     parser.add_argument("--list", help="TSV of the spares and revision tie cells to write")
+    parser.add_argument("--used", help="a metal change's list of used spares, one instance a line")
     options = parser.parse_args()
     if options.revision is not None and (not options.revision_cell or "{bit}" not in options.revision_cell):
         print("check-spares: FAIL, --revision needs --revision-cell with {bit} in it")
@@ -1032,7 +1188,8 @@ def main():
 
         faults = Faults()
         groups, centres = collect_groups(level, columns, rows, faults)
-        check_groups(level, groups, centres, faults)
+        used = read_used(options.used, level, groups, faults) if options.used else set()
+        check_groups(level, groups, centres, used, faults)
         revision = []
         if options.revision is not None:
             revision = check_revision(level, options.revision, options.revision_bits, options.revision_cell, faults)
@@ -1051,6 +1208,8 @@ def main():
         print(f"check-spares: FAIL, {faults.summary()}")
         return 1
     summary = f"{design.name}, {len(centres)} groups on a {columns}x{rows} grid"
+    if options.used:
+        summary += f", {plural(len(used), 'used spare')}"
     if options.revision is not None:
         summary += f", revision 0x{options.revision:02x} in {options.revision_bits} tie cells with partners"
     summary += f", {measured} cells within {options.reach:g} um of a group (largest {largest:.1f} um)"

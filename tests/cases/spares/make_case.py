@@ -1,10 +1,16 @@
-"""Writes the spare-cell cases, a good DEF and five with one fault each, sized from the kit's LEF.
+"""Writes the spare-cell cases, sized from the kit's LEF: a good DEF, one after a metal change with its
+list of used spares, and the faulty ones.
 
 The input buffer, clock buffer and channel repeater stand over 200 um from
 every group, so the good case fails unless the check leaves them out.
 Two of the three other flip-flops are on clk, one of them behind a clock
 gate, and the third is on ring_clk, which makes clk the domain of every
 group.
+
+The metal change uses group spare_0_1 for a flag: its first flip-flop takes
+a NAND of select and data_q_0, its clock gate is enabled by the inverse of
+select, and a NOR of the flag and select (with a diode) now feeds ring_q.
+Revision bit 0 moves to its tie-high partner, so the value reads 0x3.
 """
 
 import os
@@ -70,6 +76,12 @@ class Case:
     def join(self, net, *members, use="SIGNAL"):
         entry = self.nets.setdefault(net, {"members": [], "use": use})
         entry["members"].extend(members)
+
+    def move(self, member, net):
+        for entry in self.nets.values():
+            if member in entry["members"]:
+                entry["members"].remove(member)
+        self.join(net, member)
 
     def write(self, path):
         lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN spare_case ;",
@@ -145,8 +157,23 @@ def spare_group(case, column, row, gate_on_high=None, flop_on_tree=None):
     return flops
 
 
+USED = ("spare_0_1_nand2_2_0", "spare_0_1_inv_2_0", "spare_0_1_nor2_2_0", "spare_0_1_sdfrbpq_1_0",
+        "spare_0_1_slgcp_1_0", "spare_0_1_antennanp_0")
+
+
+def use_spares(case):
+    flop_q = "spare_0_1_sdfrbpq_1_0__q"
+    for member, net in (("spare_0_1_nand2_2_0 A", "select"), ("spare_0_1_nand2_2_0 B", "data_q_0"),
+                        ("spare_0_1_nand2_2_0 Y", "flag_next"), ("spare_0_1_sdfrbpq_1_0 D", "flag_next"),
+                        ("spare_0_1_inv_2_0 A", "select"), ("spare_0_1_inv_2_0 Y", "flag_enable"),
+                        ("spare_0_1_slgcp_1_0 GATE", "flag_enable"), ("spare_0_1_nor2_2_0 A", flop_q),
+                        ("spare_0_1_nor2_2_0 B", "select"), ("spare_0_1_nor2_2_0 Y", "flag_select"),
+                        ("ring_q D", "flag_select"), ("spare_0_1_antennanp_0 A", "flag_select")):
+        case.move(member, net)
+
+
 def build(macros, missing_group=None, open_input=None, missing_partner=None, gate_on_high=None,
-          flop_on_tree=None):
+          flop_on_tree=None, used=False, revision_moved=False, drives_logic=None):
     case = Case(macros)
     for name, direction, x, y in (("clk", "INPUT", 600.0, 20.0), ("ring_clk", "INPUT", 600.0, 60.0),
                                   ("rst_n", "INPUT", 0.0, 380.0), ("scan_en", "INPUT", 0.0, 360.0),
@@ -207,6 +234,15 @@ def build(macros, missing_group=None, open_input=None, missing_partner=None, gat
             case.place(f"spare_revision_{bit}", "tiehi" if kind == "tielo" else "tielo",
                        x + case.width(name) + gap, y, "FS" if bit == 0 else "N")
 
+    if used:
+        use_spares(case)
+    if used or revision_moved:
+        case.move("select_nand B", "revision_0_partner")
+        case.join("revision_0_partner", "spare_revision_0 L_HI")
+    if drives_logic:
+        case.move(f"{drives_logic} Y", "spare_logic")
+        case.move("data_q_0 D", "spare_logic")
+
     if open_input:
         instance, pin = open_input
         for entry in case.nets.values():
@@ -231,6 +267,15 @@ def main():
     build(macros, missing_partner=1).write(folder / "spares_no_partner.def")
     build(macros, gate_on_high="spare_0_0_slgcp_1_0").write(folder / "spares_gate_high.def")
     build(macros, flop_on_tree="spare_1_1_sdfrbpq_1_0").write(folder / "spares_flop_ungated.def")
+    build(macros, drives_logic="spare_0_1_nand2_2_1").write(folder / "spares_drives_logic.def")
+    build(macros, revision_moved=True).write(folder / "spares_revision_moved.def")
+    build(macros, used=True).write(folder / "spares_used.def")
+
+    # Used lists of the metal change, a good one and two with a fault each
+    header = "# Spares used by the metal change of spares_used.def, written by make_case.py\n"
+    for name, extra in (("spares_used", ()), ("spares_used_unknown", ("data_q_0",)),
+                        ("spares_used_tied", ("spare_1_1_nor2_2_0",))):
+        (folder / f"{name}.txt").write_text(header + "".join(f"{cell}\n" for cell in USED + extra))
 
 
 main()

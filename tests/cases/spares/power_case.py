@@ -8,9 +8,16 @@ COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: power_case.py CASE.def OUT.tsv SPARE_FLOP_UW")
+    if len(sys.argv) not in (4, 5):
+        sys.exit("usage: power_case.py CASE.def OUT.tsv SPARE_FLOP_UW [USED_LIST]")
     def_path, out_path, spare_flop = sys.argv[1], sys.argv[2], float(sys.argv[3])
+
+    # Used spares draw as much as the logic around them, a used clock gate as
+    # much as a clock buffer
+    used = set()
+    if len(sys.argv) == 5:
+        for line in open(sys.argv[4]):
+            used.update(line.split("#", 1)[0].split())
     rows = []
     inside = False
     for line in open(def_path):
@@ -22,7 +29,9 @@ def main():
             match = COMPONENT.match(line)
             if match:
                 name, master = match.groups()
-                if name.startswith("spare_"):
+                if name in used:
+                    watts = 20.0 if "slgcp" in master else 1000.0
+                elif name.startswith("spare_"):
                     watts = spare_flop if "sdfrbpq" in master else 0.001
                 elif "buf" in master:
                     watts = 20.0
