@@ -289,34 +289,6 @@ touch $revision_net
 lappend table [list [$revision_cell getName] L_LO [$revision_net getName] -]
 lappend table [list [$partner getName] L_HI - [$revision_net getName]]
 
-# A tie net left with no load goes, as an unused tie's output had none
-foreach name $changed {
-  set net [$block findNet $name]
-  set loads 0
-  set tie_driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    } elseif {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-      set tie_driver $iterm
-    }
-  }
-  if {$loads == 0 && $tie_driver ne ""} {
-    set tie [$tie_driver getInst]
-    set held_tie [$tie isDoNotTouch]
-    $tie setDoNotTouch false
-    $net setDoNotTouch false
-    $tie_driver disconnect
-    $tie setDoNotTouch $held_tie
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    odb::dbNet_destroy $net
-    set changed [lsearch -all -inline -not -exact $changed $name]
-    lappend table [list [[$tie_driver getInst] getName] [[$tie_driver getMTerm] getName] $name -]
-  }
-}
-
 # The changed nets lose their wires; the router gives them new ones
 foreach name $changed {
   set net [$block findNet $name]

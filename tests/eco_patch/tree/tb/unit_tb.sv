@@ -1,0 +1,1 @@
+// A testbench stand-in for the design description cases
