@@ -63,6 +63,8 @@ define write_netlist
 @$(CHECK_PNR) $(basename $2).tcl > $(basename $2).log 2>&1 || { tail -20 $(basename $2).log; exit 1; }
 endef
 
+
+.PHONY: check-spare-monitor
 .PHONY: check-scan check-xprop check-hold-area check-tm2 check-flat-timing check-clocks check-antenna check-spares \
     check-spare-power test-checks
 
@@ -77,6 +79,45 @@ check-scan:
 
 check-xprop:
 	@tclsh scripts/checks/xprop.tcl -simulate "$(XPROP_SIMULATE)" -work $(CHECKS)/xprop -design $(XPROP_DESIGN)
+
+# Spare flip-flops at gate level, on a top that a metal change has used
+# The bench's monitor binds to every sg13g2_sdfrbpq_1 and fails when an unused
+# spare's Q leaves 0 after its reset. The sign-off's gate runs flatten the
+# netlist into logic and take no bind, so the monitor runs here, with the kit's
+# cell and memory models and the partitions as RTL, on the stress run. A copy
+# of the netlist with the flag's neighbour on a tie-high D must fail.
+SPARE_MONITOR_SIMULATE := $(SIM) sim --top halibut_tb --seed 1 -nospecify --threads $(CHECK_THREADS) \
+    --build-threads $(CHECK_THREADS) +test=stress +seed=1 +period_ns=10 -f
+SPARE_MONITOR_MODELS := $(CHECK_STDCELL)/verilog/sg13g2_stdcell.v $(CHECK_STDCELL)/verilog/sg13g2_udp.v \
+    $(CHECK_SRAM)/verilog/$(CHECK_BANK).v $(CHECK_SRAM)/verilog/$(CHECK_STORE).v \
+    $(CHECK_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SPARE_MONITOR_FAULT ?= spare_0_2_sdfrbpq_1_1:spare_0_2_tiehi_1_net
+SPARE_MONITOR_FLOP = $(firstword $(subst :, ,$(SPARE_MONITOR_FAULT)))
+SPARE_MONITOR_WORDS = $(MONITOR_DESIGN) $(MONITOR_NETLIST) $(MONITOR_SOURCE) $(addprefix --model ,$(SPARE_MONITOR_MODELS))
+# $(call spare_monitor_run,NAME,MORE WORDS)
+spare_monitor_run = python3 scripts/checks/spare_monitor_files.py $(SPARE_MONITOR_WORDS) $2 > $(CHECKS)/spare_monitor/$1.f \
+    && { $(SPARE_MONITOR_SIMULATE) $(CHECKS)/spare_monitor/$1.f > $(CHECKS)/spare_monitor/$1.log 2>&1 || true; }
+
+check-spare-monitor:
+	@test -n "$(MONITOR_DESIGN)" -a -n "$(MONITOR_NETLIST)" -a -n "$(MONITOR_SOURCE)" \
+	    || { echo "check-spare-monitor: FAIL, no design, netlist or monitor given"; exit 1; }
+	@mkdir -p $(CHECKS)/spare_monitor
+	@echo "spare flip-flops of $(MONITOR_NETLIST), stress run"
+	@$(call spare_monitor_run,good,) & good=$$!; \
+	$(call spare_monitor_run,fault,--fault $(SPARE_MONITOR_FAULT) \
+	    --faulty-netlist $(CHECKS)/spare_monitor/fault.v) & fault=$$!; \
+	wait $$good; wait $$fault; status=0; \
+	if grep -q '^ERROR' $(CHECKS)/spare_monitor/good.log || [ "$$(tail -n 1 $(CHECKS)/spare_monitor/good.log)" != "BENCH PASS" ]; then \
+	    grep '^ERROR' $(CHECKS)/spare_monitor/good.log | head -5; tail -3 $(CHECKS)/spare_monitor/good.log; \
+	    echo "check-spare-monitor: FAIL, the netlist's run did not pass"; status=1; \
+	fi; \
+	if ! grep -q "^ERROR.*spare flip-flop dut.$(SPARE_MONITOR_FLOP): Q is 1" $(CHECKS)/spare_monitor/fault.log; then \
+	    tail -3 $(CHECKS)/spare_monitor/fault.log; \
+	    echo "check-spare-monitor: FAIL, the monitor missed $(SPARE_MONITOR_FAULT)"; status=1; \
+	fi; \
+	[ $$status -ne 0 ] || echo "check-spare-monitor: PASS, the stress run passed on the netlist, and the monitor \
+	found $(SPARE_MONITOR_FLOP) on a tie-high D"; \
+	exit $$status
 
 # Hold repair runs with the tree, so a placed database has nothing to judge
 check-hold-area:
@@ -116,7 +157,7 @@ check-flat-timing:
 	    FLAT_MODES="func $(CHECK_TOP_SDC) shift constraints/halibut_shift.sdc" $(if $(SPARE_USED),SPARE_USED=$(SPARE_USED)) \
 	    FLAT_REPORTS=$(CHECKS)/flat/reports \
 	    $(CHECK_PNR) scripts/checks/flat_timing.tcl > $(CHECKS)/flat/timing.log 2>&1 || status=$$?; \
-	    grep -E '^(drivers|scene|func|shift|check-flat-timing)|VIOLATED' $(CHECKS)/flat/timing.log || true; \
+	    grep -E '^(drivers|scene|func|shift|spare|check-flat-timing)|VIOLATED' $(CHECKS)/flat/timing.log || true; \
 	    grep -q '^check-flat-timing: PASS' $(CHECKS)/flat/timing.log && [ $$status -eq 0 ]
 
 # Insertion delay and skew at the registers, each level alone and the top with its

@@ -55,5 +55,14 @@ $(ECO23)/final.odb: $(ECO23)/eco.sum build/halibut/final.odb $(ECO23_SDC) build/
 $(ECO23)/final.def $(ECO23)/final.v $(ECO23)/final.spef $(ECO23)/final.gds $(ECO23)/eco/used_spares.txt \
   $(ECO23)/eco/mapping.txt $(ECO23)/eco/changed_nets.txt: $(ECO23)/final.odb
 
+# Picture of the rerouted nets around the ring node and the three groups that
+# the change uses
+ECO23_PICTURE_AREA := 1640 1300 2300 1960
+
+$(ECO23)/change.png: $(ECO23)/final.odb flow/eco/picture.tcl build/halibut/vars.sh
+	bash -c ". build/halibut/vars.sh && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(ECO23)/final.def) \
+	  ECO_NETS=$(abspath $(ECO23)/eco/changed_nets.txt) PICTURE_AREA='$(ECO23_PICTURE_AREA)' LAYOUT_PNG=$(abspath $@) \
+	  openroad -exit -no_init -gui flow/eco/picture.tcl" > $(ECO23)/change_picture.log 2>&1
+
 .PHONY: final-halibut-2.3
-final-halibut-2.3: $(ECO23)/final.odb
+final-halibut-2.3: $(ECO23)/final.odb $(ECO23)/change.png
