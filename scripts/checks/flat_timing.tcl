@@ -112,6 +112,43 @@ foreach {scene delay} $failing {
     report_checks -scenes $scene -path_delay $delay -slack_max 0 -format end -group_path_count 5 -digits 3
 }
 
+# Paths through the spare flip-flops that a metal change put to use, which
+# the functional constraints no longer hold at 0. Each must be timed.
+if {[info exists ::env(SPARE_USED)]} {
+    set used_file [open $::env(SPARE_USED)]
+    set used [regexp -all -inline {\S+} [regsub -all -line {#.*$} [read $used_file] ""]]
+    close $used_file
+    foreach name $used {
+        if {![llength [get_pins -quiet $name/Q]]} {
+            continue
+        }
+        dict for {scene corner} $scenes {
+            if {![string match func_* $scene]} {
+                continue
+            }
+            set line [format "spare %s %s" $name $scene]
+            foreach {end option pin} [list into -to $name/D from -from $name/CLK] {
+                foreach {kind delay} {setup max hold min} {
+                    set paths [find_timing_paths $option [get_pins $pin] -path_delay $delay -scenes $scene]
+                    if {![llength $paths]} {
+                        append line "  no $kind path $end"
+                        incr failures
+                        continue
+                    }
+                    set slack [get_property [lindex $paths 0] slack]
+                    append line [format "  %s %s %.3f" $end $kind $slack]
+                    if {$slack < 0} {
+                        incr failures
+                    }
+                    report_checks $option [get_pins $pin] -scenes $scene -path_delay $delay -digits 3 \
+                        -fields {slew cap fanout} > [file join $reports $scene.$name.$end.$kind.rpt]
+                }
+            }
+            puts $line
+        }
+    }
+}
+
 if {$bare_pct > $unannotated_limit} {
     fail [format "%.1f %% of the drivers have no parasitics" $bare_pct]
 }
