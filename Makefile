@@ -260,11 +260,13 @@ signoff-release: $(BUILT)
 OWN_CHECKS_LAYOUT := check-cells check-floorplan-converter check-floorplan-halibut check-floorplan-halibut-2.3
 OWN_CHECKS_TOP := check-scan check-xprop check-hold-area check-tm2 check-flat-timing check-clocks check-antenna
 OWN_CHECKS_2.2 := $(OWN_CHECKS_TOP) check-spares check-spare-power
-OWN_CHECKS_2.3 := $(OWN_CHECKS_TOP) check-spares-2.3 check-spare-power-2.3 check-mask-list check-rerouted-nets
+OWN_CHECKS_2.3 := $(OWN_CHECKS_TOP) check-spares-2.3 check-spare-power-2.3 check-spare-monitor check-mask-list \
+    check-rerouted-nets
 own_check_words_2.2 :=
 ECO_CHECKS := build/checks/halibut_2_3
 own_check_words_2.3 := CHECK_TOP=halibut_2_3 CHECKS=$(ECO_CHECKS) XPROP_DESIGN=$(ECO_DESIGN) \
-    CHECK_TOP_SDC=$(ECO_SDC) SPARE_USED=$(ECO_USED)
+    CHECK_TOP_SDC=$(ECO_SDC) SPARE_USED=$(ECO_USED) MONITOR_DESIGN=$(ECO_DESIGN) MONITOR_NETLIST=$(ECO_TOP)/final.v \
+    MONITOR_SOURCE=$(ECO_SRC)/tb/spare_monitor.sv
 
 # One top's checks on what is built, for use alone
 own-checks-2.2 own-checks-2.3:
@@ -444,6 +446,9 @@ doc/halibut_layout.png: build/halibut/final.png
 
 doc/converter_layout.png: build/converter/final.png
 	convert $< -resize 480x -colors 64 $@
+
+doc/halibut_2_3_change.png: build/halibut_2_3/change.png
+	convert $< -resize 560x -colors 64 $@
 
 # Everything that CI runs, in order; the first failure stops it
 # The flow runs through the partition's placement. The tops' floorplans wait
