@@ -277,3 +277,44 @@ review of its plan added the rows below.
      - minor
      - Corrected.
      - the spare area in run 14's record
+
+Release 2.3 adds ``STATUS`` bit 3 (``IGNORED``) as a metal-only change of
+release 2.2's routed top, made from its spare cells. The review of the plan
+of release 2.3 added the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - The frozen check's layer list named Metal1 to Metal5 and Via1 to Via4, but a listed layer must keep every one of its shapes. Moving ``REVISION`` bit 0's load adds shapes on Via1 and Metal2, so the change would fail its own check, while nothing held the top metals.
+     - serious
+     - The list names the layers that are held: Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2. The change is made in Metal1 to Metal4.
+     - the frozen check of the 2.3 sign-off configuration, and the mask list
+   * - A plain detailed route on the routed top also reroutes neighbouring nets and clock trunks. The frozen check's clock tree item compares cells, places and sinks, not wires, so a few picoseconds of clock arrival could take the flat hold margin of +0.019 ns unseen.
+     - serious
+     - Only the changed nets are routed, in a scratch session in which every other net is held as special wiring with its own shapes, and they are spliced back into the change's DEF. A goal bounds the nets rerouted, and hold is read again at every level.
+     - the ``nets_rerouted`` goal (46), the DEF entries of unchanged nets equal to release 2.2's, and the top's and flat hold in run 15
+   * - The revision rule of the spare check wanted bit 0's load on its named tie-low with the partner unconnected. On 2.3's top it fails whichever value it is given, and the hand-off, which runs the check, stops.
+     - serious
+     - A bit's load must be on the named cell or its partner, whichever has the polarity of the value read, with the other idle. A new case with bit 0's load on the wrong polarity must fail.
+     - ``make test-checks`` (``spares_revision_moved``), and the spare check on 2.3's top
+   * - Flat timing and the hand-off took the base functional constraints, whose case analysis holds every spare flip-flop's output at 0, the flag's included, so the flag's paths went untimed.
+     - minor
+     - On 2.3's top both take the patched constraints, which leave the used spares out of the case analysis.
+     - flat timing of 2.3, with a path through the flag, and the constraints in the hand-off
+   * - The register block clears synchronously. A flag in that style fails equivalence's reset item against the spare's asynchronous ``RESET_B``. The group's reset vote might also have put ``RESET_B`` on the ring-side copy of the core reset, which follows ``rst_n``.
+     - minor
+     - The RTL's flag has an asynchronous reset from ``ring_reset_n``, stated in the specification as an exception. The change checks which reset tree the flip-flop's ``RESET_B`` is on and would move it. It was already on the tree of ``ring_reset_n``.
+     - equivalence of the 2.3 top, and the bench's core reset case
+   * - CI ran only the lock, design and bench items for the ECO's configuration.
+     - minor
+     - It runs coverage and mutants too.
+     - CI's log
+   * - Every address that the bench writes passes with a decode that ignores bit 6.
+     - minor
+     - The bench writes to each edge of the ranges and to each address bit alone: 0x00, 0x01, 0x16, 0x17, 0x1F, 0x20, 0x2F, 0x30, 0x34, 0x3F, 0x40, 0x60, 0x80 and 0xFF, a staged register, ``COMMIT`` and a weight.
+     - the patched top bench and its mutants

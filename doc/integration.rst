@@ -8,17 +8,108 @@ top was laid out, timed and signed off with them. The ports are described in
 the interface description (*Halibut-DSC interface*) and the function in the
 specification (*Halibut-DSC specification*).
 
-This is release 2.2. It keeps the function of release 2.0, whose word hold in
+This is release 2.3. It keeps the function of release 2.0, whose word hold in
 each bank of the partition reads a bank only when a pixel needs a word other
 than the one it holds (*Halibut-DSC specification*, section "Word hold").
 Release 2.1 added spare cells at both levels and a ``REVISION`` value that a
 change in the metal layers alone can set (*Halibut-DSC specification*,
-sections "Spare cells" and "Revision set in metal"). Release 2.2 gives each
+sections "Spare cells" and "Revision set in metal"). Release 2.2 gave each
 spare group a clock gate, so that the spare flip-flops are clocked in shift
-only, reads ``REVISION`` as 0x22 and rebuilds the partition's reset tree.
-Both levels were laid out again. The figures here come from run 14, which
-built both levels from the repository, ran the sign-off on each as a whole
-run and ran the checks of our own.
+only, read ``REVISION`` as 0x22 and rebuilt the partition's reset tree, with
+both levels laid out again. Release 2.3 adds bit 3 of ``STATUS``
+(``IGNORED``) and reads ``REVISION`` as 0x23. It was made in the metal layers
+of release 2.2's routed top, from the top's spare cells, and its partition
+is release 2.2's, file for file. The figures that name run 14 were measured
+on release 2.2, in a run that built both levels from the repository, ran the
+sign-off on each as a whole run and ran the checks of our own. Those of
+release 2.3 name run 15 (*Run 15: release 2.3, a metal-only change on the
+spares*).
+
+Release 2.3
+-----------
+
+Release 2.3 changes the top alone, and only in its metal and via layers. The
+ports, pins, outlines, cycles and clocks are those of release 2.2, and the
+partition's hand-off files are release 2.2's, which the hand-off checks
+against release 2.2's checksums. For the chip three things change:
+
+- Bit 3 of ``STATUS``, ``IGNORED``, is set by a write to an address that
+  cannot be written and cleared by a read of ``STATUS`` (*Halibut-DSC
+  interface*, section Registers). Every other register, port, cycle and
+  transfer is release 2.2's.
+- ``REVISION`` reads 0x23. Bit 0's load moved from its tie-low to the
+  tie-high partner beside it.
+- Seven masks are new. The flag and its decode are 21 spare cells of three
+  groups near the ring node (section "Spare cells and metal-only changes"),
+  and no cell was added, removed, resized or moved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - masks
+     - in release 2.3, against release 2.2
+   * - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4
+     - new
+   * - every base layer, Via4, Metal5, TopVia1, TopMetal1, TopVia2,
+       TopMetal2
+     - release 2.2's, shape for shape
+
+The mask list in the hand-off compares the top's GDS with release 2.2's,
+layer by layer and cell by cell, and fails on a base layer that differs. In
+run 15 Metal1 to Metal4 and Via1 to Via3 differ, and every other layer and
+every child cell is equal. The sign-off of release 2.3's top holds the same
+layers and the top's ports, clock tree, pins, pin order and outline to
+release 2.2's (*Halibut-DSC specification*, section "Releases").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - view
+     - in release 2.3, against release 2.2
+   * - every file of ``converter`` and ``cells/``
+     - release 2.2's, byte for byte
+   * - GDS, routed database, DEF, netlist, SPEF of ``halibut``
+     - new
+   * - LEF and Liberty of ``halibut``
+     - written again from the new database by the same step. They have not
+       been compared with release 2.2's line by line, as release 2.2's views
+       were with release 2.1's.
+   * - ``halibut_func.sdc``
+     - patched. The case analysis that holds the spare flip-flops' outputs
+       at 0 leaves out the spares in ``used_spares.txt``, and the file stops
+       with an error unless ``SPARE_USED`` names that list.
+   * - ``halibut_shift.sdc``
+     - unchanged
+   * - ``used_spares.txt``
+     - new, the spares that the change uses
+   * - ``eco_mapping.txt``
+     - new, every connection that the change made or broke, with the
+       instance, the pin and its old and new net
+   * - ``mask_list.txt``
+     - new, the mask list's report against release 2.2's GDS
+   * - ``spares.tsv``, ``spare_check.txt``
+     - new, from the spare check with the list of used spares
+
+The sources in place are release 2.2's, and release 2.3's change is a set
+of patches that make applies to a copy (*Halibut-DSC specification*, section
+"Releases"). Release 2.2 is built in ``build/converter`` and
+``build/halibut`` with::
+
+    make final-converter final-halibut abstract-halibut
+    make check-release-2.2
+
+The second command checks its hand-off against its checksums. Release 2.3's
+top is built in ``build/halibut_2_3`` with::
+
+    make sources-halibut-2.3 synth-halibut-2.3
+    make final-halibut-2.3 abstract-halibut-2.3
+
+``make release`` does both and stops if release 2.2 does not match its
+record or the change fails. It then signs off the partition and both tops,
+holds the partition and release 2.3's top to the release bars, runs the
+checks of our own on both tops and writes release 2.3's hand-off.
 
 Release 2.2
 -----------
@@ -91,9 +182,9 @@ builds of one commit give the same bytes and the hand-off's checksums cover
 the GDS files as well. The hand-off's ``SHA256SUMS`` of release 2.2 is
 committed with the run records as ``runs/release-2.2-handoff.sha256``, beside
 those of the earlier releases (``runs/release-1.0-handoff.sha256`` to
-``runs/release-2.1-handoff.sha256``). The repository builds release 2.2
-only, in ``build/converter`` and ``build/halibut``. ``make signoff`` signs
-both levels off and runs the checks of our own, and ``make release`` adds the
+``runs/release-2.1-handoff.sha256``). The repository builds releases 2.2
+and 2.3 (section "Release 2.3"). ``make signoff`` signs off the partition and
+both tops and runs the checks of our own, and ``make release`` adds the
 release bars and the hand-off. An earlier release is rebuilt from an export
 of its commit (``git archive`` of d0aafcc for release 1.0, of 620d83a for
 release 1.1, of 226f0e5 for release 2.0 and of f51190c for release 2.1), in
@@ -294,6 +385,11 @@ alone. The partition draws 0.15 mW less than in release 2.1, and its spares
 0.15 mW less. The top's own cells draw 0.24 mW less, 0.18 mW of it in their
 spares.
 
+In release 2.3 the flag's flip-flop and the other flip-flop of group
+``spare_0_2`` see a clock edge whenever a write is dropped or ``STATUS`` is
+read. The spare power check of release 2.3's top leaves the 21 used cells
+out and counts that other flip-flop as a spare.
+
 Clocks
 ------
 
@@ -402,8 +498,9 @@ halibut   ``ring_clk`` 1      bit 20                              895
 
 At the top, chain ``c`` of partition ``p`` comes out on bit ``4p + c``. The
 chains hold the spare flip-flops too, 42 in each partition and 36 at the top
-(four of them on ``ring_clk``). The longest chain takes 999 shift cycles, which
-is 40.0 us at 25 MHz. The chip must hold the test pins as follows:
+(four of them on ``ring_clk``). Release 2.3 keeps these chains, its flag
+among them at its place in the ring chain. The longest chain takes 999 shift
+cycles, which is 40.0 us at 25 MHz. The chip must hold the test pins as follows:
 
 ========================= =============== ===============
 signal                    ``func``        ``shift``
@@ -483,6 +580,9 @@ inverters, a ``nor2b_2`` and a ``mux2_1`` took 1.335 ns. In the
 partition the worst output keeps 1.468 ns (``ready``), and the worst hold
 path of all, with 0.063 ns at the fast corner, runs from
 ``u_access.access_data[31]`` into the write data of bank 3 (``A_DIN[63]``).
+In run 15 release 2.3's top has the same worst functional setup (+2.474 ns)
+and worst hold (+0.092 ns) as release 2.2. Section "Spare cells and
+metal-only changes" gives the new paths through the flag.
 
 Release 1.1's worst functional setup path (1.630 ns in run 10) ran from the
 access scheduler through the persistence logic into the write data of a
@@ -561,30 +661,60 @@ that drives the gate's ``CLK``. At the slow corner their clock arrives 0.14
 to 0.22 ns later than that of the registers within 100 um in the partition,
 and between 0.15 ns earlier and 0.28 ns later at the top (run 14, on the
 final databases with their SPEF). A change that uses them must time its new
-paths at both corners. Moving ``GATE`` touches Metal1 to Metal5 and Via1 to
-Via4 between the gate, the tie cell a few microns away in the group and the
-branch of the scan-enable tree that it leaves. Each group's two antenna
-diodes are unconnected and serve the new wires of a change.
+paths at both corners, with the case analysis changed as above. Each group's
+two antenna diodes are unconnected and serve the new wires of a change.
 
-The change runs on the routed database of the level, as any functional ECO of
-the router does: ``global_route -start_incremental``, the connections changed
-by database edits, ``odb::dbWire_destroy`` on every net whose pins changed,
-``global_route -end_incremental``, ``detailed_route``, antenna repair with the
-group's diodes, filler cells and a new GDS. It must leave the cells and their places
-as they are. A partition change gives a new abstract, and the top is then
-timed with it again.
+Release 2.3 is the worked example. It turned on group ``spare_0_2`` of the
+top, on ``ring_clk`` beside the ring node, to hold ``IGNORED``
+(*Halibut-DSC specification*, section "Spares used by release 2.3"):
+
+- ``GATE`` of ``spare_0_2_slgcp_1_0`` moved from ``scan_en`` to a functional
+  enable, made of spare gates, that is high on the executed data byte of a
+  write to an address that cannot be written or of a read of ``STATUS``.
+  ``SCE`` stayed on ``scan_en`` and ``CLK`` on its ``ring_clk`` leaf.
+- ``D`` of ``spare_0_2_sdfrbpq_1_0`` left its tie-low for the ring node's
+  write bit, through the group's ``buf_4``, so an enabled edge sets the flag
+  on a write and clears it on a read.
+- ``Q`` joined the ``a21oi`` that puts the flag into bit 3 of the byte that
+  leaves the ring node. It still drives the next scan input of the ring
+  chain.
+
+The flip-flop's ``RESET_B`` must follow ``ring_rst_n`` alone, like the RTL's
+flag. The change checks which reset tree it is on and would move it, but the
+group's reset vote had already put it on the ring reset. The group's other
+flip-flop, ``spare_0_2_sdfrbpq_1_1``, is now clocked whenever the gate
+opens. Its ``D`` is tied low, so it stays at 0, and the patched constraints
+still hold it by case analysis. In run 15 the hold slack at the fast corner
+is +0.282 ns at the flag's ``D`` and +0.295 ns at the gate's enable, and the
+setup slack on ``ring_clk`` (50 ns) is tens of nanoseconds.
+
+A change must leave the cells and their places as they are, and it should
+leave every wire that it does not need as it is. An incremental route of the
+whole database (``global_route -start_incremental`` and ``detailed_route``)
+also moves neighbouring wires and clock trunks. The frozen check's clock
+tree item compares cells, places and sinks, not wires, so a few picoseconds
+of clock arrival could take the top's flat hold margin of 0.019 ns unseen.
+Release 2.3 therefore routed only its 46 changed nets, in a scratch session
+started from release 2.2's DEF, in which every other net is held as special
+wiring with its own shapes. The nets were routed in Metal2 to Metal4, with
+Metal1 for pin access, and spliced back into the change's DEF, so that every
+unchanged net's DEF entry equals release 2.2's. The router left no marker and
+no antenna violation, so no diode of a group was needed. A partition change
+gives a new abstract, and the top is then timed with it again.
 
 A metal change sets ``REVISION`` to a new value by moving the load of each
-bit that changes from its tie cell to the partner beside it. For example,
-a metal change of release 2.2 to read 0x23 would move bit 0 from
-``u_registers.g_revision[0].u_bit/g_tie.u_cell`` (``tielo``) to
-``spare_revision_0`` (``tiehi``). The pairs abut in one row at y = 1,557.36
-um (*Halibut-DSC specification*, section "Revision set in metal"), so the new
-wire is a few microns long.
+bit that changes from its tie cell to the partner beside it. Release 2.3
+moved bit 0 from ``u_registers.g_revision[0].u_bit/g_tie.u_cell``
+(``tielo``) to ``spare_revision_0`` (``tiehi``) to read 0x23. The pairs abut
+in one row at y = 1,557.36 um (*Halibut-DSC specification*, section
+"Revision set in metal"), so the new wire is a few microns long, but it adds
+shapes on Via1 and Metal2.
 
-The spare check (``make check-spares``) describes the base release, where
-every spare is unused. After a change it fails on the spares that the change
-used, which its run must list as taken.
+On a changed level the spare check (``make check-spares``) also reads the
+change's list of used spares. Spares that are not listed keep the rules of the base release, and
+one that drives logic fails. Listed spares must have left their ties. Each
+revision bit's load must be on its named tie cell or its partner, whichever
+has the polarity of the value read, with the other one idle.
 
 Views
 -----
@@ -643,6 +773,11 @@ handed-over files are copies.
        partners; ``spare_check.txt``, the spare check's report
      - none
      - none
+   * - ``used_spares.txt``, ``eco_mapping.txt`` and ``mask_list.txt``, at
+       the top alone
+     - none
+     - ``halibut_func.sdc`` reads ``used_spares.txt`` through ``SPARE_USED``,
+       and so does the spare check. The other two are not read.
    * - ``cells/``, with the script that makes the cell list
        (``approved_cells.tcl``), the checker (``check_cells.tcl``), the lists
        (``approved.txt``, ``dont_use.txt``, ``clock_cells.txt``) and their
@@ -691,8 +826,8 @@ A trial of the kit's density rules on release 1.0's partition GDS (run 09),
 with the memories read as black boxes, failed every minimum-density rule: the
 global minima of Activ, Metal1 to Metal5 (35%) and TopMetal1 and TopMetal2
 (25%), and the 25% minimum of Metal1 to Metal5 over 800 by 800 um windows.
-Release 2.2's GDS holds no metal fill either, so the chip's fill must cover
-the blocks.
+The GDS files of releases 2.2 and 2.3 hold no metal fill either, so the
+chip's fill must cover the blocks.
 
 The timing views are written one corner a session, from the functional
 constraints without their driving cells, and the LEF in the slow session. All

@@ -129,8 +129,10 @@ clear, the node executes the packet and sets done on ``ring_out``. A packet
 that arrives with done set passes unchanged and is not executed. A write
 changes the register at the DATA byte. A read returns the register's value
 in place of DATA. A write to a read-only or unused address, or a read of an
-unused one (which returns 0), still sets done. While the ring domain is in
-reset ``ring_out`` is 0 and no packet is taken.
+unused one (which returns 0), still sets done. Such a write is dropped, as in
+every release, and from release 2.3 it also sets ``IGNORED`` (``STATUS`` bit
+3), which is how the host tells it from a write that took effect. While the
+ring domain is in reset ``ring_out`` is 0 and no packet is taken.
 
 Registers
 ---------
@@ -168,16 +170,27 @@ address name             access reset       meaning
 0x16    ``COMMIT``       WO     --          any write copies all staged registers to the configuration
 0x20+i  ``WEIGHT``\ i    staged 32 + 6i     persistence weight for differences ``16i`` to ``16i+15``
 0x30    ``STATUS``       RO     0x00        bit 0 banks ready, bit 1 ``RUN`` held by the core,
-                                            bit 2 transfer pending or in flight
+                                            bit 2 transfer pending or in flight, bit 3
+                                            ``IGNORED``: a write was dropped (2.3)
 0x31    ``DROPPED``      RO     0x00        quads above 111 since the core reset, saturating at 255
 0x32    ``FRAMES``       RO     0x00        frames sent on the pixel port since the core reset, modulo 256
 0x33    ``HAZARDS``      RO     0x00        waits for a repeated quad since the core reset, saturating
-0x34    ``REVISION``     RO     0x22        release number, major digit in bits 7:4, minor in bits 3:0
+0x34    ``REVISION``     RO     0x23        release number, major digit in bits 7:4, minor in bits 3:0
 ======= ================ ====== =========== ==========================================================
 
 In release 1.0 ``CONTROL`` had bits 1:0 only, with bits 7:2 reading 0, and
 0x34 was unused. In 1.1 bits 7:3 of ``CONTROL`` read 0. ``PEAK`` is carried
-to the core with the other staged bits at ``COMMIT``.
+to the core with the other staged bits at ``COMMIT``. Bits 7:4 of ``STATUS``
+read 0, and so did bit 3 before release 2.3.
+
+``IGNORED`` is set when the ring node executes a write to an address that
+cannot be written: 0x00, 0x17 to 0x1F and 0x30 to 0xFF. The writable
+addresses are 0x01 to 0x16 (``COMMIT`` included) and 0x20 to 0x2F. A read of
+``STATUS`` returns the flag and then clears it, and ``ring_rst_n`` clears it
+too. For example, a write to 0x17 while the banks are ready, ``RUN`` is held
+and no transfer is pending comes back with done set, the next read of
+``STATUS`` gives 0x0B and the one after it 0x03. The specification gives the
+full rule (*Halibut-DSC specification*, section "Ignored writes").
 
 ``REVISION`` reads the release number. Each bit comes from a tie cell of its
 own, so that a change in the metal layers alone can set a new value (see the
@@ -191,16 +204,18 @@ release  ``REVISION``
 2.0      0x11
 2.1      0x21
 2.2      0x22
+2.3      0x23
 ======== ==========
 
 Release 2.0 kept the value of 1.1, so software cannot tell those two apart.
 Releases 2.0, 2.1 and 2.2 keep the ports, registers and cycles of release
-1.1, but for ``REVISION``.
+1.1, but for ``REVISION``. Release 2.3 adds ``IGNORED`` and keeps every other
+register, port, cycle and transfer of release 2.2.
 
 Bits 0 and 1 of ``STATUS`` and registers 0x31 to 0x33 come from the core
 through the status snapshot, so they lag the core by a few ``ring_clk``
-cycles, and keep their last value while the core is in reset. Bit 2 is the
-ring side's own.
+cycles, and keep their last value while the core is in reset. Bits 2 and 3
+are the ring side's own.
 
 Requests that meet
 ------------------
@@ -217,6 +232,10 @@ a transfer that changes ``PEAK`` while words are  each word's result uses the mo
 in the blend pipeline                             result is formed; a rise of ``PEAK`` returns every beam to bypass
 ``ring_rst_n`` during a transfer                  the transfer completes with the copy it started with
 ``rst_n`` during a transfer                       the core drops it; a fresh transfer follows the reset
+a write to a read-only or unused address          dropped and returned with done set. ``IGNORED`` is set, and a
+                                                  read of ``STATUS`` shows it and clears it
+a dropped write and a read of ``STATUS``          never in one ``ring_clk`` cycle: the node executes one packet
+                                                  at a time
 a transfer during a frame                         geometry applies from the next frame that the top starts
 a read-back and a write in the same partition     never in one cycle; accesses are 20 cycles apart
 an access and a pixel read in one bank            never: the access uses the bubble announced for it

@@ -12,10 +12,14 @@ pixel per cycle. The core clock is 100 MHz. Ports and registers are listed in
 the interface description (*Halibut-DSC interface*); this document says what
 the design computes and when.
 
-This is release 2.0. It keeps the function, ports and cycle behaviour of
-release 1.1 and lowers the power, mainly by the word hold in each bank (see
-*Word hold* and *Releases* below). A change to the RTL needs a reason from a
-report, a review or a failing test.
+This is release 2.3. It keeps the function, ports and cycle behaviour of
+release 1.1, but for the value of ``REVISION`` and one flag, ``STATUS`` bit
+3, which tells the host that a write was dropped. Release 2.0 lowered the power, mainly by the word hold in
+each bank, releases 2.1 and 2.2 added spare cells and a ``REVISION`` set in
+metal, and release 2.3 was made from release 2.2's routed top in the metal
+layers alone (see *Word hold*, *Ignored writes*, *Spare cells* and
+*Releases* below). A change to the RTL needs a reason from a report, a review
+or a failing test.
 
 Normal operation
 ----------------
@@ -367,7 +371,44 @@ the core reset, and the ring side's status registers by the ring reset.
 Configuration, staging and status registers, and the status counters, are
 cleared synchronously by their own domain's synchronized reset, so that a
 transfer copy can never sample a register in the middle of an asynchronous
-clear.
+clear. The flag of ignored writes (below) is the one exception.
+
+Ignored writes
+~~~~~~~~~~~~~~
+
+A write packet to a read-only or unused address is dropped and comes back
+with done set, like every executed packet. From release 2.3 the register
+block also keeps a flag, ``IGNORED`` in bit 3 of ``STATUS``, so that the host
+can tell such a write from one that took effect. The writable addresses are
+0x01 to 0x16 (``COMMIT`` included) and 0x20 to 0x2F:
+
+=============================================================== ========================================
+event                                                           ``IGNORED``
+=============================================================== ========================================
+``ring_rst_n`` low                                              0
+the node executes a write to 0x00, 0x17 to 0x1F or 0x30 to 0xFF 1
+the node executes a read of ``STATUS`` (0x30)                   0, after the read has returned the value
+                                                                from before the clear
+a write to 0x01 to 0x16 or 0x20 to 0x2F                         unchanged
+a packet that arrives with done set (not executed)              unchanged
+``rst_n`` low                                                   unchanged
+=============================================================== ========================================
+
+The node executes one packet at a time, so a set and a clear never fall in
+the same ``ring_clk`` cycle. Bits 7:4 of ``STATUS`` still read 0, and every
+other register, port, cycle and transfer is that of release 2.2.
+
+The ring node gives a read strobe (``register_read``) at the data byte of an
+executed read, beside the write strobe (``register_write``) of a write. The
+register block sets the flag on a write strobe at an address that is not
+writable and clears it on a read strobe at 0x30, whose read data
+``{4'b0, IGNORED, transfer busy, status[1:0]}`` is formed in the same cycle
+from the flag before the clear. The flag has an asynchronous reset from
+``ring_reset_n``, the ring's synchronized reset, which follows ``ring_rst_n``
+alone. This breaks the rule of synchronous clears above on purpose: the
+spare flip-flop that carries the flag in the layout has an asynchronous
+``RESET_B``, and the RTL must match it for equivalence. The flag never
+crosses to the core, so no transfer copy can sample it during a clear.
 
 Resets
 ------
@@ -392,7 +433,10 @@ reset          minimum length                         what it does alone
 
 Both clocks must run during a reset. After ``rst_n`` is released, the banks
 are cleared in 1,024 cycles, and only then does ``beam_ready`` rise and may a
-frame start. The pass-through stages have no reset.
+frame start. The pass-through stages have no reset. Every register of the
+ring side clears synchronously except ``IGNORED``, which clears as soon as
+``ring_reset_n`` asserts and which ``rst_n`` leaves as it is (section
+"Ignored writes").
 
 Pass-through
 ------------
@@ -524,9 +568,31 @@ run             what it covers
                 carries it
 =============== ===========================================================
 
-The top-level bench reads ``REVISION`` as 0x22 in its ``peak_reset`` run,
-on the RTL and, in the sign-off's gate-level runs, on the netlist. Two
-checks of our own read each level's final layout. ``make check-spares``
+Release 2.2's top-level bench reads ``REVISION`` as 0x22 in its
+``peak_reset`` run, on the RTL and, in the sign-off's gate-level runs, on the
+netlist. Release 2.3's top bench is patched along with its RTL, and reads
+0x23 there. Its ``stress`` run checks ``IGNORED`` at its start. It writes to
+every address from 0x00 to 0xFF in turn and reads ``STATUS`` after each
+write, so every range edge and every pair of addresses one bit apart is
+covered (0x00, 0x01, 0x16, 0x17, 0x1F, 0x20, 0x2F, 0x30, 0x34, 0x3F, 0x40,
+0x60, 0x80 and 0xFF among them), and a decode that ignores any one address
+bit fails. A writable register is written with the value it holds, so the
+later checks of the run still stand. The run then reads ``STATUS`` twice in a
+row, writes the writable registers (a staged one, ``COMMIT`` and weights) and
+reads others with the flag set, sends a write and a read of ``STATUS`` with
+done set, and resets the ring and then the core with the flag set. Every read
+of ``STATUS`` in every run checks bits 7:3 against the model, which holds the
+flag. Bits 2:0 follow the core and are left to the other checks.
+
+The bench also holds a monitor bound to every ``sg13g2_sdfrbpq_1``, which
+fails when a spare flip-flop other than the flag's leaves 0 after its reset.
+The sign-off's gate-level runs turn the netlist into logic and take no bind,
+so ``make check-spare-monitor`` runs the ``stress`` run on release 2.3's
+netlist with the kit's cell models instead. It must pass there and must fail
+on a copy of the netlist in which the flag's neighbour in its group has ``D``
+on a tie-high.
+
+Two checks of our own read each level's final layout. ``make check-spares``
 holds the final DEF to the rules of "Spare cells" and "Revision set in
 metal", pin by pin: every group with every cell of its count, every spare
 gate input on a tie cell of its group and every output open, one free
@@ -535,13 +601,29 @@ tie-high slot in each group, every spare clock gate with ``GATE`` and
 buffers to the clock port of the domain around the group and ``GCLK`` on the
 group's two flip-flops alone, every spare flip-flop clocked from its own
 group's gate with ``D`` on a tie-low and ``Q`` only on the next scan input or
-a scan output, every revision bit on its named tie cell of the right
-polarity with its partner within five sites, and every logic cell within the
-fixed reach. ``make test-checks`` shows it fail on a layout with a group
-removed, with a spare input left open, with a revision partner removed, with
-a clock gate's ``GATE`` on a tie-high and with a spare flip-flop clocked from
-the tree past its gate. ``make check-spare-power`` sums the spares' power as "Spare cells"
-gives it and fails at 1%.
+a scan output, each revision bit's load on its named tie cell or on the
+partner, whichever has the polarity of the value read, with the other one
+idle and the partner within five sites, and every logic cell within the
+fixed reach. On release 2.3's top it also reads the ECO's list of used
+spares. A spare that is not listed keeps the rules above and fails if it
+drives logic. A listed spare must have left its ties. A listed clock gate
+may have a functional ``GATE``, and a listed flip-flop a functional ``D``,
+with ``SCE`` on ``scan_en`` and its place in the chain. ``make test-checks``
+shows the check fail on a layout with a group removed, with a spare input
+left open, with a revision partner removed, with a clock gate's ``GATE`` on
+a tie-high, with a spare flip-flop clocked from the tree past its gate, with
+an unused spare gate driving a register's ``D``, with bit 0's load on the
+wrong polarity, and with a used list that names a register or a gate still
+on its ties. ``make check-spare-power`` sums the spares' power as "Spare
+cells" gives it and fails at 1%.
+
+Release 2.3's top has two more checks. ``make check-mask-list`` compares its
+GDS with release 2.2's, layer by layer. Every child cell must be equal, and
+a layer that differs outside Metal1 to Metal4 and Via1 to Via3, a base layer
+above all, fails the check. ``make test-checks`` shows it fail on an extra
+Activ shape, a changed child cell and a moved cell.
+``make check-rerouted-nets`` holds the sign-off's goal on rerouted nets to
+the ECO's own count of the nets that it changed.
 
 Floorplan and clocking
 ----------------------
@@ -698,7 +780,11 @@ unconstrained. With ``GATE`` on ``scan_en`` it times every spare flip-flop
 in shift. In functional mode the sign-off's constraints hold the spare
 flip-flops' outputs at 0 by case analysis, since after the reset that starts
 functional operation they hold 0 and see no clock edge, so the scan inputs
-after them are idle there like every other scan input. Each flip-flop has
+after them are idle there like every other scan input. A flip-flop that a
+metal change puts to use must be timed, so the constraints of release 2.3's
+top leave out the spares named in the change's list of used spares, which
+they read from the file that ``SPARE_USED`` names. Flat timing and the
+hand-off take these constraints too. Each flip-flop has
 its synchronized reset, ``scan_en`` and ``D`` on a tie-low. The chains, the
 reset and scan-enable trees and the clock tree take them as members, so full
 scan holds and a change rewires only ``GATE``, ``D`` and ``Q``. The clock
@@ -730,7 +816,10 @@ Release 2.1 clocked the spare flip-flops on every edge, and the top's
 spares took 1.20%, since a flip-flop's clock pin costs about 0.0107 pJ an
 edge and a gate's about 0.0073 pJ, and the gates halve the number of clock
 sinks. In release 2.2 they take 0.38% of the partition's power and 0.39% of
-the top's own power (run 14), whose record gives the figures.
+the top's own power (run 14), whose record gives the figures. On release
+2.3's top the sum leaves out the 21 cells that the change uses, and it
+counts the other flip-flop of group ``spare_0_2`` as a spare, although it is
+now clocked whenever the group's gate opens.
 
 The spare flip-flops are on the synchronized reset too. The partition's
 reset tree (section "Modes and test") is built over the registers alone, and
@@ -745,6 +834,47 @@ partition's shift setup fell from +2.673 ns in release 2.0 to +1.292 ns. The
 hold margin, which changed from 0.10 to 0.14 ns in the same release, had no
 part in it, since the tree's removal checks have more than 0.5 ns before any
 repair.
+
+Spares used by release 2.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.3 builds ``IGNORED`` and its decode from 21 spares of three groups
+of the top: 18 gates, one buffer, one flip-flop and one clock gate. The
+change finds every cell and net by query. The flag is
+``spare_0_2_sdfrbpq_1_0``, in group ``spare_0_2``, the group on ``ring_clk``
+nearest the ring node. The two decodes take the two other groups nearest
+to the node's address register:
+
+============= ========================================== ==========================================
+group         cells                                      what they give
+============= ========================================== ==========================================
+``spare_0_3`` ``nor2``, ``nor2``, ``nand2``, ``nor3``,   the address is not 0x30
+              ``nand3``
+``spare_1_2`` ``nand3``, ``nor2``, ``nand2``, ``nor2``,  the address is writable
+              ``mux2``, ``nor3``
+``spare_0_2`` ``inv`` and ``nand3``                      the executed data byte
+``spare_0_2`` ``mux2``                                   the write bit selects "writable" or, for
+                                                         a read, "not 0x30"
+``spare_0_2`` ``nor2``                                   the enable of the clock gate
+``spare_0_2`` ``nor3``                                   a read of ``STATUS``
+``spare_0_2`` ``a21oi`` and ``inv``                      bit 3 of the byte that leaves: ``D`` of
+                                                         ``ring_out[3]`` becomes its old ``D`` or
+                                                         the flag and the read of ``STATUS``
+``spare_0_2`` ``buf_4``                                  the write bit, to the flag's ``D``
+``spare_0_2`` ``slgcp_1`` and ``sdfrbpq_1``              the flag
+============= ========================================== ==========================================
+
+The clock gate ``spare_0_2_slgcp_1_0`` has ``GATE`` moved from ``scan_en``
+to the enable, which is high on the executed data byte of a write to an
+address that is not writable or of a read of 0x30. ``SCE`` stays on
+``scan_en`` and ``CLK`` on its ``ring_clk`` leaf. The flag's ``D`` takes the
+write bit of the ring node through the group's buffer, so an enabled edge
+sets the flag on a write and clears it on a read. ``SCD``, ``SCE`` and the
+flag's place in the ring chain are unchanged. ``RESET_B`` was already on the
+tree of ``ring_reset_n``, where the group's vote had put it, so it stayed.
+The other flip-flop of the group, ``spare_0_2_sdfrbpq_1_1``, now sees a
+clock edge whenever the gate opens, but its ``D`` is tied low, so it stays
+at 0, and the functional case analysis still holds it.
 
 Revision set in metal
 ---------------------
@@ -774,10 +904,14 @@ bit   tie cell                                          cell (0x22)  partner    
 The x coordinate is the tie cell's lower-left corner, y = 1,557.36 um for all
 of them, and each partner starts 1.92 um further east. A bit is flipped by
 moving its load, one input of the read-back logic, from the tie cell's output
-pin to the partner's. The change touches only the wires and vias from Metal1
-up to that load (Via1 to Via4 and Metal2 to Metal5, with Metal1 only outside
-the cells). The cells, and so the base layers, stay as they are. The old tie
-cell is then left unconnected.
+pin to the partner's. The change touches only the wires and vias between the
+two cells and that load, and the move adds shapes on Via1 and Metal2 at
+least. The cells, and so the base layers, stay as they are. The old tie cell
+is then left unconnected.
+
+Release 2.3 reads 0x23. Bit 0's load moved from its ``tielo`` to the
+``tiehi`` partner ``spare_revision_0``, and no other bit changed. The named
+cell of bit 0 is left idle.
 
 Releases
 --------
@@ -793,9 +927,12 @@ release     commit   change
                      levels from release 1.1's function
 2.1         f51190c  spare cells at both levels and ``REVISION`` set in metal
                      (0x21), as a new layout of both levels
-2.2         (README) a clock gate in each spare group, ``REVISION`` 0x22 and
+2.2         2548f75  a clock gate in each spare group, ``REVISION`` 0x22 and
                      the partition's reset tree over its registers alone, as
                      a new layout of both levels
+2.3         (README) ``STATUS.IGNORED`` and ``REVISION`` 0x23 in the top, as a
+                     metal-only change of release 2.2's routed top on its
+                     spare cells, with the partition of release 2.2
 =========== ======== ==========================================================
 
 Release 2.0 is a new implementation, not an ECO, because the partition's RTL
@@ -819,6 +956,49 @@ function, ports, cycles, clocks, outlines and pins are those of release 2.1.
 shift, and the partition's shift margin on ``rst_n`` is back above release
 2.0's. The testbenches and reference model are release 2.1's, but for the
 revision that the top-level bench expects.
+
+Release 2.3 is a metal-only change of release 2.2's routed top, and its
+partition is release 2.2's, file for file. The sources in place stay
+release 2.2's. The change is a set of patches in ``eco/2.3`` (RTL,
+testbench, reference model, design description and the top's functional
+constraints), which make applies to a copy. ``make release`` first rebuilds
+release 2.2 and checks it against its hand-off checksums
+(``make check-release-2.2``), then runs the change on its routed top
+(``make final-halibut-2.3``).
+
+The change connects the spares of "Spares used by release 2.3", moves
+``REVISION`` bit 0 to its partner and routes only the 46 nets that changed:
+19 new gate outputs, the 12 outputs of ring node registers that the decode
+taps, the read data bit of ``ring_out[3]``, the flag's output, the
+``scan_en`` leaf that ``GATE`` left, 11 tie nets of the three groups and
+``REVISION`` bit 0's net. They are routed in Metal2 to Metal4, with Metal1
+for pin access, in a scratch session started from release 2.2's DEF in which
+every other net is held as special wiring with its own shapes, and the
+routed nets are spliced back into the change's DEF. A detailed route of the
+whole top would also move neighbouring wires and clock trunks, and the top's
+flat hold margin is small. No cell is added, removed, resized or moved, and
+the fill stays in place. The router left no marker and no antenna violation,
+so no diode of a group was needed.
+
+The sign-off configuration of release 2.3's top checks it against release
+2.2's routed top (the ``frozen`` check). Ports, clock tree, base layers,
+pins, pin order and outline must be the same, and Via4, Metal5, TopVia1,
+TopMetal1, TopVia2 and TopMetal2 the same shape for shape. Its goals are:
+
+================ ======= ==========================================================
+figure           at most reason
+================ ======= ==========================================================
+cells resized    0
+cells moved      0
+nets rerouted    46      the nets that the change connects anew
+cells added      1       the check counts a cell whose pins join nets as added,
+                         which the revision's ``tiehi`` partner does
+cells removed    1       the check counts a cell whose pins all leave their nets
+                         as removed, which bit 0's ``tielo`` does
+================ ======= ==========================================================
+
+The base layers pass with no change, since the cells and their places are
+release 2.2's.
 
 The main saving of release 2.0 is the word hold. In release 1.1 every inside pixel read all
 four banks, and at 91.8 pJ a read (typical corner) the banks took 33.0 mW of
