@@ -28,3 +28,17 @@ halibut,setup_slack_ns,2.47453
 halibut,synth_cells,12322
 halibut,timed_endpoints,22893
 halibut,wire_length_um,3.80093e+06
+halibut_2_3,bench_pixels_per_kcycle,948.8
+halibut_2_3,cell_area_um2,469489
+halibut_2_3,core_area_um2,1.43257e+07
+halibut_2_3,die_area_um2,1.44953e+07
+halibut_2_3,excepted_endpoints,3862
+halibut_2_3,exceptions,21
+halibut_2_3,hold_slack_ns,0.09176
+halibut_2_3,max_delays_ns,30
+halibut_2_3,period_ns,10
+halibut_2_3,power_mw,128.477
+halibut_2_3,setup_slack_ns,2.47449
+halibut_2_3,synth_cells,12316
+halibut_2_3,timed_endpoints,22902
+halibut_2_3,wire_length_um,3.81162e+06
