@@ -30,7 +30,8 @@ define eco23_step
 	  || { tail -20 $(ECO23)/eco/$(2); exit 1; }
 endef
 
-$(ECO23)/eco.sum: layout-force
+# The stamp reads the inputs, so they are made first
+$(ECO23)/eco.sum: layout-force build/halibut/final.odb $(ECO23_SDC) build/converter/final.gds
 	$(call stamp,$(ECO23_INPUTS),$(ECO23_THREADS))
 
 # The router must leave no marker and the changed nets no antenna violation
