@@ -73,9 +73,12 @@ release 2.2's (*Halibut-DSC specification*, section "Releases").
    * - GDS, routed database, DEF, netlist, SPEF of ``halibut``
      - new
    * - LEF and Liberty of ``halibut``
-     - written again from the new database by the same step. They have not
-       been compared with release 2.2's line by line, as release 2.2's views
-       were with release 2.1's.
+     - written again from the new database by the same step. The LEF has
+       release 2.2's 470 pins, each with the same shapes, in another order.
+       The Liberty views have the same pins and arcs. Their values moved
+       with the new wires: the clock tree paths by up to 0.03 ns, and the
+       minimum period of ``ring_clk`` from 6.19 to 7.85 ns at the slow
+       corner, the flag's decode, against its period of 50 ns (run 15).
    * - ``halibut_func.sdc``
      - patched. The case analysis that holds the spare flip-flops' outputs
        at 0 leaves out the spares in ``used_spares.txt``, and the file stops

@@ -370,3 +370,39 @@ Each run's record is the file named in the first column.
      - --
      - 0 (DRC)
      - 469,489
+   * - ``15-release-2.3-metal-eco``
+     - converter
+     - whole sign-off, PASS (release 2.2's files)
+     - +1.272
+     - 0
+     - +0.063
+     - 0
+     - 0 (DRC)
+     - 353,469
+   * - ``15-release-2.3-metal-eco``
+     - halibut
+     - whole sign-off of release 2.2's top, PASS
+     - +2.474
+     - 0
+     - +0.092
+     - 0
+     - 0 (DRC)
+     - 469,489
+   * - ``15-release-2.3-metal-eco``
+     - halibut_2_3
+     - metal-only change routed (46 nets), whole sign-off, PASS
+     - +2.474
+     - 0
+     - +0.092
+     - 0
+     - 0 (DRC)
+     - 469,489
+   * - ``15-release-2.3-metal-eco``
+     - halibut_2_3
+     - DRC with the kit's extra rules, PASS
+     - --
+     - --
+     - --
+     - --
+     - 0 (DRC)
+     - 469,489
