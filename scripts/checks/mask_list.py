@@ -230,6 +230,10 @@ def main():
         print(text, flush=True)
         lines.append(text)
 
+    # Run times go to stderr, so that the report repeats exactly from run to run
+    def timing(text):
+        print(text, file=sys.stderr, flush=True)
+
     try:
         if options.layers:
             properties = options.layers
@@ -245,10 +249,9 @@ def main():
 
         old = Side(options.old, options.top)
         new = Side(options.new, options.top)
-        say(f"mask-list: {labels[0]} {options.old}, top {old.top.name}, {len(old.below)} cells below it, "
-            f"read in {old.seconds:.1f} s")
-        say(f"mask-list: {labels[1]} {options.new}, top {new.top.name}, {len(new.below)} cells below it, "
-            f"read in {new.seconds:.1f} s")
+        say(f"mask-list: {labels[0]} {options.old}, top {old.top.name}, {len(old.below)} cells below it")
+        say(f"mask-list: {labels[1]} {options.new}, top {new.top.name}, {len(new.below)} cells below it")
+        timing(f"mask-list: read in {old.seconds:.1f} s and {new.seconds:.1f} s")
         if old.top.name != new.top.name:
             raise Unreadable(f"the tops differ in name ({old.top.name}, {new.top.name})")
         if abs(old.layout.dbu - new.layout.dbu) > 1e-12:
@@ -267,8 +270,8 @@ def main():
         for cells, side in zip(only, labels[::-1]):
             if cells:
                 say(f"mask-list: {plural(len(cells), 'cell')} in {side} alone, first {', '.join(cells[:LISTED])}")
-        say(f"mask-list: {len(set(old.below) & set(new.below))} child cells compared in "
-            f"{time.time() - started:.1f} s, {len(changed)} differ")
+        say(f"mask-list: {len(set(old.below) & set(new.below))} child cells compared, {len(changed)} differ")
+        timing(f"mask-list: child cells compared in {time.time() - started:.1f} s")
 
         # Instances of the top. Vias are cells of their own here, so a metal
         # change adds and removes instances of them, and their shapes are
@@ -313,7 +316,7 @@ def main():
             if not differs:
                 differs = layer_differs(old, new, old_delta, new_delta, key, area, tile)
             rows.append((name, f"{key[0]}/{key[1]}", counts[0], counts[1], differs))
-        say(f"mask-list: layers compared in {time.time() - started:.1f} s")
+        timing(f"mask-list: layers compared in {time.time() - started:.1f} s")
     except Unreadable as error:
         print(f"mask-list: FAIL, {error}")
         return 1
