@@ -930,7 +930,7 @@ release     commit   change
 2.2         2548f75  a clock gate in each spare group, ``REVISION`` 0x22 and
                      the partition's reset tree over its registers alone, as
                      a new layout of both levels
-2.3         (README) ``STATUS.IGNORED`` and ``REVISION`` 0x23 in the top, as a
+2.3         6979f24  ``STATUS.IGNORED`` and ``REVISION`` 0x23 in the top, as a
                      metal-only change of release 2.2's routed top on its
                      spare cells, with the partition of release 2.2
 =========== ======== ==========================================================
