@@ -392,7 +392,7 @@ make had written them (fixed in 51ccfec), after it had rebuilt release 2.2
 equal to its record.
 
 CI (``.ci/run`` with an empty ``HOME``) passed its 15 steps on clean clones of
-a3d189e (779 s) and 7f3d908 (773 s), the patched top's lock, design, bench,
+a3d189e (779 s), 7f3d908 (773 s) and 6979f24 (764 s), the patched top's lock, design, bench,
 coverage and mutants, synthesis and equivalence included.
 
 What was not done or not checked
