@@ -391,6 +391,12 @@ stopped at the ECO stage, whose stamp read the patched constraints before
 make had written them (fixed in 51ccfec), after it had rebuilt release 2.2
 equal to its record.
 
+A second export, of 6979f24 into a fresh folder with a fresh build folder,
+ran ``make release`` in 77 minutes with the same verdicts (whole runs 30,
+31 and 32 checks, release runs 30 and 32), every check of our own passing,
+and ``make check-release-2.3`` there found its hand-off equal to the record,
+37 files.
+
 CI (``.ci/run`` with an empty ``HOME``) passed its 15 steps on clean clones of
 a3d189e (779 s), 7f3d908 (773 s) and 6979f24 (764 s), the patched top's lock, design, bench,
 coverage and mutants, synthesis and equivalence included.
