@@ -70,6 +70,7 @@ module halibut (
   logic         ring_core_rst_n;
 
   logic         register_write;
+  logic         register_read;
   logic [7:0]   register_address;
   logic [7:0]   register_write_data;
   logic [7:0]   register_read_data;
@@ -165,6 +166,7 @@ module halibut (
     .ring_in             (ring_in),
     .ring_out            (ring_out),
     .register_write      (register_write),
+    .register_read       (register_read),
     .register_address    (register_address),
     .register_write_data (register_write_data),
     .register_read_data  (register_read_data)
@@ -177,6 +179,7 @@ module halibut (
     .rst_n               (ring_reset_n),
     .scan_en             (scan_en),
     .register_write      (register_write),
+    .register_read       (register_read),
     .register_address    (register_address),
     .register_write_data (register_write_data),
     .register_read_data  (register_read_data),

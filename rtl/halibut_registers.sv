@@ -5,7 +5,8 @@
 // configuration registers in one cycle, and only these feed the transfer to
 // the core. The registers are packed in one vector in address order, control
 // bits lowest and weight 15 highest, as listed in the field table below.
-// All of them clear synchronously on the ring reset.
+// All of them clear synchronously on the ring reset, the flag of ignored
+// writes (STATUS bit 3) included.
 module halibut_registers #(
   parameter logic [277:0] CONFIG_RESET = '0
 ) (
@@ -15,6 +16,7 @@ module halibut_registers #(
 
   // ring node
   input  logic         register_write,
+  input  logic         register_read,
   input  logic [7:0]   register_address,
   input  logic [7:0]   register_write_data,
   output logic [7:0]   register_read_data,
@@ -40,7 +42,7 @@ module halibut_registers #(
   localparam logic [7:0] WEIGHT_ADDRESS = 8'h20;
   localparam logic [7:0] STATUS_ADDRESS = 8'h30;
   localparam logic [7:0] REVISION_ADDRESS = 8'h34;
-  localparam logic [7:0] REVISION_VALUE = 8'h22;
+  localparam logic [7:0] REVISION_VALUE = 8'h30;
   localparam int PEAK_BIT = 277;
 
   // CONTROL to BACKGROUND sit at 0x01 to 0x15, the weights from 0x20
@@ -125,6 +127,25 @@ module halibut_registers #(
     end
   end
 
+  // ignored writes
+  // A write to an address that is not writable sets the flag, and a read of
+  // STATUS returns it and clears it. The ring reset clears it.
+  logic writable;
+  logic ignored;
+
+  assign writable = (register_address >= 8'h01 && register_address <= COMMIT_ADDRESS) ||
+    (register_address >= WEIGHT_ADDRESS && register_address < WEIGHT_ADDRESS + 8'(FIELDS - 21));
+
+  always_ff @(posedge ring_clk) begin
+    if (!rst_n) begin
+      ignored <= 1'b0;
+    end else if (register_write && !writable) begin
+      ignored <= 1'b1;
+    end else if (register_read && register_address == STATUS_ADDRESS) begin
+      ignored <= 1'b0;
+    end
+  end
+
   // revision, one tie cell a bit
   logic [7:0] revision;
 
@@ -144,7 +165,7 @@ module halibut_registers #(
     end
     case (register_address)
       8'h00: register_read_data = ID_VALUE;
-      STATUS_ADDRESS: register_read_data = {5'b00000, transfer_busy, status[1:0]};
+      STATUS_ADDRESS: register_read_data = {4'b0000, ignored, transfer_busy, status[1:0]};
       STATUS_ADDRESS + 8'd1: register_read_data = status[9:2];
       STATUS_ADDRESS + 8'd2: register_read_data = status[17:10];
       STATUS_ADDRESS + 8'd3: register_read_data = status[25:18];

@@ -4,13 +4,15 @@
 // outside a packet is a command, and the two bytes after it are the address
 // and the data. A command whose done bit is clear is executed: a write
 // strobes the register at the data byte, and a read puts the register's
-// value in place of the data. Done is set on every command that leaves.
+// value in place of the data and strobes the read at the same byte. Done is
+// set on every command that leaves.
 module halibut_ring_node (
   input  logic       ring_clk,
   input  logic       rst_n,
   input  logic [7:0] ring_in,
   output logic [7:0] ring_out,
   output logic       register_write,
+  output logic       register_read,
   output logic [7:0] register_address,
   output logic [7:0] register_write_data,
   input  logic [7:0] register_read_data
@@ -27,6 +29,7 @@ module halibut_ring_node (
   logic      write;
 
   assign register_write = position == DATA && execute && write;
+  assign register_read = position == DATA && execute && !write;
   assign register_write_data = ring_in;
 
   always_ff @(posedge ring_clk or negedge rst_n) begin

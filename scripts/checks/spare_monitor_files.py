@@ -3,8 +3,10 @@
 
 The top comes from the layout's netlist and everything below it (the
 partitions, the memories' wrappers) from the RTL of the design description.
-With --fault INSTANCE:NET a copy of the netlist is written with the D pin of
-that flip-flop moved to NET, a fault that the monitor must find.
+With --fault INSTANCE/PIN:NET, given once or more, a copy of the netlist is
+written with each named pin moved to NET, a fault that the monitor must find.
+A spare flip-flop's clock gate is held off in functional operation, so a
+fault that shows moves the gate's enable as well as the flip-flop's D.
 """
 
 import argparse
@@ -20,7 +22,7 @@ def main():
     parser.add_argument("netlist", help="the top's netlist from the layout")
     parser.add_argument("monitor", help="the bound monitor's source")
     parser.add_argument("--model", action="append", default=[], help="a cell or memory model")
-    parser.add_argument("--fault", help="INSTANCE:NET, the flip-flop whose D moves and its new net")
+    parser.add_argument("--fault", action="append", default=[], help="INSTANCE/PIN:NET, a pin that moves and its new net")
     parser.add_argument("--faulty-netlist", help="where the netlist with the fault is written")
     options = parser.parse_args()
 
@@ -32,13 +34,18 @@ def main():
     if options.fault:
         if not options.faulty_netlist:
             raise SystemExit("spare-monitor: --fault needs --faulty-netlist")
-        instance, net = options.fault.split(":")
         with open(options.netlist) as file:
             text = file.read()
-        pattern = re.compile(r"(sg13g2_sdfrbpq_\d+\s+" + re.escape(instance) + r"\s*\((?:[^;]*?))\.D\(([^)]*)\)", re.S)
-        text, count = pattern.subn(lambda match: f"{match.group(1)}.D({net})", text)
-        if count != 1:
-            raise SystemExit(f"spare-monitor: flip-flop {instance} found {count} times in {options.netlist}")
+        for fault in options.fault:
+            place, _, net = fault.partition(":")
+            instance, _, pin = place.partition("/")
+            if not (instance and pin and net):
+                raise SystemExit(f"spare-monitor: fault {fault} is not INSTANCE/PIN:NET")
+            pattern = re.compile(r"(\bsg13g2_\w+\s+" + re.escape(instance) + r"\s*\((?:[^;]*?))\." + re.escape(pin)
+                                 + r"\(([^)]*)\)", re.S)
+            text, count = pattern.subn(lambda match: f"{match.group(1)}.{pin}({net})", text)
+            if count != 1:
+                raise SystemExit(f"spare-monitor: pin {instance}/{pin} found {count} times in {options.netlist}")
         with open(options.faulty_netlist, "w") as file:
             file.write(text)
         netlist = options.faulty_netlist

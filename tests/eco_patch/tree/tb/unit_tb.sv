@@ -1,1 +1,0 @@
-// A testbench stand-in for the design description cases
