@@ -1,7 +1,13 @@
 # Converter partition, functional mode
 
 # Clock
-create_clock -name clk -period 10.0 [get_ports clk]
+# The functional period of clk comes from the configuration: 10.0 ns for the
+# 100 MHz grade and 8.0 ns for the 125 MHz grade, both on the one layout.
+if {![info exists ::env(CLK_PERIOD)]} {
+    error "CLK_PERIOD must give the functional period of clk in ns (10.0 or 8.0)"
+}
+set period $::env(CLK_PERIOD)
+create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.3 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -39,9 +45,10 @@ set core [at_mean_arrival clk]
 # register sits in the spine beside the partition and ours next to the east-edge pins,
 # so the inside of a port path is a pin buffer, a short wire and a setup time, or a
 # clock-to-output time and an output buffer, about 1 ns at the slow corner. We keep
-# 3.0 ns of the 10 ns period inside (0.3 ns of it uncertainty) and leave 7.0 ns outside
-# for the top's register, the wire across the channel and its repeaters.
-set outside 7.0
+# 30% of the period inside (3.0 ns at 10 ns and 2.4 ns at 8 ns, 0.3 ns of it
+# uncertainty) and leave 70% outside (7.0 ns and 5.6 ns) for the top's register,
+# the wire across the channel and its repeaters.
+set outside [expr {0.7 * $period}]
 
 # Inputs from the top
 set_input_delay {*}$core -max $outside [all_inputs -no_clocks]
@@ -53,8 +60,8 @@ set_output_delay {*}$core -min 0.0 [all_outputs]
 
 # Reset assertion
 # rst_n asserts asynchronously and is released through our own two-flop synchronizer,
-# so we bound it instead of timing it to an edge. The bound keeps the 3.0 ns inside
-# that every other port gets.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 10.0
+# so we bound it instead of timing it to an edge. The bound of one period keeps the
+# 30% inside that every other port gets.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $period
 # removal against rst_n is left to the synchronizer
 set_false_path -hold -from [get_ports rst_n]

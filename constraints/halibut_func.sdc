@@ -1,7 +1,16 @@
 # Halibut top level, functional mode
 
 # Clocks
-create_clock -name clk -period 10.0 [get_ports clk]
+# The functional period of clk comes from the configuration: 10.0 ns for the
+# 100 MHz grade and 8.0 ns for the 125 MHz grade, both on the one layout. The
+# port budgets of the beam, pixel, pass-through and ring ports are the same
+# absolute delays at both grades; the other ports and the bounds below follow
+# the period.
+if {![info exists ::env(CLK_PERIOD)]} {
+    error "CLK_PERIOD must give the functional period of clk in ns (10.0 or 8.0)"
+}
+set period $::env(CLK_PERIOD)
+create_clock -name clk -period $period [get_ports clk]
 create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -71,10 +80,11 @@ for {set chain 0} {$chain < 20} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
+set quarter [expr {0.25 * $period}]
 set core_quarter [get_ports [concat rst_n scan_en scan_mode $core_scan_in]]
-set_input_delay {*}$core -max 2.5 $core_quarter
+set_input_delay {*}$core -max $quarter $core_quarter
 set_input_delay {*}$core -min 0.0 $core_quarter
-set_output_delay {*}$core -max 2.5 [get_ports $core_scan_out]
+set_output_delay {*}$core -max $quarter [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0.0 [get_ports $core_scan_out]
 set ring_quarter [get_ports {ring_rst_n scan_in[20]}]
 set_input_delay {*}$ring -max 12.5 $ring_quarter
@@ -85,9 +95,10 @@ set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[20]}]
 # Reset assertion
 # Both resets assert asynchronously and are released through two-flop synchronizers,
 # so we bound them instead of timing them to an edge. A bound counts from the same
-# origin as the port's input delay and leaves 7.5 ns after it for the wire to every
-# synchronizer, including those inside the partitions, which take rst_n directly.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 10.0
+# origin as the port's input delay and leaves three quarters of the period after it
+# for the wire to every synchronizer, including those inside the partitions, which
+# take rst_n directly.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $period
 # removal against rst_n is left to its synchronizers
 set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n after its 12.5 ns budget, bounded alike
@@ -100,9 +111,9 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # synchronizers, and the transfer copy and status snapshot they qualify are held for
 # the whole handshake, which takes at least two cycles of the receiving clock.
 # Bounding every crossing path to one core period keeps the data ahead of its request.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 10.0
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $period
 # ring to core, bounded alike
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 10.0
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $period
 # hold across the crossing has no meaning for asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # the same for ring to core
