@@ -1,8 +1,11 @@
 // Radial filter of one bank
 // The tap select and sample phase are registered here, one copy per bank, because the
 // banks sit at the corners of the partition. The first stage picks the four taps out
-// of the registered bank word and forms the positive and negative halves of the cubic
-// sum. The second stage subtracts them and rounds to 1/16 sample units.
+// of the registered bank word and registers their four products with the phase's
+// coefficients. The second stage adds the outer products' negatives to the inner
+// ones and rounds to 1/16 sample units. The products are registered before the sum so
+// that the first stage fits the 8 ns period of the 125 MHz grade; the latency stays
+// two cycles.
 module converter_radial #(
   parameter int RADIAL_TAPS = halibut_pkg::RADIAL_TAPS
 ) (
@@ -51,31 +54,42 @@ module converter_radial #(
   logic [7:0] coeff_c1;
   logic [6:0] coeff_c2;
   logic [3:0] coeff_m3;
-  logic [15:0] positive;
-  logic [11:0] negative;
-  logic [15:0] positive_q;
-  logic [11:0] negative_q;
+  logic [15:0] product_c1;
+  logic [14:0] product_c2;
+  logic [11:0] product_m0;
+  logic [11:0] product_m3;
+  logic [15:0] product_c1_q;
+  logic [14:0] product_c2_q;
+  logic [11:0] product_m0_q;
+  logic [11:0] product_m3_q;
 
   assign coeff_m0 = radial_m0(RADIAL_TAPS, sample_phase_q);
   assign coeff_c1 = radial_c1(RADIAL_TAPS, sample_phase_q);
   assign coeff_c2 = radial_c2(RADIAL_TAPS, sample_phase_q);
   assign coeff_m3 = radial_m3(RADIAL_TAPS, sample_phase_q);
-  assign positive = (coeff_c1 * taps[15:8]) + (coeff_c2 * taps[23:16]);
-  assign negative = (coeff_m0 * taps[7:0]) + (coeff_m3 * taps[31:24]);
+  assign product_c1 = coeff_c1 * taps[15:8];
+  assign product_c2 = coeff_c2 * taps[23:16];
+  assign product_m0 = coeff_m0 * taps[7:0];
+  assign product_m3 = coeff_m3 * taps[31:24];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      positive_q <= '0;
-      negative_q <= '0;
+      product_c1_q <= '0;
+      product_c2_q <= '0;
+      product_m0_q <= '0;
+      product_m3_q <= '0;
     end else begin
-      positive_q <= positive;
-      negative_q <= negative;
+      product_c1_q <= product_c1;
+      product_c2_q <= product_c2;
+      product_m0_q <= product_m0;
+      product_m3_q <= product_m3;
     end
   end
 
-  // (acc + 4) >>> 3
-  logic signed [16:0] total;
-  assign total = signed'({1'b0, positive_q}) - signed'({5'b00000, negative_q}) + 17'sd4;
+  // (c1 * t1 + c2 * t2 - m0 * t0 - m3 * t3 + 4) >>> 3
+  logic signed [17:0] total;
+  assign total = signed'({2'b00, product_c1_q}) + signed'({3'b000, product_c2_q})
+    - signed'({6'b000000, product_m0_q}) - signed'({6'b000000, product_m3_q}) + 18'sd4;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
