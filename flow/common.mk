@@ -48,9 +48,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
 # of buffers alone, since inverters made it twice as deep and 0.2 ns later,
 # and the clock gates are not copied, so that the netlist keeps the RTL's
 # gates. The options that say so are the tool's own (CTS_TOOL_ARGS, set in
-# tools/layout.mk).
+# tools/layout.mk). Every clock net above the leaf level, a trunk, is routed
+# with the tree's double-spacing rule, so that a wire beside it on the same
+# layer, a later metal change's above all, couples about half as much.
 export CTS_ARGS = -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
-  -sink_clustering_size 8 $(CTS_TOOL_ARGS)
+  -sink_clustering_size 8 -apply_ndr full $(CTS_TOOL_ARGS)
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl

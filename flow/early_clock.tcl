@@ -4,7 +4,9 @@
 # slow corner, and their reads take most of the cycle. So their clock pins are
 # taken off the tree before it is built and fed afterwards from a branch of
 # their own, which reaches them EARLY_CLOCK_LEAD ahead of the mean late
-# arrival at the registers that drive them.
+# arrival at a set of registers: with EARLY_CLOCK_AGAINST = readers those that
+# capture the memory's read data, whose setup the lead serves, and otherwise
+# those that drive the memory's inputs.
 
 proc early_clock_macros {block} {
   set found {}
@@ -42,14 +44,19 @@ proc new_clock_buffer {block master name location input} {
   return $inst
 }
 
-# Registers behind a memory's inputs, across the logic between them
-proc memory_drivers {inst} {
+# Registers on a memory's side of the logic next to it, as clock pin names:
+# with direction "in" those that drive its inputs, through the cells that
+# drive each net, and with "out" those that capture its outputs, through the
+# cells that each net loads
+proc memory_registers {inst direction} {
   set clocks {}
   set seen {}
   set queue {}
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
-        && [[$iterm getMTerm] getName] ne $::env(EARLY_CLOCK_PIN)} {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq $::env(EARLY_CLOCK_PIN)} {
+      continue
+    }
+    if {$direction eq "in" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
       lappend queue [$iterm getNet]
     }
   }
@@ -60,22 +67,38 @@ proc memory_drivers {inst} {
       continue
     }
     dict set seen $net 1
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      continue
+    if {$direction eq "in"} {
+      set driver [driver_of $net]
+      set cells [expr {$driver eq "NULL" ? {} : [list [$driver getInst]]}]
+    } else {
+      set cells {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend cells [$load getInst]
+        }
+      }
     }
-    set cell [$driver getInst]
-    if {[string match sg13g2_*df* [[$cell getMaster] getName]]} {
-      dict set clocks [$cell getName]/CLK 1
-    } elseif {[[$cell getMaster] getType] ne "BLOCK"} {
-      foreach input [$cell getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          lappend queue [$input getNet]
+    foreach cell $cells {
+      if {[string match sg13g2_*df* [[$cell getMaster] getName]]} {
+        dict set clocks [$cell getName]/CLK 1
+      } elseif {[[$cell getMaster] getType] ne "BLOCK"} {
+        foreach next [$cell getITerms] {
+          if {[$next getNet] ne "NULL" && ($direction eq "in" ? [$next isInputSignal] : [$next isOutputSignal])} {
+            lappend queue [$next getNet]
+          }
         }
       }
     }
   }
   return [dict keys $clocks]
+}
+
+# The registers that a memory's lead is measured against
+proc lead_registers {inst} {
+  if {[info exists ::env(EARLY_CLOCK_AGAINST)] && $::env(EARLY_CLOCK_AGAINST) eq "readers"} {
+    return [memory_registers $inst out]
+  }
+  return [memory_registers $inst in]
 }
 
 proc late_arrival {pin_name} {
@@ -141,9 +164,9 @@ proc build_early_branch {block} {
     lassign $entry inst_name net_name
     set inst [$block findInst $inst_name]
     set clock_pin [$inst findITerm $::env(EARLY_CLOCK_PIN)]
-    set drivers [memory_drivers $inst]
+    set drivers [lead_registers $inst]
     if {[llength $drivers] == 0} {
-      utl::warn FLW 971 "$inst_name: no registers drive it"
+      utl::warn FLW 971 "$inst_name: no registers to lead"
       incr index
       continue
     }
@@ -216,17 +239,29 @@ proc build_early_branch {block} {
       incr delays
       set gap $next
     }
-    utl::info FLW 972 [format "%s: clocked %.3f ns ahead of its %d driving registers, %d delay buffers" \
-      $inst_name $gap [llength $drivers] $delays]
+    utl::info FLW 972 [format "%s: clocked %.3f ns ahead of its %d %s, %d delay buffers" \
+      $inst_name $gap [llength $drivers] [expr {[info exists ::env(EARLY_CLOCK_AGAINST)] \
+      && $::env(EARLY_CLOCK_AGAINST) eq "readers" ? "read registers" : "driving registers"}] $delays]
     if {$gap < $lead - $tolerance} {
       utl::warn FLW 973 [format "%s leads by %.3f ns only, aimed at %.3f" $inst_name $gap $lead]
     }
     incr index
   }
 
-  # Repair must neither size nor remove the branch
+  # Repair must neither size nor remove the branch. Its nets above the
+  # memory's own buffer are trunks and take the tree's non-default rule.
+  set rules [$block getNonDefaultRules]
+  set trunks 0
   foreach inst $branch_cells {
     set_dont_touch [get_cells [$inst getName]]
-    set_dont_touch [get_nets [[[$inst findITerm X] getNet] getName]]
+    set net [[$inst findITerm X] getNet]
+    set_dont_touch [get_nets [$net getName]]
+    if {[llength $rules] > 0 && ![regexp {^early_clock_[0-9]+$} [$inst getName]]} {
+      $net setNonDefaultRule [lindex $rules 0]
+      incr trunks
+    }
+  }
+  if {[llength $rules] > 0} {
+    utl::info FLW 978 "$trunks branch nets take the rule [[lindex $rules 0] getName]"
   }
 }

@@ -3,7 +3,11 @@
 source [file join [file dirname [info script]] scan_util.tcl]
 source [file join [file dirname [info script]] place_util.tcl]
 
-# Spare flip-flops join the chains, so the spares come first
+# Registers move to memory output pins and spare flip-flops join the chains
+# before the chains are stitched by location
+if {[info exists ::env(PIN_REGISTER_MACROS)]} {
+  source [file join [file dirname [info script]] pin_registers.tcl]
+}
 if {[info exists ::env(SPARE_GRID)]} {
   source [file join [file dirname [info script]] spare_cells.tcl]
 }

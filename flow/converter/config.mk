@@ -46,13 +46,30 @@ export RESET_TREE_FLOPS = 1000
 # puts every cell of the band within 188 um of a group's centre
 export SPARE_GRID = 7 3
 export SPARE_AREA = rows $(BANK) $(BANK_KEEPOUT)
+# Each bank's read registers sit in front of its read data pins
+export PIN_REGISTER_MACROS = $(BANK)
+export PIN_REGISTER_PINS = A_DOUT*
+
+# Clock tree
+# The banks' early branch leads their read registers by 0.8 ns at the slow
+# corner. A read takes 7.27 to 7.44 ns there, and OCV counts a lead as 0.95
+# times itself less a tenth of the bank's branch after its tap, so at 8 ns a
+# lead of 0.8 ns leaves about +0.4 ns on each bank's read.
+export EARLY_CLOCK_AGAINST = readers
+export EARLY_CLOCK_LEAD = 0.8
 
 # Repair
-# Setup is repaired to 1.2 ns, release 1.1's margin, and not to zero. Left at
-# zero, repair kept a nand3_1 driving 116 fF with a 1.57 ns slew in the radial
-# filter, since its path still met by 0.78 ns, and the flat timing with the
-# top's clock took that path to 0.66 ns.
-export SETUP_SLACK_MARGIN = 1.2
+# Setup is repaired to 0.3 ns, not to zero and not to the 1.2 ns that served
+# at 10 ns. Left at zero, repair kept a nand3_1 driving 116 fF with a 1.57 ns
+# slew in the radial filter, and flat timing with the top's clock took 0.12 ns
+# off that path (release 1.1). In run 15 the partition's worst path moved by
+# +0.05 ns from the tree to the routed database, by -0.07 ns from there to the
+# sign-off's extraction and by -0.12 ns more in flat timing, 0.14 ns in all;
+# 0.3 ns covers that with room. At 8 ns a margin of 1.2 ns would have repair
+# upsize every path of the radial filter, the walker and the lateral filter,
+# which the bank reads (about +0.4 ns) cannot reach anyway, at a cost in the
+# 100 MHz grade's power.
+export SETUP_SLACK_MARGIN = 0.3
 # Hold is repaired to 0.14 ns rather than the shared 0.1 ns. The layout times
 # the ports from a reference register, the sign-off from the mean arrival at
 # the registers, and at 0.1 ns a gated register behind a configuration port

@@ -60,11 +60,17 @@ export SPARE_AREA = columns converter 0
 export KEEP_PORT_BUFFERS = 1
 
 # Repair
-# Setup is repaired to 2.3 ns, release 1.0's margin at this level, and not to
-# zero. Left at zero, repair kept the beam port's quad register (a drive-1
+# Setup is repaired to 0.4 ns, not to zero and not to the 2.3 ns that served
+# at 10 ns. Left at zero, repair kept the beam port's quad register (a drive-1
 # flop) and two small inverters driving 145 to 226 fF across the spine on the
-# way to the persistence tracker, and the top's worst path met by 2.07 ns.
-export SETUP_SLACK_MARGIN = 2.3
+# way to the persistence tracker (release 1.0); the slew and load repair keeps
+# such drivers within the limits whatever the margin. In run 15 the top's
+# worst path moved by +0.34 ns from the tree to the routed database and by
+# -0.14 ns from there to the sign-off's extraction. At 8 ns the row stores'
+# reads into the pixel stream keep about +0.47 ns, so a margin above that
+# would have repair upsize paths that cannot reach it, at a cost in the
+# 100 MHz grade's power.
+export SETUP_SLACK_MARGIN = 0.4
 # Hold is repaired to 0.13 ns rather than the shared 0.1 ns. At 0.1 ns the
 # routed top kept +0.090 ns on a scan connection into a gated register of the
 # segment gather, under release 1.1's +0.098 ns, and at 0.11 ns release 2.1's
