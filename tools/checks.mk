@@ -10,6 +10,9 @@ CHECK_TOP ?= halibut
 CHECKS ?= build/checks
 XPROP_DESIGN ?= designs/halibut.json
 CHECK_TOP_SDC ?= constraints/halibut_func.sdc
+# clk's functional period for the checks that read the functional constraints:
+# the 100 MHz grade's unless a grade's own checks give theirs
+CHECK_PERIOD ?= $(PERIOD_100)
 CHECK_THREADS := 2
 
 # Tool command lines
@@ -80,19 +83,27 @@ check-scan:
 check-xprop:
 	@tclsh scripts/checks/xprop.tcl -simulate "$(XPROP_SIMULATE)" -work $(CHECKS)/xprop -design $(XPROP_DESIGN)
 
-# Spare flip-flops at gate level, on a top that a metal change has used
-# The bench's monitor binds to every sg13g2_sdfrbpq_1 and fails when an unused
-# spare's Q leaves 0 after its reset. The sign-off's gate runs flatten the
-# netlist into logic and take no bind, so the monitor runs here, with the kit's
-# cell and memory models and the partitions as RTL, on the stress run. A copy
-# of the netlist with the flag's neighbour on a tie-high D must fail.
+# Spare flip-flops at gate level
+# The bench's monitor binds to every sg13g2_sdfrbpq_1 and fails when a spare's
+# Q leaves 0 after its reset; a metal change names the spares that it uses in
+# SPARE_MONITOR_USED (instance names, separated by commas), which are not
+# watched. The sign-off's gate runs flatten the netlist into logic and take no
+# bind, so the monitor runs here, with the kit's cell and memory models and the
+# partitions as RTL, on the stress run. A spare flip-flop's clock gate has its
+# enable on scan_en, so in functional operation no spare is clocked; a copy of
+# the netlist with one group's gate enabled from its tie-high and one of its
+# flip-flops' D on the same tie-high must fail.
+MONITOR_DESIGN ?= designs/halibut.json
+MONITOR_NETLIST ?= build/$(CHECK_TOP)/final.v
+MONITOR_SOURCE ?= tb/spare_monitor.sv
+SPARE_MONITOR_USED ?=
 SPARE_MONITOR_SIMULATE := $(SIM) sim --top halibut_tb --seed 1 -nospecify --threads $(CHECK_THREADS) \
-    --build-threads $(CHECK_THREADS) +test=stress +seed=1 +period_ns=10 -f
+    --build-threads $(CHECK_THREADS) +test=stress +seed=1 +period_ns=10 $(if $(SPARE_MONITOR_USED),+spare_used=$(SPARE_MONITOR_USED)) -f
 SPARE_MONITOR_MODELS := $(CHECK_STDCELL)/verilog/sg13g2_stdcell.v $(CHECK_STDCELL)/verilog/sg13g2_udp.v \
     $(CHECK_SRAM)/verilog/$(CHECK_BANK).v $(CHECK_SRAM)/verilog/$(CHECK_STORE).v \
     $(CHECK_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-SPARE_MONITOR_FAULT ?= spare_0_2_sdfrbpq_1_1:spare_0_2_tiehi_1_net
-SPARE_MONITOR_FLOP = $(firstword $(subst :, ,$(SPARE_MONITOR_FAULT)))
+SPARE_MONITOR_FAULT ?= spare_0_2_slgcp_1_0/GATE:spare_0_2_tiehi_1_net spare_0_2_sdfrbpq_1_1/D:spare_0_2_tiehi_1_net
+SPARE_MONITOR_FLOP = $(firstword $(subst /, ,$(lastword $(SPARE_MONITOR_FAULT))))
 SPARE_MONITOR_WORDS = $(MONITOR_DESIGN) $(MONITOR_NETLIST) $(MONITOR_SOURCE) $(addprefix --model ,$(SPARE_MONITOR_MODELS))
 # $(call spare_monitor_run,NAME,MORE WORDS)
 spare_monitor_run = python3 scripts/checks/spare_monitor_files.py $(SPARE_MONITOR_WORDS) $2 > $(CHECKS)/spare_monitor/$1.f \
@@ -104,7 +115,7 @@ check-spare-monitor:
 	@mkdir -p $(CHECKS)/spare_monitor
 	@echo "spare flip-flops of $(MONITOR_NETLIST), stress run"
 	@$(call spare_monitor_run,good,) & good=$$!; \
-	$(call spare_monitor_run,fault,--fault $(SPARE_MONITOR_FAULT) \
+	$(call spare_monitor_run,fault,$(addprefix --fault ,$(SPARE_MONITOR_FAULT)) \
 	    --faulty-netlist $(CHECKS)/spare_monitor/fault.v) & fault=$$!; \
 	wait $$good; wait $$fault; status=0; \
 	if grep -q '^ERROR' $(CHECKS)/spare_monitor/good.log || [ "$$(tail -n 1 $(CHECKS)/spare_monitor/good.log)" != "BENCH PASS" ]; then \
@@ -116,7 +127,7 @@ check-spare-monitor:
 	    echo "check-spare-monitor: FAIL, the monitor missed $(SPARE_MONITOR_FAULT)"; status=1; \
 	fi; \
 	[ $$status -ne 0 ] || echo "check-spare-monitor: PASS, the stress run passed on the netlist, and the monitor \
-	found $(SPARE_MONITOR_FLOP) on a tie-high D"; \
+	found $(SPARE_MONITOR_FLOP) with its gate enabled and a tie-high D"; \
 	exit $$status
 
 # Hold repair runs with the tree, so a placed database has nothing to judge
@@ -151,7 +162,8 @@ check-flat-timing:
 	$(call write_netlist,$(FLAT_CONVERTER_DB),$(CHECKS)/flat/converter.v)
 	$(call write_netlist,$(FLAT_HALIBUT_DB),$(CHECKS)/flat/halibut.v)
 	@echo "flat timing of $(FLAT_HALIBUT_DB) with $(FLAT_CONVERTER_DB)"
-	@status=0; FLAT_TOP=halibut FLAT_NETLISTS="$(CHECKS)/flat/halibut.v $(CHECKS)/flat/converter.v" \
+	@echo "clk at $(CHECK_PERIOD) ns"
+	@status=0; CLK_PERIOD=$(CHECK_PERIOD) FLAT_TOP=halibut FLAT_NETLISTS="$(CHECKS)/flat/halibut.v $(CHECKS)/flat/converter.v" \
 	    FLAT_LIBS_slow="$(CHECK_SLOW_LIBS)" FLAT_LIBS_fast="$(CHECK_FAST_LIBS)" \
 	    FLAT_SPEF="halibut $(FLAT_HALIBUT_SPEF) converter $(FLAT_CONVERTER_SPEF)" \
 	    FLAT_MODES="func $(CHECK_TOP_SDC) shift constraints/halibut_shift.sdc" $(if $(SPARE_USED),SPARE_USED=$(SPARE_USED)) \
@@ -170,7 +182,7 @@ clock_libs = $(CLOCK_STDCELL_$1) $(foreach macro,$(CHECK_BANK) $(CHECK_STORE),$(
 
 # $(call clock_report,NAME,TOP,NETLISTS,SPEF PAIRS,SDC,CORNER)
 define clock_report
-CLOCK_TOP=$2 CLOCK_NETLISTS="$3" CLOCK_SPEF="$4" CLOCK_SDC=$5 CLOCK_CORNER=$6 \
+CLK_PERIOD=$(CHECK_PERIOD) CLOCK_TOP=$2 CLOCK_NETLISTS="$3" CLOCK_SPEF="$4" CLOCK_SDC=$5 CLOCK_CORNER=$6 \
     CLOCK_LIBS="$(call clock_libs,$6)" CLOCK_TABLE=$(CHECKS)/clocks/$1_$6.txt \
     $(CHECK_PNR) scripts/checks/clock_report.tcl > $(CHECKS)/clocks/$1_$6.log 2>&1 || status=1; \
 cat $(CHECKS)/clocks/$1_$6.txt 2> /dev/null || true; \
@@ -204,7 +216,7 @@ SPARES_DEF_halibut ?= build/$(CHECK_TOP)/final.def
 SPARES_WORDS_converter := --grid 7x3 --reach 200 --area 5.28 354.02 1631.04 1236.98 \
     $(addprefix --lef ,$(CHECK_TECH_LEFS) $(CHECK_SRAM)/lef/$(CHECK_BANK).lef)
 SPARES_WORDS_halibut := --grid 3x6 --reach 350 --area 1656.48 11.34 2785.92 3250.80 \
-    --revision 0x22 --revision-cell 'u_registers.g_revision[{bit}].u_bit/g_tie.u_cell' $(addprefix --lef ,$(TM2_LEFS))
+    --revision 0x30 --revision-cell 'u_registers.g_revision[{bit}].u_bit/g_tie.u_cell' $(addprefix --lef ,$(TM2_LEFS))
 
 check-spares:
 	@mkdir -p $(CHECKS); failed=0; \
@@ -214,15 +226,17 @@ check-spares:
 	[ $$failed -eq 0 ]
 
 # The spares' own power and their share of the clock tree, from each level's
-# whole sign-off run, under 1% of the level's power
+# whole sign-off run of the grade (SPARE_POWER_GRADE: empty for 100 MHz, _125
+# for 125 MHz), under 1% of the level's power
 SPARE_POWER_RUN ?= build/signoff
+SPARE_POWER_GRADE ?=
 SPARE_POWER_LIMIT := 1.0
 
 check-spare-power:
 	@failed=0; \
-	$(foreach level,converter halibut,echo "spare power of $(SPARES_DEF_$(level)) from $(SPARE_POWER_RUN)/$(level)"; \
-	    python3 scripts/spare_power.py $(SPARE_POWER_RUN)/$(level)/power/instances.tsv $(SPARES_DEF_$(level)) \
-	        --limit $(SPARE_POWER_LIMIT) --name $(level) || failed=1;) \
+	$(foreach level,converter halibut,echo "spare power of $(SPARES_DEF_$(level)) from $(SPARE_POWER_RUN)/$(level)$(SPARE_POWER_GRADE)"; \
+	    python3 scripts/spare_power.py $(SPARE_POWER_RUN)/$(level)$(SPARE_POWER_GRADE)/power/instances.tsv $(SPARES_DEF_$(level)) \
+	        --limit $(SPARE_POWER_LIMIT) --name $(level)$(SPARE_POWER_GRADE) || failed=1;) \
 	[ $$failed -eq 0 ]
 
 # Each script on inputs kept for the purpose: the deliberate bad ones must fail

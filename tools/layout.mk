@@ -1,4 +1,8 @@
 # Layout of the converter partition and the top: the stock flow on laypnr
+#
+# The layout is built at clk's period for the faster grade, LAYOUT_PERIOD (set
+# in the Makefile), which every step that reads the functional constraints
+# gets as CLK_PERIOD.
 
 LAYPNR ?= /usr/local/bin/laypnr
 LAYOUT_THREADS ?= 8
@@ -33,7 +37,7 @@ $(MEMORY_VIEWS)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 # Stage inputs, by level
 FLOORPLAN_SCRIPTS := flow/common.mk flow/tracks.tcl flow/fastroute.tcl flow/rows.tcl flow/scan_replace.tcl flow/pin_places.tcl \
   $(MEMORY_LIBS)
-PLACE_SCRIPTS := flow/scan_stitch.tcl flow/spare_cells.tcl flow/scan_util.tcl flow/place_report.tcl flow/stage_report.tcl
+PLACE_SCRIPTS := flow/scan_stitch.tcl flow/pin_registers.tcl flow/spare_cells.tcl flow/scan_util.tcl flow/place_report.tcl flow/stage_report.tcl
 converter_FLOORPLAN_INPUTS = $(CONVERTER_NETLIST) $(CONVERTER_SDC) flow/converter/config.mk \
   $(FLOORPLAN_SCRIPTS) $(addprefix flow/converter/,size.tcl pins.tcl pins.txt macros.tcl pdn.tcl)
 converter_PLACE_INPUTS = build/converter/floorplan.sum $(PLACE_SCRIPTS) flow/converter/regions.tcl
@@ -80,7 +84,7 @@ $(1)_OBJECTS := $$($(1)_WORK)/objects/ihp-sg13g2/$(1)/base
 
 # The synthesized netlist is copied in, and -o keeps the flow from running
 # its own synthesis over it.
-$(1)_FLOW = $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+$(1)_FLOW = CLK_PERIOD=$(LAYOUT_PERIOD) $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$$($(1)_WORK) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_THREADS) CTS_TOOL_ARGS="$(LAYPNR_CTS_ARGS)" \
   SYNTH_NETLIST_FILES=$$(abspath $$($(1)_NETLIST)) SDC_FILE=$$(abspath $$($(1)_SDC)) \
@@ -88,7 +92,7 @@ $(1)_FLOW = $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
 build/$(1)/floorplan.sum: layout-force $$($(1)_NETLIST) $(MEMORY_LIBS)
-	$$(call stamp,$$($(1)_FLOORPLAN_INPUTS))
+	$$(call stamp,$$($(1)_FLOORPLAN_INPUTS),CLK_PERIOD=$(LAYOUT_PERIOD))
 
 build/$(1)/place.sum: layout-force
 	$$(call stamp,$$($(1)_PLACE_INPUTS))
@@ -134,7 +138,7 @@ build/$(1)/grt.odb: build/$(1)/grt.sum build/$(1)/cts.odb | build/$(1)/vars.sh
 	cp build/$(1)/cts.odb $$($(1)_RESULTS)/4_cts.odb
 	$$(call timed_stage,$(1),grt,$$($(1)_FLOW) -o $$($(1)_RESULTS)/4_cts.odb -o $$($(1)_RESULTS)/4_cts.sdc grt)
 	$$(if $$($(1)_SHIFT_SDC),cp $$($(1)_RESULTS)/5_1_grt.odb $$($(1)_RESULTS)/5_1_grt_func.odb)
-	$$(if $$($(1)_SHIFT_SDC),bash -c ". build/$(1)/vars.sh && SHIFT_ODB=$$($(1)_RESULTS)/5_1_grt.odb \
+	$$(if $$($(1)_SHIFT_SDC),bash -c "export CLK_PERIOD=$(LAYOUT_PERIOD) && . build/$(1)/vars.sh && SHIFT_ODB=$$($(1)_RESULTS)/5_1_grt.odb \
 	  SHIFT_SDC=$$(abspath $$($(1)_SHIFT_SDC)) SHIFT_REPORT=$$(abspath build/$(1)/shift_timing.rpt) \
 	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/shift_repair.tcl" > build/$(1)/shift_repair.log 2>&1 \
 	  || { tail -20 build/$(1)/shift_repair.log; exit 1; })
@@ -168,7 +172,7 @@ build/$(1)/vars.sh: build/$(1)/floorplan.sum
 # Both stages must run to their last line and pass
 build/$(1)/check.log: build/$(1)/placed.odb build/$(1)/vars.sh flow/floorplan_check.tcl flow/scan_util.tcl
 	for stage in floorplan placed; do \
-	  bash -c ". build/$(1)/vars.sh 2>/dev/null && CHECK_STAGE=$$$$stage CHECK_ODB=$$(abspath build/$(1))/$$$$stage.odb \
+	  bash -c "export CLK_PERIOD=$(LAYOUT_PERIOD) && . build/$(1)/vars.sh 2>/dev/null && CHECK_STAGE=$$$$stage CHECK_ODB=$$(abspath build/$(1))/$$$$stage.odb \
 	    $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/floorplan_check.tcl"; \
 	done > $$@.new 2>&1 || true
 	grep -E '^(PASS|FAIL)' $$@.new
@@ -177,12 +181,12 @@ build/$(1)/check.log: build/$(1)/placed.odb build/$(1)/vars.sh flow/floorplan_ch
 	mv $$@.new $$@
 
 build/$(1)/placed.png: build/$(1)/placed.odb build/$(1)/vars.sh flow/picture.tcl
-	bash -c ". build/$(1)/vars.sh && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$$(abspath build/$(1)/placed.def) \
+	bash -c "export CLK_PERIOD=$(LAYOUT_PERIOD) && . build/$(1)/vars.sh && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$$(abspath build/$(1)/placed.def) \
 	  LAYOUT_PNG=$$(abspath $$@) \
 	  openroad -exit -no_init -gui flow/picture.tcl" > build/$(1)/picture.log 2>&1
 
 build/$(1)/final.png: build/$(1)/final.odb build/$(1)/vars.sh flow/picture.tcl
-	bash -c ". build/$(1)/vars.sh && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$$(abspath build/$(1)/final.def) \
+	bash -c "export CLK_PERIOD=$(LAYOUT_PERIOD) && . build/$(1)/vars.sh && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$$(abspath build/$(1)/final.def) \
 	  LAYOUT_PNG=$$(abspath $$@) \
 	  openroad -exit -no_init -gui flow/picture.tcl" > build/$(1)/final_picture.log 2>&1
 
@@ -225,13 +229,13 @@ $(eval $(call level_rules,halibut))
 # The partition's serve the top's layout, the top's go to the chip.
 define view_rules
 build/$(1)/abstract.sum: layout-force
-	$$(call stamp,build/$(1)/final.sum flow/abstract.tcl $(2))
+	$$(call stamp,build/$(1)/final.sum flow/abstract.tcl $(2),CLK_PERIOD=$(LAYOUT_PERIOD))
 
 build/$(1)/abstract/$(1).lef: build/$(1)/abstract.sum build/$(1)/final.odb build/$(1)/vars.sh
 	mkdir -p $$(@D)
 	grep -v set_driving_cell $(2) > $$(@D)/views.sdc
 	for corner in slow fast typ; do \
-	  bash -c ". build/$(1)/vars.sh && VIEW_CORNER=$$$$corner LAYOUT_ODB=$$(abspath build/$(1)/final.odb) \
+	  bash -c "export CLK_PERIOD=$(LAYOUT_PERIOD) && . build/$(1)/vars.sh && VIEW_CORNER=$$$$corner LAYOUT_ODB=$$(abspath build/$(1)/final.odb) \
 	    LAYOUT_SPEF=$$(abspath build/$(1)/final.spef) \
 	    VIEW_SDC=$$(abspath $$(@D)/views.sdc) VIEW_DIR=$$(abspath $$(@D)) \
 	    $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/abstract.tcl" \
@@ -269,10 +273,10 @@ build/halibut/final.sum: build/halibut/route.sum build/converter/final.odb
 # exactly those
 build/converter/check_test.log: build/converter/floorplan.odb build/converter/vars.sh \
     flow/floorplan_check.tcl flow/break_floorplan.tcl
-	bash -c ". build/converter/vars.sh 2>/dev/null && CHECK_SOURCE=$(abspath build/converter/floorplan.odb) \
+	bash -c "export CLK_PERIOD=$(LAYOUT_PERIOD) && . build/converter/vars.sh 2>/dev/null && CHECK_SOURCE=$(abspath build/converter/floorplan.odb) \
 	  CHECK_ODB=$(abspath build/converter/broken.odb) \
 	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/break_floorplan.tcl" > $@.new 2>&1
-	bash -c ". build/converter/vars.sh 2>/dev/null && CHECK_STAGE=floorplan CHECK_ODB=$(abspath build/converter/broken.odb) \
+	bash -c "export CLK_PERIOD=$(LAYOUT_PERIOD) && . build/converter/vars.sh 2>/dev/null && CHECK_STAGE=floorplan CHECK_ODB=$(abspath build/converter/broken.odb) \
 	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/floorplan_check.tcl" >> $@.new 2>&1 \
 	  && { echo "the check passed a broken floorplan"; exit 1; } || true
 	grep -E '^FAIL' $@.new

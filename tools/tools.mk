@@ -24,7 +24,8 @@ tools:
 	done
 
 # Synthesis
-# Each level is synthesized on its own, with the partitions as black boxes at the top.
+# Each level is synthesized on its own, with the partitions as black boxes at
+# the top, at the layout's period of clk (LAYOUT_PERIOD, set in the Makefile).
 
 CONVERTER_SYNTH := build/converter/synth
 HALIBUT_SYNTH := build/halibut/synth
@@ -35,10 +36,10 @@ halibut_synth_words = -top halibut -sdc constraints/halibut_func.sdc -reset rst_
     -blackbox converter -macro $(ROW_STORE_MACRO) -keep_ports revision_bit -threads $(SYNTH_THREADS)
 
 $(CONVERTER_SYNTH)/inputs.sha256: FORCE $(CELLS)/dont_use.txt
-	$(call content_stamp,$@,tools/synth.tcl constraints/converter_func.sdc $(CELLS)/dont_use.txt $(CONVERTER_RTL),$(SYNTH) $(converter_synth_words))
+	$(call content_stamp,$@,tools/synth.tcl constraints/converter_func.sdc $(CELLS)/dont_use.txt $(CONVERTER_RTL),$(SYNTH) $(converter_synth_words) CLK_PERIOD=$(LAYOUT_PERIOD))
 
 $(HALIBUT_SYNTH)/inputs.sha256: FORCE $(CELLS)/dont_use.txt
-	$(call content_stamp,$@,tools/synth.tcl constraints/halibut_func.sdc $(CELLS)/dont_use.txt $(HALIBUT_RTL),$(SYNTH) $(halibut_synth_words))
+	$(call content_stamp,$@,tools/synth.tcl constraints/halibut_func.sdc $(CELLS)/dont_use.txt $(HALIBUT_RTL),$(SYNTH) $(halibut_synth_words) CLK_PERIOD=$(LAYOUT_PERIOD))
 
 $(CONVERTER_SYNTH)/converter.v: $(CONVERTER_SYNTH)/inputs.sha256
 	$(call synthesize,$(converter_synth_words),$(CONVERTER_RTL))
@@ -50,7 +51,7 @@ $(HALIBUT_SYNTH)/halibut.v: $(HALIBUT_SYNTH)/inputs.sha256
 define synthesize
 @echo "synthesis of $(notdir $(basename $@))"
 @rm -f $@.next
-@$(SYNTH) tools/synth.tcl $1 -out $(@D) -- $2 > $(@D)/synth.log 2>&1 \
+@CLK_PERIOD=$(LAYOUT_PERIOD) $(SYNTH) tools/synth.tcl $1 -out $(@D) -- $2 > $(@D)/synth.log 2>&1 \
     || { tail -30 $(@D)/synth.log; exit 1; }
 @mv $@.next $@
 @grep -h -E '^Note: \[FLOW-04[0-4]\]' $(@D)/synth.log | sed 's/^Note: //' > $(@D)/estimate.txt
