@@ -3,7 +3,10 @@
 # Every other signal net becomes a special net with its own wires as fixed
 # shapes, so the router can neither move it nor see it as work. The router
 # otherwise also reroutes neighbours and the clock tree's wires, and the
-# flat hold margin could not take a moved clock arrival. The session starts
+# flat hold margin could not take a moved clock arrival. Nets with a
+# non-default rule (the clock trunks) stay routed nets under dont_touch
+# instead, because the router keeps a rule's spacing from routed nets that
+# carry it but only the default spacing from special wiring. The session starts
 # from the DEF, since the database of the full flow carries settings that
 # the router would act on. Its routed nets are spliced back into the DEF of
 # the change by scripts/eco_splice.py.
@@ -27,9 +30,15 @@ close $file
 # Held nets
 set held 0
 set held_nets {}
+set ruled 0
 set shape [odb::dbShape]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [lsearch -exact $changed [$net getName]] >= 0} {
+    continue
+  }
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setDoNotTouch 1
+    incr ruled
     continue
   }
   set wire [$net getWire]
@@ -55,7 +64,7 @@ foreach net [$block getNets] {
   lappend held_nets $net
   incr held
 }
-utl::info FLW 811 "$held nets held with their wires, [llength $changed] to route"
+utl::info FLW 811 "$held nets held with their wires, $ruled ruled nets kept as routed, [llength $changed] to route"
 
 # Routing in Metal2 to Metal4, with Metal1 for pin access
 # Via4 and above keep release 2.2's masks.
@@ -65,8 +74,12 @@ set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.3
 global_route -guide_file $out/route.guide -congestion_report_file $out/congestion.rpt -verbose
 
+# The router routes anew every net with wire above its top layer, dont_touch
+# or not, so Metal5 stays in reach of the trunks and the changed nets alone
+# are kept to Metal4.
+set_net_routing -layers Metal2-Metal4 [lmap name $changed {$block findNet $name}]
 set_thread_count $::env(ECO_THREADS)
-detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal4 -verbose 1
+detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
 
 check_antennas -report_file $out/antenna.rpt
 
