@@ -305,9 +305,9 @@ release release-125:
 	exit $$status
 
 # The views that chip integration takes from each level, with their checksums.
-# LEVEL.sdc is the functional constraints as the layout wrote them out, at the
-# layout's period of 8.0 ns, with every command resolved. The mode files are the
-# sources of both modes, which take clk's period from CLK_PERIOD. The cell check
+# LEVEL_100MHz.sdc and LEVEL_125MHz.sdc are each grade's functional
+# constraints, with every command resolved on the final database. The mode
+# files are the sources of both modes, which take clk's period from CLK_PERIOD. The cell check
 # covers every netlist and layout database of the level, the routed one with its
 # fill, antenna diodes and hold buffers. spares.tsv lists every spare cell with
 # its kind and place, and the revision's tie cells.
@@ -317,7 +317,8 @@ HANDOFF_STAGES := floorplan placed cts grt routed final
 # $(call handoff_level,LEVEL,FOLDER,CONSTRAINTS,SPARE WORDS)
 define handoff_level
 mkdir -p $(HANDOFF)/$1
-for kind in gds odb v spef sdc; do cp $2/final.$$kind $(HANDOFF)/$1/$1.$$kind; done
+for kind in gds odb v spef; do cp $2/final.$$kind $(HANDOFF)/$1/$1.$$kind; done
+cp $2/grades/$1_100MHz.sdc $2/grades/$1_125MHz.sdc $(HANDOFF)/$1/
 cp $2/abstract/$1.lef $2/abstract/$1_*.lib $(HANDOFF)/$1/
 cp $3/$1_func.sdc $3/$1_shift.sdc $(HANDOFF)/$1/
 layouts=""; \
@@ -334,7 +335,9 @@ endef
 
 RELEASE_3_0_SUMS := runs/release-3.0-handoff.sha256
 
-handoff: build/converter/abstract/converter.lef build/halibut/abstract/halibut.lef $(CELLS)/approved.txt
+GRADE_SDCS := $(foreach level,converter halibut,build/$(level)/grades/$(level)_100MHz.sdc build/$(level)/grades/$(level)_125MHz.sdc)
+
+handoff: build/converter/abstract/converter.lef build/halibut/abstract/halibut.lef $(GRADE_SDCS) $(CELLS)/approved.txt
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/cells
 	cp scripts/approved_cells.tcl scripts/check_cells.tcl $(CELLS)/approved.txt $(CELLS)/dont_use.txt \

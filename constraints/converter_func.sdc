@@ -10,6 +10,9 @@ set period $::env(CLK_PERIOD)
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.3 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
+# Clock slew at every pin of the tree, which make check-clocks measures at each
+# corner and mode on the final layout; the tree is built to it at the slow corner
+set_max_transition -clock_path 0.5 [all_clocks]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

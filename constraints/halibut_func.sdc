@@ -14,6 +14,9 @@ create_clock -name clk -period $period [get_ports clk]
 create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+# Clock slew at every pin of the tree, which make check-clocks measures at each
+# corner and mode on the final layout; the tree is built to it at the slow corner
+set_max_transition -clock_path 0.5 [all_clocks]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -2,10 +2,6 @@
 # Included by signoff/converter.toml (100 MHz) and signoff/converter_125.toml (125 MHz),
 # which differ only in their limits, design description and clk's period.
 
-[[mode]]
-name = "shift"
-sdc = ["constraints/converter_shift.sdc"]
-
 # Power from the frames of the workload run, leaving out the bank fill before them
 [power]
 from_ns = "power_from_ns"

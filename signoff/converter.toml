@@ -7,3 +7,7 @@ design = "designs/converter.json"
 name = "func"
 sdc = ["constraints/converter_func.sdc"]
 vars = { CLK_PERIOD = "10.0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/converter_shift.sdc"]

@@ -10,3 +10,7 @@ design = "build/designs/converter_125.json"
 name = "func"
 sdc = ["constraints/converter_func.sdc"]
 vars = { CLK_PERIOD = "8.0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/converter_shift.sdc"]

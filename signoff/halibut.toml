@@ -8,6 +8,10 @@ name = "func"
 sdc = ["constraints/halibut_func.sdc"]
 vars = { CLK_PERIOD = "10.0" }
 
+[[mode]]
+name = "shift"
+sdc = ["constraints/halibut_shift.sdc"]
+
 # The partition's verdict comes from its own run of this grade on the same GDS:
 # the whole run for make signoff, the release run for make release
 [vars]

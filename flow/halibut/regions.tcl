@@ -361,7 +361,12 @@ foreach strip $strips {
 
 # Pass-through stages a third and two thirds of the way up, half the bits
 # in each corridor beside the row stores, so that the bus passes the stores
-# on both sides instead of over them
+# on both sides instead of over them. The heights follow the two port
+# segments at 8 ns: the input segment has 2.7 ns inside (8.0 - 5.0 - 0.3) and
+# the output segment 3.2 ns, and at a third and two thirds they kept +1.20 and
+# +1.22 ns after routing (run 16), with the middle segment's 7.7 ns far from
+# binding. A first stage nearer the input pins would take wire delay off the
+# input's hold, the flat margin of the design.
 set store_left [$die xMax]
 set store_right [$die xMin]
 foreach store $stores {
