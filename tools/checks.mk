@@ -172,21 +172,33 @@ check-flat-timing:
 	    grep -E '^(drivers|scene|func|shift|spare|check-flat-timing)|VIOLATED' $(CHECKS)/flat/timing.log || true; \
 	    grep -q '^check-flat-timing: PASS' $(CHECKS)/flat/timing.log && [ $$status -eq 0 ]
 
-# Insertion delay and skew at the registers, each level alone and the top with its
-# partitions, one corner a session
+# Insertion delay and skew at the registers, and the slew at every pin of the
+# clock network against the clock-path limit, each level alone and the top with
+# its partitions, one corner and mode a session
 CLOCK_STDCELL_slow := $(CHECK_STDCELL)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CLOCK_STDCELL_fast := $(CHECK_STDCELL)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 CLOCK_SRAM_slow := slow_1p08V_125C
 CLOCK_SRAM_fast := fast_1p32V_m55C
 clock_libs = $(CLOCK_STDCELL_$1) $(foreach macro,$(CHECK_BANK) $(CHECK_STORE),$(CHECK_SRAM)/lib/$(macro)_$(CLOCK_SRAM_$1).lib)
 
-# $(call clock_report,NAME,TOP,NETLISTS,SPEF PAIRS,SDC,CORNER)
+CLOCK_SDC_converter_func := constraints/converter_func.sdc
+CLOCK_SDC_converter_shift := constraints/converter_shift.sdc
+CLOCK_SDC_halibut_func = $(CHECK_TOP_SDC)
+CLOCK_SDC_halibut_shift := constraints/halibut_shift.sdc
+# The limit on a clock whose constraints set none, for the test cases alone:
+# every mode's SDC sets its own set_max_transition -clock_path, and a clock
+# with no limit fails.
+CLOCK_SLEW_LIMIT ?=
+
+# Only the functional mode's insertion table is shown
+# $(call clock_report,LEVEL,CORNER,MODE,NETLISTS,SPEF PAIRS)
 define clock_report
-CLK_PERIOD=$(CHECK_PERIOD) CLOCK_TOP=$2 CLOCK_NETLISTS="$3" CLOCK_SPEF="$4" CLOCK_SDC=$5 CLOCK_CORNER=$6 \
-    CLOCK_LIBS="$(call clock_libs,$6)" CLOCK_TABLE=$(CHECKS)/clocks/$1_$6.txt \
-    $(CHECK_PNR) scripts/checks/clock_report.tcl > $(CHECKS)/clocks/$1_$6.log 2>&1 || status=1; \
-cat $(CHECKS)/clocks/$1_$6.txt 2> /dev/null || true; \
-grep -E '^check-clocks' $(CHECKS)/clocks/$1_$6.log || { tail -5 $(CHECKS)/clocks/$1_$6.log; status=1; };
+CLK_PERIOD=$(CHECK_PERIOD) CLOCK_TOP=$1 CLOCK_NETLISTS="$4" CLOCK_SPEF="$5" CLOCK_SDC=$(CLOCK_SDC_$1_$3) \
+    CLOCK_CORNER=$2 CLOCK_MODE=$3 CLOCK_LIBS="$(call clock_libs,$2)" CLOCK_TABLE=$(CHECKS)/clocks/$1_$2_$3.txt \
+    CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+    $(CHECK_PNR) scripts/checks/clock_report.tcl > $(CHECKS)/clocks/$1_$2_$3.log 2>&1 || status=1; \
+$(if $(filter func,$3),cat $(CHECKS)/clocks/$1_$2_$3.txt 2> /dev/null || true;) \
+grep -E '^(slew|check-clocks)' $(CHECKS)/clocks/$1_$2_$3.log || { tail -5 $(CHECKS)/clocks/$1_$2_$3.log; status=1; };
 endef
 
 check-clocks:
@@ -195,11 +207,12 @@ check-clocks:
 	$(call write_netlist,$(FLAT_CONVERTER_DB),$(CHECKS)/flat/converter.v)
 	$(call write_netlist,$(FLAT_HALIBUT_DB),$(CHECKS)/flat/halibut.v)
 	@mkdir -p $(CHECKS)/clocks
+	@echo "clock tree of $(FLAT_HALIBUT_DB) with $(FLAT_CONVERTER_DB), clk at $(CHECK_PERIOD) ns"
 	@status=0; \
-	$(foreach corner,slow fast,$(call clock_report,converter,converter,$(CHECKS)/flat/converter.v,\
-	    converter $(FLAT_CONVERTER_SPEF),constraints/converter_func.sdc,$(corner))) \
-	$(foreach corner,slow fast,$(call clock_report,halibut,halibut,$(CHECKS)/flat/halibut.v $(CHECKS)/flat/converter.v,\
-	    halibut $(FLAT_HALIBUT_SPEF) converter $(FLAT_CONVERTER_SPEF),$(CHECK_TOP_SDC),$(corner))) \
+	$(foreach corner,slow fast,$(foreach mode,func shift,$(call clock_report,converter,$(corner),$(mode),\
+	    $(CHECKS)/flat/converter.v,converter $(FLAT_CONVERTER_SPEF)))) \
+	$(foreach corner,slow fast,$(foreach mode,func shift,$(call clock_report,halibut,$(corner),$(mode),\
+	    $(CHECKS)/flat/halibut.v $(CHECKS)/flat/converter.v,halibut $(FLAT_HALIBUT_SPEF) converter $(FLAT_CONVERTER_SPEF)))) \
 	exit $$status
 
 # Antennas across the partitions' edges, which the sign-off's check cannot see
@@ -239,6 +252,42 @@ check-spare-power:
 	        --limit $(SPARE_POWER_LIMIT) --name $(level)$(SPARE_POWER_GRADE) || failed=1;) \
 	[ $$failed -eq 0 ]
 
+# The trunks' rule after a reroute in a metal change's scratch session. A few
+# signal nets that run beside ruled trunks lose their routes on a copy of the
+# level's final DEF, flow/eco/route_changed.tcl routes them again with every
+# other net held, and in the spliced DEF no rerouted wire may run closer to a
+# ruled trunk than the rule's spacing. The session routes Metal2 to Metal4, so
+# the nets are picked beside trunks on those layers.
+TRUNK_RULE_FOLDER ?= build/converter
+TRUNK_RULE_DEF ?= $(TRUNK_RULE_FOLDER)/final.def
+TRUNK_RULE_NETS := 6
+TRUNK_RULE_LAYERS := Metal2,Metal3,Metal4
+TRUNK_RULE_SESSION ?= flow/eco/route_changed.tcl
+TRUNK_RULE_WORK = $(CHECKS)/trunk_rule
+# $(call trunk_rule_check,DEF,LIST OF REROUTED NETS)
+trunk_rule_check = python3 scripts/checks/trunk_coupling.py check $1 --nets $2 \
+    --lef $(CHECK_STDCELL)/lef/sg13g2_tech.lef --highest-layer Metal4
+trunk_rule_case = $(call trunk_rule_check,$(CASES)/trunks/$1.def,$(CASES)/trunks/rerouted.txt)
+
+.PHONY: check-trunk-rule
+check-trunk-rule:
+	@test -f $(TRUNK_RULE_DEF) -a -f $(TRUNK_RULE_FOLDER)/vars.sh \
+	    || { echo "check-trunk-rule: FAIL, no $(TRUNK_RULE_DEF) or $(TRUNK_RULE_FOLDER)/vars.sh"; exit 1; }
+	@rm -rf $(TRUNK_RULE_WORK) && mkdir -p $(TRUNK_RULE_WORK)
+	@echo "trunk rule after a reroute of $(TRUNK_RULE_NETS) nets in $(TRUNK_RULE_DEF) by $(TRUNK_RULE_SESSION)"
+	@python3 scripts/checks/trunk_coupling.py pick $(TRUNK_RULE_DEF) --lef $(CHECK_STDCELL)/lef/sg13g2_tech.lef \
+	    --count $(TRUNK_RULE_NETS) --layers $(TRUNK_RULE_LAYERS) \
+	    --nets $(TRUNK_RULE_WORK)/changed_nets.txt --edited $(TRUNK_RULE_WORK)/edited.def
+	@bash -c ". $(TRUNK_RULE_FOLDER)/vars.sh 2> /dev/null && ECO_DIR=$(abspath $(TRUNK_RULE_WORK)) \
+	    ECO_THREADS=$(CHECK_THREADS) $(CHECK_PNR) $(TRUNK_RULE_SESSION)" > $(TRUNK_RULE_WORK)/route.log 2>&1 \
+	    || { tail -20 $(TRUNK_RULE_WORK)/route.log; echo "check-trunk-rule: FAIL, the scratch session stopped"; exit 1; }
+	@grep -h -E 'FLW-0811|Found [0-9]+ net violations' $(TRUNK_RULE_WORK)/route.log
+	@test -f $(TRUNK_RULE_WORK)/route_drc.rpt -a ! -s $(TRUNK_RULE_WORK)/route_drc.rpt \
+	    || { echo "check-trunk-rule: FAIL, the router left violations ($(TRUNK_RULE_WORK)/route_drc.rpt)"; exit 1; }
+	@python3 scripts/eco_splice.py $(TRUNK_RULE_WORK)/edited.def $(TRUNK_RULE_WORK)/routed_changed.def \
+	    $(TRUNK_RULE_WORK)/changed_nets.txt $(TRUNK_RULE_WORK)/routed.def
+	@$(call trunk_rule_check,$(TRUNK_RULE_WORK)/routed.def,$(TRUNK_RULE_WORK)/changed_nets.txt)
+
 # Each script on inputs kept for the purpose: the deliberate bad ones must fail
 # for the reason they were made for, and the good ones must pass.
 CASES := tests/cases
@@ -249,9 +298,10 @@ scan_case = python3 scripts/checks/scan_chains.py --top scan_case --netlist $(CA
 xprop_case = tclsh scripts/checks/xprop.tcl -simulate "$(XPROP_SIMULATE)" -work $(TESTS)/$1 $2
 hold_case = HOLD_LAYOUT=$(CASES)/$1.def HOLD_LEFS="$(CHECK_TECH_LEFS)" $(CHECK_PNR) scripts/checks/hold_area.tcl
 tm2_case = python3 scripts/checks/tm2_spacing.py $(CASES)/$1 --lef $(CHECK_STDCELL)/lef/sg13g2_tech.lef
+# $(call clock_case,TILE NETLIST,SDC,STAND-IN LIMIT or none,TILE SPEF or none)
 clock_case = CLOCK_TOP=flat_top CLOCK_NETLISTS="$(CASES)/flat_timing/top.v $(CASES)/$1" \
-    CLOCK_SPEF="flat_top $(CASES)/flat_timing/top.spef" CLOCK_SDC=$(CASES)/flat_timing/func.sdc \
-    CLOCK_CORNER=slow CLOCK_LIBS="$(CLOCK_STDCELL_slow)" CLOCK_TABLE=$(TESTS)/clock.txt \
+    CLOCK_SPEF="flat_top $(CASES)/flat_timing/top.spef $(if $4,tile $(CASES)/$4)" CLOCK_SDC=$(CASES)/$2 \
+    CLOCK_CORNER=slow CLOCK_LIBS="$(CLOCK_STDCELL_slow)" CLOCK_TABLE=$(TESTS)/clock.txt CLOCK_SLEW_LIMIT=$3 \
     $(CHECK_PNR) scripts/checks/clock_report.tcl
 antenna_case = $(PYTHON_EXE) scripts/checks/antenna_strict.py $(TESTS)/$1.gds --top antenna_case --work $(TESTS)/$1
 # $(call spares_case,CASE,REVISION or none for 0x2,USED LIST or none)
@@ -311,8 +361,17 @@ test-checks:
 	$(call expect,tm2_bad_gds,fail,gap of 3.000 um,$(call tm2_case,tm2_bad.gds)) \
 	$(call expect,flat_good,pass,check-flat-timing: PASS,$(call flat_case,good)) \
 	$(call expect,flat_bad,fail,capture_q/D .*VIOLATED,$(call flat_case,bad)) \
-	$(call expect,clock_good,pass,check-clocks: PASS,$(call clock_case,clock_tree/tile_buffered.v)) \
-	$(call expect,clock_bad,fail,the clock has no tree,$(call clock_case,flat_timing/tile_good.v)) \
+	$(call expect,clock_good,pass,slew flat_top slow func: 7 pins.*limit 0.400 ns,\
+	    $(call clock_case,clock_tree/tile_buffered.v,clock_tree/func.sdc)) \
+	$(call expect,clock_bad,fail,the clock has no tree,$(call clock_case,flat_timing/tile_good.v,clock_tree/func.sdc)) \
+	$(call expect,clock_slew_load,fail,2 pins of clk over the clock-path slew limit of 0.400 ns. worst 1.008 ns at u_tile/capture_q/CLK,\
+	    $(call clock_case,clock_tree/tile_buffered.v,clock_tree/func.sdc,,clock_tree/tile_long_clock.spef)) \
+	$(call expect,clock_slew_unset,fail,the func constraints set no clock-path slew limit on clk,\
+	    $(call clock_case,clock_tree/tile_buffered.v,flat_timing/func.sdc)) \
+	$(call expect,clock_slew_stand_in,pass,limit 0.400 ns from CLOCK_SLEW_LIMIT,\
+	    $(call clock_case,clock_tree/tile_buffered.v,flat_timing/func.sdc,0.4)) \
+	$(call expect,clock_slew_no_sinks,fail,stray reaches no register or memory clock pin,\
+	    $(call clock_case,clock_tree/tile_buffered.v,clock_tree/stray_clock.sdc)) \
 	$(PYTHON_EXE) $(CASES)/antenna/make_case.py $(TESTS); \
 	$(call expect,antenna_good,pass,check-antenna: PASS,$(call antenna_case,antenna_good)) \
 	$(call expect,antenna_bad,fail,6 markers over a ratio of 220,$(call antenna_case,antenna_bad)) \
@@ -344,4 +403,6 @@ test-checks:
 	$(call expect,hold_bench,pass,BENCH PASS,$(call hold_bench_case,hold_bench,)) \
 	$(call expect,hold_across_write,fail,not read for a pixel that needs address,$(call hold_bench_case,hold_across_write,hold_across_write.patch)) \
 	$(call expect,hold_disabled,fail,read for a pixel whose word,$(call hold_bench_case,hold_disabled,hold_disabled.patch)) \
+	$(call expect,trunk_rule_good,pass,check-trunk-rule: PASS,$(call trunk_rule_case,good)) \
+	$(call expect,trunk_rule_bad,fail,x_q.6..16. to clknet_4_4__f_clk on Metal4 at 0.280 um,$(call trunk_rule_case,bad)) \
 	echo "test-checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]

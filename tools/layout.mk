@@ -63,6 +63,8 @@ converter_SDC = $(CONVERTER_SDC)
 halibut_NETLIST = $(HALIBUT_NETLIST)
 halibut_SHIFT_SDC = constraints/halibut_shift.sdc
 halibut_SDC = $(HALIBUT_SDC)
+# The top's picture shows the pass-through stages over the cells
+halibut_PICTURE_HIGHLIGHT = u_pass_through.*
 
 # A stamp holds the checksums of a stage's inputs, and any settings given,
 # and is rewritten only when they change, so stages follow content, not dates.
@@ -187,7 +189,7 @@ build/$(1)/placed.png: build/$(1)/placed.odb build/$(1)/vars.sh flow/picture.tcl
 
 build/$(1)/final.png: build/$(1)/final.odb build/$(1)/vars.sh flow/picture.tcl
 	bash -c "export CLK_PERIOD=$(LAYOUT_PERIOD) && . build/$(1)/vars.sh && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$$(abspath build/$(1)/final.def) \
-	  LAYOUT_PNG=$$(abspath $$@) \
+	  LAYOUT_PNG=$$(abspath $$@) PICTURE_HIGHLIGHT='$$($(1)_PICTURE_HIGHLIGHT)' \
 	  openroad -exit -no_init -gui flow/picture.tcl" > build/$(1)/final_picture.log 2>&1
 
 .PHONY: floorplan-$(1) place-$(1) picture-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1)
@@ -245,6 +247,31 @@ endef
 
 $(eval $(call view_rules,converter,$(CONVERTER_SDC)))
 $(eval $(call view_rules,halibut,$(HALIBUT_SDC)))
+
+# Each grade's functional constraints, resolved on the final database at its
+# period, for the hand-off
+GRADE_PERIODS := 100MHz:$(PERIOD_100) 125MHz:$(PERIOD_125)
+
+define grade_sdc_rules
+build/$(1)/grades.sum: layout-force
+	$$(call stamp,build/$(1)/final.sum flow/grade_sdc.tcl $(2),$(GRADE_PERIODS))
+
+build/$(1)/grades/$(1)_100MHz.sdc build/$(1)/grades/$(1)_125MHz.sdc &: build/$(1)/grades.sum build/$(1)/final.odb build/$(1)/vars.sh
+	mkdir -p $$(@D)
+	for grade in $(GRADE_PERIODS); do \
+	  name=$$$${grade%%:*}; period=$$$${grade#*:}; \
+	  bash -c "export CLK_PERIOD=$$$$period && . build/$(1)/vars.sh && LAYOUT_ODB=$$(abspath build/$(1)/final.odb) \
+	    LAYOUT_SPEF=$$(abspath build/$(1)/final.spef) GRADE_SDC=$$(abspath $(2)) \
+	    GRADE_OUT=$$(abspath $$(@D))/$(1)_$$$$name.sdc \
+	    $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/grade_sdc.tcl" \
+	    > $$(@D)/$(1)_$$$$name.log 2>&1 || { tail -20 $$(@D)/$(1)_$$$$name.log; exit 1; }; \
+	done
+endef
+
+$(eval $(call grade_sdc_rules,converter,$(CONVERTER_SDC)))
+$(eval $(call grade_sdc_rules,halibut,$(HALIBUT_SDC)))
+build/converter/grades.sum: build/converter/final.sum
+build/halibut/grades.sum: build/halibut/final.sum
 
 build/halibut/floorplan.odb: build/converter/abstract/converter.lef
 
