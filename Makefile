@@ -34,11 +34,13 @@ HALIBUT_RTL := $(call design_list,designs/halibut.json,files)
 # Content stamps
 # Each stage keeps a sha256 of its inputs and settings beside its outputs, and rewrites
 # it only when that changes, so a stage redoes on new content and never on a date alone.
+# The scratch file has the shell's process number in its name, since the two grades'
+# targets may run side by side.
 # $(call content_stamp,STAMP,FILES,SETTINGS)
 define content_stamp
 @mkdir -p $(dir $1)
-@{ sha256sum $2; echo '$(strip $3)'; } > $1.next
-@if cmp -s $1.next $1; then rm $1.next; else mv $1.next $1; fi
+@next=$1.next.$$$$; { sha256sum $2; echo '$(strip $3)'; } > $$next; \
+    if cmp -s $$next $1; then rm $$next; else mv $$next $1; fi
 endef
 
 FORCE:
@@ -131,8 +133,8 @@ GRADE_DESIGNS := build/designs/converter_125.json build/designs/halibut_125.json
 
 build/designs/%_125.json: FORCE
 	@mkdir -p $(@D)
-	@python3 scripts/grade_design.py designs/$*.json clk $(PERIOD_125) > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+	@next=$@.next.$$$$; python3 scripts/grade_design.py designs/$*.json clk $(PERIOD_125) > $$next; \
+	    if cmp -s $$next $@; then rm $$next; else mv $$next $@; fi
 
 .PHONY: grade-designs
 grade-designs: $(GRADE_DESIGNS)

@@ -1,4 +1,4 @@
-# Picture of release 2.3's change: the rerouted nets over the cells around the ring node
+# Picture of a metal change: the rerouted nets over the cells around them
 
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef

@@ -1,4 +1,4 @@
-# Routes only the nets that release 2.3 changed, in a scratch session
+# Routes only the nets that a metal change listed, in a scratch session
 #
 # Every other signal net becomes a special net with its own wires as fixed
 # shapes, so the router can neither move it nor see it as work. The router
