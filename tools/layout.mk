@@ -71,8 +71,8 @@ halibut_PICTURE_HIGHLIGHT = u_pass_through.*
 # $(call stamp,FILES,SETTINGS)
 define stamp
 	@mkdir -p $(@D)
-	@{ md5sum $(1); echo '$(strip $(2))'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { md5sum $(1); echo '$(strip $(2))'; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: layout-force
