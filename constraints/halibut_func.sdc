@@ -68,6 +68,14 @@ set_input_delay {*}$core -max 5.0 [get_ports pt_in*]
 set_input_delay {*}$core -min 0.0 [get_ports pt_in*]
 set_output_delay {*}$core -max 4.5 [get_ports pt_out*]
 set_output_delay {*}$core -min 0.0 [get_ports pt_out*]
+# The layout repairs the input's hold against -0.1 ns, not 0. Flat timing
+# counts this budget from the mean arrival over every register, the
+# partitions' included, about 60 ps before the top's own mean, and the first
+# stage is clocked about 0.19 ns after it, so a margin that meets the top's own
+# hold target kept only +0.015 ns flat. The sign-off reads the budget of 0.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set_input_delay {*}$core -min -0.1 [get_ports pt_in*]
+}
 
 # Register ring
 set_input_delay {*}$ring -max 20.0 [get_ports ring_in*]

@@ -15,6 +15,18 @@ source [file join [file dirname [info script]] spare_clock.tcl]
 estimate_parasitics -placement
 build_early_branch [ord::get_db_block]
 
+# Repair must not size the spare flip-flops, which a metal change expects at
+# drive 1; one on a long scan connection at the top was sized up for its load.
+# Repair buffers such a net instead.
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_*_sdfrbpq_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+utl::info FLW 979 "$spare_flops spare flip-flops kept from repair"
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
