@@ -318,3 +318,70 @@ of release 2.3 added the rows below.
      - minor
      - The bench writes to each edge of the ranges and to each address bit alone: 0x00, 0x01, 0x16, 0x17, 0x1F, 0x20, 0x2F, 0x30, 0x34, 0x3F, 0x40, 0x60, 0x80 and 0xFF, a staged register, ``COMMIT`` and a weight.
      - the patched top bench and its mutants
+
+Release 3.0 signs off one layout at two grades, ``clk`` at 100 MHz and at
+125 MHz, on new base layers that take release 2.3's change into the sources.
+A review of its plan before design work, which worked cases through the two
+grades, the sign-off lock, CI, the resets and the 8 ns budgets, added the
+rows below. Each row names the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - If the 125 MHz grade stays short, release 3.0 goes out as a 100 MHz part. But ``make release`` ran all four configurations under ``--release``, where nothing may be open, and took flat timing at 8 ns (about -0.84 ns before the fixes) as an own check, so a grade that missed would fail the 100 MHz release too.
+     - serious
+     - Each grade has targets of its own. ``make signoff`` and ``make release`` cover ``converter`` and ``halibut`` with the own checks at 10.0 ns, and ``make signoff-125`` and ``make release-125`` cover ``converter_125`` and ``halibut_125`` with the own checks at 8.0 ns.
+     - ``make release`` and ``make release-125`` in an export, run 16, the export of the release commit
+   * - Four runs side by side. A run empties its folder first, so a top's ``levels`` check and partition power could read a partition report that was not there yet. Every top also took ``partition_run=build/signoff/converter``, so ``halibut_125`` would judge the 100 MHz partition run and count about 134 mW in place of 163 mW against its 175 mW goal. 30 threads on 15 cores invite time-outs.
+     - serious
+     - Both partition runs finish before either top starts, and each top takes its own grade's partition run. The thread counts are pinned from ``nproc``: 8 at most for a run alone, half the cores each for runs side by side.
+     - the tops' ``levels`` items and power figures in both grades' reports, run 16
+   * - The roll-in landed alone. CI still copied the sources for release 2.3 and applied ``eco/2.3`` with no fuzz to RTL and a model that already held the patches, so the patch rule stopped CI, and until the roll-in landed every landing failed the lock check.
+     - serious
+     - With the roll-in, ``halibut_2_3`` leaves CI's bench configurations, and CI no longer copies, synthesizes or proves release 2.3. The patches, their tests and release 2.3's sign-off configuration leave main.
+     - CI on the landing that holds the roll-in, run 16, CI on a clean clone
+   * - Balancing stage 1's leaf so that flat and top hold on ``pt_in[26]`` agree within 20 ps cannot work. The top's run gives +0.092 ns and flat timing +0.030 and +0.019 ns because they count the input's budget from different means (the top's registers against every register). Moving the leaf moves both figures alike and the mean by about 7 ps, so the gap of about 60 ps stays.
+     - serious
+     - The 20 ps aim is dropped. The aim is the flat hold margin itself, +0.045 ns or above, from stage 1's leaf or a hold buffer, with the input segment's setup at 8 ns read on the same path.
+     - flat timing at both grades (``make own-checks``, ``make own-checks-125``) and the run record's path table, run 16
+   * - The bank-read budget counted a lead as 1.05 times itself. OCV derates the bank's branch late and the read registers' early, so a lead counts as 0.95 times itself less a tenth of the branch after the tap. At 0.7 ns a read keeps about +0.31 to +0.34 ns at 8 ns, and bank 0 at its measured 0.53 ns about +0.17 ns. The branch was also built against the registers that drive the bank, within 0.05 ns, not those that capture its data.
+     - serious
+     - The banks' early branch aims at 0.8 ns ahead of their read registers, and the read registers stand in front of the bank pins with their nets kept from repair. The row stores keep 0.7 ns against the registers that drive them.
+     - the 125 MHz grade's setup items on the bank reads, and each bank's lead and read slack at the slow corner in the run record, run 16
+   * - An export of release 2.3's commit beside the sign-off lock of release 3.0 fails the lock check: the top bench and model differ, and the 125 MHz limits files are missing.
+     - minor
+     - The releases table says that an earlier release's hand-off checksums are reproduced from its commit and that its sign-off passes only beside the lock of its own time.
+     - *Halibut-DSC specification*, section Releases
+   * - The grade's power estimate added the new registers once, not once a partition: 128.47 x 1.25 + 4 x 0.5 = 162.6 mW.
+     - minor
+     - Corrected to about 163 mW, still under the 175 mW goal.
+     - the 125 MHz grade's power figure, run 16 (161.16 mW)
+   * - The sign-off was taken to run the main clock at the SDC's period. It gives the bench the period of the design description's first clock (10 ns), and its power check wants the workload within 1% of the SDC's period, so a grade run on the committed description would fail its power check at 8 ns.
+     - minor
+     - The 125 MHz configurations read a copy of each design description with ``clk`` at 8.0 ns, which make writes (``scripts/grade_design.py``).
+     - the 125 MHz grade's power check, run 16
+   * - Repair margins of 1.2 ns in the partition and 2.3 ns at the top, kept at 8 ns, chase slack that the bank reads (about +0.3 ns) and the row store reads (about +0.47 ns) cannot reach, and the upsizing falls on the 100 MHz power goals.
+     - minor
+     - Derived again at 8 ns: 0.3 ns in the partition, over run 15's drift of 0.14 ns from the tree to flat timing, and 0.4 ns at the top, under the row store reads.
+     - the 100 MHz grade's power goals, run 16
+   * - Double spacing on the clock trunks was said to rule out coupling. It roughly halves the coupling from a wire on the same layer and does nothing for a wire that crosses on the next layer. The scratch-session routing of a metal change holds every other net as special wiring, which may not keep the rule's spacing.
+     - minor
+     - Wording corrected. Every clock net above the leaf level takes the tree's double-spacing rule, the early branches' trunks included. The run record gives the coupling on trunk nets before and after, and a metal change must show that its scratch-session routing kept the rule.
+     - the run record's coupling table, run 16
+   * - ``--early`` was to run on the placed partition alone, but the requirements run it on every level.
+     - minor
+     - ``make early`` runs ``--early`` on both levels at both grades, the partition on its placed DEF in CI and the top on its synthesized netlist.
+     - CI's log, run 16, CI on a clean clone
+   * - After the roll-in the spare monitor still exempted the flip-flop that had carried ``IGNORED``, and with no spare clocked its planted fault, a tie-high ``D``, could not show.
+     - minor
+     - The monitor watches every spare flip-flop that ``+spare_used`` does not name. Its planted fault enables group ``spare_0_2``'s clock gate from the group's tie-high and puts ``spare_0_2_sdfrbpq_1_1``'s ``D`` on the same tie-high.
+     - ``make check-spare-monitor``, run 16, which found the planted fault on 3.0's final netlist
+   * - The core reset's 200 ns is 25 cycles at 8 ns, while the specification and the integration notes said 20 cycles.
+     - minor
+     - Both give each reset's minimum at both grades. The benches hold the core reset for 200 ns or 20 cycles, whichever is longer.
+     - the benches' reset runs in the 125 MHz configurations, run 16, at 8 ns, where the core reset is 25 cycles

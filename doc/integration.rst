@@ -8,111 +8,99 @@ top was laid out, timed and signed off with them. The ports are described in
 the interface description (*Halibut-DSC interface*) and the function in the
 specification (*Halibut-DSC specification*).
 
-This is release 2.3. It keeps the function of release 2.0, whose word hold in
-each bank of the partition reads a bank only when a pixel needs a word other
-than the one it holds (*Halibut-DSC specification*, section "Word hold").
-Release 2.1 added spare cells at both levels and a ``REVISION`` value that a
-change in the metal layers alone can set (*Halibut-DSC specification*,
-sections "Spare cells" and "Revision set in metal"). Release 2.2 gave each
-spare group a clock gate, so that the spare flip-flops are clocked in shift
-only, read ``REVISION`` as 0x22 and rebuilt the partition's reset tree, with
-both levels laid out again. Release 2.3 adds bit 3 of ``STATUS``
-(``IGNORED``) and reads ``REVISION`` as 0x23. It was made in the metal layers
-of release 2.2's routed top, from the top's spare cells, and its partition
-is release 2.2's, file for file. The figures that name run 14 were measured
-on release 2.2, in a run that built both levels from the repository, ran the
-sign-off on each as a whole run and ran the checks of our own. Those of
-release 2.3 name run 15 (*Run 15: release 2.3, a metal-only change on the
-spares*).
+This is release 3.0, one layout of both levels that is signed off at two
+speed grades, ``clk`` at 100 MHz and at 125 MHz. Its function is release
+2.3's. Release 2.0 added the word hold in each bank of the partition, which
+reads a bank only when a pixel needs a word other than the one it holds
+(*Halibut-DSC specification*, section "Word hold"). Releases 2.1 and 2.2
+added spare cells at both levels, a clock gate in each spare group and a
+``REVISION`` value that a change in the metal layers alone can set
+(*Halibut-DSC specification*, sections "Spare cells" and "Revision set in
+metal"). Release 2.3 added bit 3 of ``STATUS`` (``IGNORED``) in the metal
+layers of release 2.2's routed top, from the top's spares. Release 3.0 takes
+that change into the sources and lays both levels out again at 8 ns. The
+figures that name run 14 were measured on release 2.2 and those that name
+run 15 on release 2.3 (*Run 15: release 2.3, a metal-only change on the
+spares*). Figures of release 3.0 are given at the grade they were measured
+at.
 
-Release 2.3
+Release 3.0
 -----------
 
-Release 2.3 changes the top alone, and only in its metal and via layers. The
-ports, pins, outlines, cycles and clocks are those of release 2.2, and the
-partition's hand-off files are release 2.2's, which the hand-off checks
-against release 2.2's checksums. For the chip three things change:
+The ports, pins, outlines, pin places, the places of the partitions and row
+stores, the power grid and the scan scheme are those of release 2.3, so the
+chip's wiring to the top is unchanged. Every mask is new, since both levels
+are laid out again. For the chip these things change:
 
-- Bit 3 of ``STATUS``, ``IGNORED``, is set by a write to an address that
-  cannot be written and cleared by a read of ``STATUS`` (*Halibut-DSC
-  interface*, section Registers). Every other register, port, cycle and
-  transfer is release 2.2's.
-- ``REVISION`` reads 0x23. Bit 0's load moved from its tie-low to the
-  tie-high partner beside it.
-- Seven masks are new. The flag and its decode are 21 spare cells of three
-  groups near the ring node (section "Spare cells and metal-only changes"),
-  and no cell was added, removed, resized or moved.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - masks
-     - in release 2.3, against release 2.2
-   * - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4
-     - new
-   * - every base layer, Via4, Metal5, TopVia1, TopMetal1, TopVia2,
-       TopMetal2
-     - release 2.2's, shape for shape
-
-The mask list in the hand-off compares the top's GDS with release 2.2's,
-layer by layer and cell by cell, and fails on a base layer that differs. In
-run 15 Metal1 to Metal4 and Via1 to Via3 differ, and every other layer and
-every child cell is equal. The sign-off of release 2.3's top holds the same
-layers and the top's ports, clock tree, pins, pin order and outline to
-release 2.2's (*Halibut-DSC specification*, section "Releases").
+- The part comes in two grades from the same masks, sorted by test: ``clk``
+  at 10.0 ns (100 MHz) or at 8.0 ns (125 MHz). ``ring_clk`` stays at 50 ns
+  and the shift mode at 40 ns. The budgets of the top's functional ports
+  are the same absolute delays at both grades (section "Port budgets"), so
+  the chip's side of those paths is the same too. The reset and test pins
+  keep a quarter of the period, 2.5 ns or 2.0 ns.
+- ``IGNORED`` behaves as in release 2.3, but is now a register of the RTL
+  that clears synchronously on the ring reset, like every other register of
+  the ring side (*Halibut-DSC interface*, section Registers).
+- ``REVISION`` reads 0x30.
+- Every spare group of both levels is unused again, so the functional
+  constraints hold every spare flip-flop's output at 0 and read no list of
+  used spares.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 72
 
    * - view
-     - in release 2.3, against release 2.2
-   * - every file of ``converter`` and ``cells/``
-     - release 2.2's, byte for byte
-   * - GDS, routed database, DEF, netlist, SPEF of ``halibut``
+     - in release 3.0, against release 2.3
+   * - GDS, routed database, DEF, netlist, SPEF of both levels
      - new
-   * - LEF and Liberty of ``halibut``
-     - written again from the new database by the same step. The LEF has
-       release 2.2's 470 pins, each with the same shapes, in another order.
-       The Liberty views have the same pins and arcs. Their values moved
-       with the new wires: the clock tree paths by up to 0.03 ns, and the
-       minimum period of ``ring_clk`` from 6.19 to 7.85 ns at the slow
-       corner, the flag's decode, against its period of 50 ns (run 15).
-   * - ``halibut_func.sdc``
-     - patched. The case analysis that holds the spare flip-flops' outputs
-       at 0 leaves out the spares in ``used_spares.txt``, and the file stops
-       with an error unless ``SPARE_USED`` names that list.
-   * - ``halibut_shift.sdc``
+   * - LEF of both levels
+     - the same outline and pins, with antenna figures from the new
+       database
+   * - Liberty, three corners, both levels
+     - new figures, written at 8.0 ns. The arcs do not depend on the
+       period, so the same views serve both grades.
+   * - ``LEVEL.sdc``
+     - the functional constraints as the layout resolved them, at 8.0 ns
+   * - ``LEVEL_func.sdc``
+     - the source of the functional constraints, which takes the period of
+       ``clk`` from ``CLK_PERIOD``: the reader sets 10.0 for the 100 MHz
+       grade or 8.0 for the 125 MHz grade. The file stops with an error
+       when ``CLK_PERIOD`` is not set.
+   * - ``LEVEL_shift.sdc``
      - unchanged
-   * - ``used_spares.txt``
-     - new, the spares that the change uses
-   * - ``eco_mapping.txt``
-     - new, every connection that the change made or broke, with the
-       instance, the pin and its old and new net
-   * - ``mask_list.txt``
-     - new, the mask list's report against release 2.2's GDS
+   * - ``used_spares.txt``, ``eco_mapping.txt``, ``mask_list.txt``
+     - gone, since no spare is used
    * - ``spares.tsv``, ``spare_check.txt``
-     - new, from the spare check with the list of used spares
+     - new, every spare unused
 
-The sources in place are release 2.2's, and release 2.3's change is a set
-of patches that make applies to a copy (*Halibut-DSC specification*, section
-"Releases"). Release 2.2 is built in ``build/converter`` and
-``build/halibut`` with::
+So a hand-off carries one set of views for both grades. The integrator
+times the blocks at the grade's period by setting ``CLK_PERIOD`` for the
+mode source, and ``LEVEL.sdc`` shows the constraints of the faster grade, to
+which the layout was built.
+
+Both levels are built in ``build/converter`` and ``build/halibut`` with::
 
     make final-converter final-halibut abstract-halibut
-    make check-release-2.2
 
-The second command checks its hand-off against its checksums. Release 2.3's
-top is built in ``build/halibut_2_3`` with::
+``make signoff`` and ``make release`` sign off the 100 MHz grade, and
+``make signoff-125`` and ``make release-125`` the 125 MHz grade, each with
+the checks of our own at its period. ``make release`` also writes the
+hand-off, which ``make check-release-3.0`` compares with its record,
+``runs/release-3.0-handoff.sha256``. The grades' targets are separate, so a
+125 MHz grade that stays open leaves the 100 MHz release whole.
 
-    make sources-halibut-2.3 synth-halibut-2.3
-    make final-halibut-2.3 abstract-halibut-2.3
+Release 2.3
+-----------
 
-``make release`` does both and stops if release 2.2 does not match its
-record or the change fails. It then signs off the partition and both tops,
-holds the partition and release 2.3's top to the release bars, runs the
-checks of our own on both tops and writes release 2.3's hand-off.
+Release 2.3 changed the top alone, in Metal1 to Metal4 and Via1 to Via3,
+with the partition of release 2.2, file for file. It built ``IGNORED`` from
+21 spare cells of three groups near the ring node and read ``REVISION`` as
+0x23, and no cell was added, removed, resized or moved. Its hand-off added
+the list of used spares, the change's mapping and the mask list against
+release 2.2. It is rebuilt from an export of its commit, 6979f24, where
+``make release`` builds release 2.2 and then the change, and its hand-off
+equals ``runs/release-2.3-handoff.sha256``.
 
 Release 2.2
 -----------
@@ -182,17 +170,14 @@ A partition takes 26.74 mW at the typical corner in run 14, against
 ``make handoff`` collects the views with their checksums (section Views).
 Since release 2.1 the GDS files are written with zero header times, so two
 builds of one commit give the same bytes and the hand-off's checksums cover
-the GDS files as well. The hand-off's ``SHA256SUMS`` of release 2.2 is
-committed with the run records as ``runs/release-2.2-handoff.sha256``, beside
-those of the earlier releases (``runs/release-1.0-handoff.sha256`` to
-``runs/release-2.1-handoff.sha256``). The repository builds releases 2.2
-and 2.3 (section "Release 2.3"). ``make signoff`` signs off the partition and
-both tops and runs the checks of our own, and ``make release`` adds the
-release bars and the hand-off. An earlier release is rebuilt from an export
-of its commit (``git archive`` of d0aafcc for release 1.0, of 620d83a for
-release 1.1, of 226f0e5 for release 2.0 and of f51190c for release 2.1), in
-which ``make release`` builds both levels, signs them off and writes the
-hand-off.
+the GDS files as well. The hand-off's ``SHA256SUMS`` of each release is
+committed with the run records (``runs/release-1.0-handoff.sha256`` to
+``runs/release-2.3-handoff.sha256``). An earlier release is rebuilt from an
+export of its commit (``git archive`` of d0aafcc for release 1.0, of 620d83a
+for release 1.1, of 226f0e5 for release 2.0, of f51190c for release 2.1, of
+2548f75 for release 2.2 and of 6979f24 for release 2.3), in which
+``make release`` builds it, signs it off and writes the hand-off. Its
+sign-off passes only beside the sign-off lock of its own time.
 
 Lengths and coordinates are in um and times in ns unless a unit is given.
 
@@ -201,7 +186,8 @@ Outlines and placement
 
 Both levels are ``CLASS BLOCK`` macros whose origin is the lower-left corner of
 the die, and their LEF shifts it by nothing (``FOREIGN`` at 0 0, no
-``ORIGIN``). The outlines are (run 14):
+``ORIGIN``). The outlines are those of release 2.2, which release 3.0 keeps
+(run 14):
 
 ========= ================= ================= ==================================== ==========
 level     die               core              core from and to                     core area
@@ -235,10 +221,10 @@ Pins
 
 Every signal pin of both levels is 0.20 um wide and reaches 0.72 um in from
 the die edge. Each LEF holds every pin, so only the groups are given here.
-Both levels' pins are held at release 1.1's places. The LEF of run 14 has
-the outline, every pin shape and every obstruction of release 2.1's, and
-differs from it only in the antenna figures on the pins (section "Release
-2.2").
+Both levels' pins are held at release 1.1's places, in release 3.0 too. The
+LEF of run 14 has the outline, every pin shape and every obstruction of
+release 2.1's, and differs from it only in the antenna figures on the pins
+(section "Release 2.2").
 
 The partition has its 330 signal pins on the east edge, between y = 365.40 and
 1225.98. They are spread evenly, one pin on Metal3 or Metal5 every 2.52 or
@@ -341,13 +327,43 @@ top at its feed points. The two levels' worst points lie in different places,
 so the sums overstate the drop that any one cell sees. Dynamic drop and
 electromigration were not checked.
 
+The 125 MHz grade draws a quarter more power on the same grid, and each
+grade's sign-off checks the drop against the same limits. In release 3.0,
+at the typical corner:
+
+========= ==== ================== ================== =====
+level     rail 100 MHz            125 MHz            limit
+========= ==== ================== ================== =====
+converter VDD  0.0623% (0.75 mV)  0.0778% (0.93 mV)  1%
+converter VSS  0.1073% (1.29 mV)  0.1342% (1.61 mV)  1%
+halibut   VDD  0.1186% (1.42 mV)  0.1482% (1.78 mV)  2%
+halibut   VSS  0.1356% (1.63 mV)  0.1695% (2.03 mV)  2%
+sum       VDD  0.181% (2.17 mV)   0.226% (2.71 mV)   3%
+sum       VSS  0.243% (2.92 mV)   0.304% (3.64 mV)   3%
+========= ==== ================== ================== =====
+
 Power
 -----
 
 The sign-off computes the power at the typical corner from each level's
 workload: the frames of the partition bench's workload in a partition, and the
 top-level bench's workload at the top, where each partition counts with the
-figure of its own run. The levels take (run 14, in mW):
+figure of its own run. Each grade has goals of its own, the same energy a
+cycle: at most 30.0 mW a partition and 140.0 mW in all at 100 MHz, and
+37.5 mW and 175.0 mW at 125 MHz. The workload is the same at both grades,
+run at the grade's period. In release 3.0 the levels take (in mW):
+
+========= ======= =======
+level     100 MHz 125 MHz
+========= ======= =======
+converter 26.97   33.71
+halibut   21.10   26.33
+whole     128.97  161.16
+========= ======= =======
+
+The top's row is its own cells and row stores, the whole design less four
+partitions, and the top's run of a grade counts each partition from the
+partition's run of the same grade. Release 2.2's levels took (run 14, in mW):
 
 ========= =========== ====== ===== ========== ============= ========
 level     release 2.1 total  clock sequential combinational memories
@@ -357,9 +373,6 @@ halibut   21.77       21.53  4.19  9.81       2.47          5.06
 whole     129.30      128.47
 ========= =========== ====== ===== ========== ============= ========
 
-The top's row is its own cells and row stores, the whole design less four
-partitions.
-
 Release 2.0's word hold had halved the partition's power from release 1.1's
 50.6 mW. In release 1.1 every inside pixel read all four banks, and the banks
 took 33.0 mW (*Halibut-DSC specification*, section "Releases"). With the word
@@ -368,8 +381,8 @@ are loaded only for a read or write of their bank.
 
 The spare flip-flops see no clock edge in the functional mode. The spares
 still draw power through their clock gates, whose ``CLK`` pins are on the
-clock tree, and through the part of the tree that serves those gates. Our
-spare power check gives (run 14):
+clock tree, and through the part of the tree that serves those gates. In
+release 2.2 our spare power check gave (run 14):
 
 ========= =========== ========= ============== ====== =============
 level     spare cells own (mW)  tree share     total  of the level
@@ -389,22 +402,90 @@ alone. The partition draws 0.15 mW less than in release 2.1, and its spares
 spares.
 
 In release 2.3 the flag's flip-flop and the other flip-flop of group
-``spare_0_2`` see a clock edge whenever a write is dropped or ``STATUS`` is
-read. The spare power check of release 2.3's top leaves the 21 used cells
-out and counts that other flip-flop as a spare.
+``spare_0_2`` saw a clock edge whenever a write was dropped or ``STATUS``
+was read, and the spare power check of its top left the 21 used cells out.
+Release 3.0 uses no spare, and the check counts every group at each grade
+from that grade's runs. At both grades the spares take 0.31% of the
+partition's power and 0.34% of the top's own power, with 0.0823 and
+0.0726 mW at 100 MHz and 0.1029 and 0.0902 mW at 125 MHz.
 
 Clocks
 ------
 
-``clk`` runs at 100 MHz (10 ns) and ``ring_clk`` at 20 MHz (50 ns) in the
-functional mode, and both at 25 MHz (40 ns) in the shift mode. The two clocks
-are asynchronous. The constraints of both levels use 0.3 ns of setup and
-0.05 ns of hold uncertainty and a 5% derate on early and late paths.
+``clk`` runs at 100 MHz (10 ns) or 125 MHz (8 ns), by grade, and ``ring_clk``
+at 20 MHz (50 ns) in the functional mode, and both at 25 MHz (40 ns) in the
+shift mode at both grades. The two clocks are asynchronous. The constraints
+of both levels use 0.3 ns of setup and 0.05 ns of hold uncertainty and a 5%
+derate on early and late paths at both grades.
 
-Our own clock report times the partition alone from its routed netlist and
-SPEF, and the top together with its four partitions, flat. It gives the
-arrival of the rising edge at the clock pins, counted from the clock port,
-with the tree propagated and no source latency (run 14):
+The clock tree is the same at both grades, and our own clock report and the
+sign-off's clock check run at each grade with that grade's constraints. The
+report times the partition alone from its routed netlist and SPEF, and the
+top together with its four partitions, flat. It gives the arrival of the
+rising edge at the clock pins, counted from the clock port, with the tree
+propagated and no source latency, in ns. Release 3.0's report at 10.0 ns
+gives the figures below, and the one at 8.0 ns gives the same arrivals,
+since only the period differs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 8 24 24 20
+
+   * - level
+     - clock
+     - corner
+     - registers: min, mean, max
+     - port registers: mean, spread
+     - memories: mean
+   * - converter
+     - ``clk``
+     - slow
+     - 1.117, 1.275, 1.593
+     - 1.311, 0.170
+     - 0.574
+   * - converter
+     - ``clk``
+     - fast
+     - 0.475, 0.543, 0.679
+     - 0.559, 0.078
+     - 0.256
+   * - halibut
+     - ``clk``
+     - slow
+     - 2.109, 2.324, 2.640
+     - 2.433, 0.262
+     - 1.593
+   * - halibut
+     - ``clk``
+     - fast
+     - 0.910, 1.005, 1.139
+     - 1.047, 0.086
+     - 0.704
+   * - halibut
+     - ``ring_clk``
+     - slow
+     - 1.404, 1.536, 1.564
+     - 1.544, 0.044
+     -
+   * - halibut
+     - ``ring_clk``
+     - fast
+     - 0.615, 0.669, 0.683
+     - 0.673, 0.021
+     -
+
+The spread is the latest arrival less the earliest. The banks are clocked
+from an early branch about 0.8 ns ahead of their read registers, and the row
+stores from one about 0.7 ns ahead of the registers that drive them
+(*Halibut-DSC specification*, section "Floorplan and clocking"), so the
+memories lead the registers. The report runs at the slow and fast corners
+only. In release 3.0 the partition has 2,478
+registers, 42 spare flip-flops among them, and 4 memories. At the top ``clk``
+reaches 13,905 registers, the partitions' included, and
+18 memories (16 banks and 2 row stores), and ``ring_clk`` reaches
+896 registers.
+
+Release 2.2's report gave (run 14):
 
 ========= ============ ====== =================== ============== ========
 level     clock        corner registers           port registers memories
@@ -418,37 +499,35 @@ halibut   ``ring_clk`` slow   1.509, 1.648, 1.847 1.651, 0.040
 halibut   ``ring_clk`` fast   0.661, 0.719, 0.805 0.722, 0.016
 ========= ============ ====== =================== ============== ========
 
-The partition has 2,370 registers, 42 spare flip-flops and 316 port registers
-among them, and 4 memories. At the top ``clk`` reaches 13,473 registers, the
-partitions' included, of which 588 are the top's port registers, and 18
-memories (16 banks and 2 row stores). ``ring_clk`` reaches 895 registers, 298
-of them port registers. The spread is the latest arrival less the earliest.
-The memories are clocked from an early branch, so they lead the registers. The
-report runs at the slow and fast corners only.
+The partition had 2,370 registers, 316 of them port registers, and the top's
+``clk`` reached 13,473 registers, of which 588 were the top's port registers.
+``ring_clk`` reached 895 registers, 298 of them port registers.
 
 The sign-off's clock check covers the typical corner as well. It gives the
 mean arrival at the level's own registers, where each partition in the top
 stands as its Liberty model with its tree delay inside. In parentheses is the
 largest distance of a port register's arrival from that mean, in the
-functional mode (run 14):
+functional mode, in ns. Release 3.0 gives the same figures at both grades:
 
 ========= ============ ============= ============= =============
 level     clock        slow          typical       fast
 ========= ============ ============= ============= =============
-converter ``clk``      1.282 (0.076) 0.799 (0.051) 0.519 (0.034)
-halibut   ``clk``      2.588 (0.082) 1.617 (0.060) 1.070 (0.049)
-halibut   ``ring_clk`` 1.637 (0.022) 1.019 (0.012) 0.671 (0.012)
+converter ``clk``      1.262 (0.103) 0.783 (0.063) 0.508 (0.041)
+halibut   ``clk``      2.465 (0.142) 1.529 (0.065) 0.997 (0.041)
+halibut   ``ring_clk`` 1.516 (0.028) 0.943 (0.019) 0.619 (0.014)
 ========= ============ ============= ============= =============
 
-In the functional mode ``scan_en`` holds the spare clock gates off, so the
-spare flip-flops are left out. The shift mode, which counts them, gives means
-within 0.002 ns of these.
+In release 2.2 the means were 1.282, 2.588 and 1.637 ns at the slow corner
+for the partition's ``clk``, the top's ``clk`` and ``ring_clk`` (run 14). In
+the functional mode ``scan_en`` holds the spare clock gates off, so the spare
+flip-flops are left out. The shift mode, which counts them, gives means
+within 0.001 ns of these in release 3.0 (0.002 ns in run 14).
 
 The top's own registers are clocked about a partition's insertion delay after
 the partitions' clock pins, so that they meet the partitions' registers. This
 is why the sign-off's mean at the top, which leaves the partitions' registers
-out, is later than the flat report's mean for the same layout (2.588 against
-2.445 at the slow corner in run 14).
+out, is later than the flat report's mean for the same layout (2.465 against
+2.324 at the slow corner in release 3.0, 2.588 against 2.445 in run 14).
 
 Resets
 ------
@@ -456,61 +535,89 @@ Resets
 Both resets are active low, assert asynchronously and are released through
 two-flop synchronizers. Both clocks must run while either is asserted. The
 specification gives their lengths and what each does alone (*Halibut-DSC
-specification*, section Resets). In short:
+specification*, section Resets). Each minimum is 200 ns at both grades,
+which the chip must count in cycles of the clock it runs. In short:
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 26 60
+   :widths: 12 16 16 56
 
    * - reset
-     - minimum length
+     - minimum at 100 MHz
+     - minimum at 125 MHz
      - what it does alone
    * - ``rst_n``
-     - 4 ``ring_clk`` cycles (200 ns), which is 20 ``clk`` cycles
+     - 200 ns: 20 ``clk`` cycles, 4 ``ring_clk`` cycles
+     - 200 ns: 25 ``clk`` cycles, 4 ``ring_clk`` cycles
      - Clears the core's pipelines, queues and status counters, drops
        ``beam_ready`` and ``pix_valid``, clears the banks again, bypasses
        persistence for every beam and returns the next configuration to its
        reset values. A fresh configuration transfer follows. The ring keeps
        its registers.
    * - ``ring_rst_n``
-     - 4 ``ring_clk`` cycles (200 ns)
-     - Returns the staging, configuration and status registers to their reset
-       values and drives ``ring_out`` to 0. The core keeps the configuration
+     - 200 ns: 4 ``ring_clk`` cycles
+     - 200 ns: 4 ``ring_clk`` cycles
+     - Returns the staging, configuration and status registers and
+       ``IGNORED`` to their reset values, synchronously on ``ring_clk``, and
+       drives ``ring_out`` to 0. The core keeps the configuration
        that it holds, and a transfer in flight completes unchanged.
 
-After ``rst_n`` is released the banks take 1,024 cycles to clear, and only
-then does ``beam_ready`` rise. The top does not synchronize ``rst_n`` for the
-partitions. Each partition takes it straight from the top's pin and releases
-it through its own synchronizer. With ``scan_mode`` high the reset pins drive
-the registers directly at both levels.
+After ``rst_n`` is released the banks take 1,024 cycles to clear (10.24 us at
+100 MHz, 8.192 us at 125 MHz), and only then does ``beam_ready`` rise. The top
+does not synchronize ``rst_n`` for the partitions. Each partition takes it
+straight from the top's pin and releases it through its own synchronizer. With
+``scan_mode`` high the reset pins drive the registers directly at both levels.
 
 Scan
 ----
 
-Every flip-flop is a scan flip-flop and no chain mixes clocks. The chains were
-stitched in the layout of release 2.2 (run 14):
+Every flip-flop is a scan flip-flop and no chain mixes clocks. The chains
+are stitched by place in the layout, on the same ports as before. In release
+3.0 they also hold the radial filters' product registers and the flag's
+register:
 
-========= ============ ====== =================================== ==================
-level     clock        chains ports                               flops a chain
-========= ============ ====== =================================== ==================
-converter ``clk``      4      ``scan_in[3:0]``, ``scan_out[3:0]`` 592, 593, 592, 593
-halibut   partitions   16     bits 0 to 15                        592, 593, 592, 593
-halibut   ``clk``      4      bits 16 to 19                       998, 998, 998, 999
-halibut   ``ring_clk`` 1      bit 20                              895
-========= ============ ====== =================================== ==================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 8 30 36
+
+   * - level
+     - clock
+     - chains
+     - ports
+     - flops a chain, release 3.0 (release 2.2, run 14)
+   * - converter
+     - ``clk``
+     - 4
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 619, 620, 619, 620 (592, 593, 592, 593)
+   * - halibut
+     - partitions
+     - 16
+     - bits 0 to 15
+     - as in the partition
+   * - halibut
+     - ``clk``
+     - 4
+     - bits 16 to 19
+     - 998, 998, 998, 999 (998, 998, 998, 999)
+   * - halibut
+     - ``ring_clk``
+     - 1
+     - bit 20
+     - 896 (895)
 
 At the top, chain ``c`` of partition ``p`` comes out on bit ``4p + c``. The
 chains hold the spare flip-flops too, 42 in each partition and 36 at the top
-(four of them on ``ring_clk``). Release 2.3 keeps these chains, its flag
-among them at its place in the ring chain. The longest chain takes 999 shift
-cycles, which is 40.0 us at 25 MHz. The chip must hold the test pins as follows:
+(four of them on ``ring_clk``). The longest chain takes
+999 shift cycles of 40 ns. The shift mode is the same at
+both grades. The chip must hold the test pins as follows:
 
 ========================= =============== ===============
 signal                    ``func``        ``shift``
 ========================= =============== ===============
 ``scan_mode``             0               1
 ``scan_en``               0               1
-``clk``                   100 MHz         25 MHz
+``clk``                   100 or 125 MHz  25 MHz
 ``ring_clk``              20 MHz          25 MHz
 ``rst_n``, ``ring_rst_n`` as in operation inactive (high)
 ``scan_in``               any level       chain data
@@ -532,45 +639,100 @@ input is driven by ``sg13g2_buf_4`` and every output is loaded with 20 fF. They
 come from the functional and shift constraints of each level, which the
 sign-off holds to its port limits.
 
+The functional budgets of the chip's ports are the same absolute delays at
+both grades. Those that follow the period (a quarter of it on the reset and
+test pins, the bounds, and the partition's 70%) are given for both.
+
 Top level, maximum input and output delays:
 
-====================================== ============ ============ =============
-ports                                  clock        func in, out shift in, out
-====================================== ============ ============ =============
-``beam_*``                             ``clk``      4.0, 4.0     10.0, 10.0
-``pix_*``                              ``clk``      5.0, 5.0     10.0, 10.0
-``pt_in``, ``pt_out``                  ``clk``      5.0, 4.5     10.0, 10.0
-``ring_in``, ``ring_out``              ``ring_clk`` 20.0, 20.0   10.0, 10.0
-``rst_n``                              ``clk``      2.5          10.0
-``ring_rst_n``                         ``ring_clk`` 12.5         10.0
-``scan_en``, ``scan_mode``             ``clk``      2.5          10.0
-``scan_in``, ``scan_out`` bits 0 to 19 ``clk``      2.5, 2.5     10.0, 10.0
-``scan_in``, ``scan_out`` bit 20       ``ring_clk`` 12.5, 12.5   10.0, 10.0
-====================================== ============ ============ =============
+====================================== ============ ============= ============= =============
+ports                                  clock        func, 10.0 ns func, 8.0 ns  shift
+                                                    in, out       in, out       in, out
+====================================== ============ ============= ============= =============
+``beam_*``                             ``clk``      4.0, 4.0      4.0, 4.0      10.0, 10.0
+``pix_*``                              ``clk``      5.0, 5.0      5.0, 5.0      10.0, 10.0
+``pt_in``, ``pt_out``                  ``clk``      5.0, 4.5      5.0, 4.5      10.0, 10.0
+``ring_in``, ``ring_out``              ``ring_clk`` 20.0, 20.0    20.0, 20.0    10.0, 10.0
+``rst_n``                              ``clk``      2.5           2.0           10.0
+``ring_rst_n``                         ``ring_clk`` 12.5          12.5          10.0
+``scan_en``, ``scan_mode``             ``clk``      2.5           2.0           10.0
+``scan_in``, ``scan_out`` bits 0 to 19 ``clk``      2.5, 2.5      2.0, 2.0      10.0, 10.0
+``scan_in``, ``scan_out`` bit 20       ``ring_clk`` 12.5, 12.5    12.5, 12.5    10.0, 10.0
+====================================== ============ ============= ============= =============
 
 The resets are bounded instead of timed to an edge, counting from the same
-origin as the input delays. ``rst_n`` is bounded to 10.0 ns in the functional
-mode and 20.0 ns in the shift mode, and ``ring_rst_n`` to 20.0 ns in both.
-Removal is not timed against either.
+origin as the input delays. ``rst_n`` is bounded to one period of ``clk`` in
+the functional mode (10.0 ns or 8.0 ns) and to 20.0 ns in the shift mode,
+and ``ring_rst_n`` to 20.0 ns in both. Removal is not timed against either.
+Every path between ``clk`` and ``ring_clk`` is bounded to one period of
+``clk`` as well.
 
 Partition, all on ``clk``, toward the top:
 
-============================= ============ =============
-ports                         func in, out shift in, out
-============================= ============ =============
-functional inputs and outputs 7.0, 7.0     28.0, 28.0
-``scan_en``, ``scan_mode``    7.0          10.0
-``scan_in``, ``scan_out``     7.0, 7.0     10.0, 10.0
-============================= ============ =============
+============================= ============= ============= =============
+ports                         func, 10.0 ns func, 8.0 ns  shift
+                              in, out       in, out       in, out
+============================= ============= ============= =============
+functional inputs and outputs 7.0, 7.0      5.6, 5.6      28.0, 28.0
+``scan_en``, ``scan_mode``    7.0           5.6           10.0
+``scan_in``, ``scan_out``     7.0, 7.0      5.6, 5.6      10.0, 10.0
+============================= ============= ============= =============
 
 Every signal between the top and a partition is registered on both sides, so
-the partition keeps 3.0 ns of the 10 ns period inside and leaves 7.0 ns for the
-top's register and the wire across the channel. ``rst_n`` is bounded to
-10.0 ns in the same way (36.0 ns in the shift mode). The top meets these budgets
-through the partition's Liberty views.
+the partition keeps 30% of the period inside, 3.0 ns at 10.0 ns and 2.4 ns
+at 8.0 ns with 0.3 ns of uncertainty among them, for a pin buffer, a short
+wire and a setup time, or a clock-to-output time and an output buffer.
+``rst_n`` is bounded to one period in the same way (36.0 ns in the shift
+mode). The top's side is the 70% left outside, 7.0 ns or 5.6 ns: the
+clock-to-output or setup time of the top's register, which stands in the
+spine level with the partition's pins, the wire across the channel and its
+repeaters. The top meets it through the partition's Liberty views, so a
+top path to or from a partition pin carries the partition's own part as the
+view's arc.
 
-In run 14 the sign-off finds the top's worst functional setup at the slow
-corner inside the top, from the read data of the row store ``g_store[0]``
+In release 3.0 the sign-off gives, at the slow corner for setup and the fast
+corner for hold:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - worst slack, ``func``
+     - setup at 10.0 ns
+     - setup at 8.0 ns
+     - hold
+   * - partition
+     - +1.221
+     - +0.223
+     - +0.077
+   * - top
+     - +2.597
+     - +0.597
+     - +0.119
+   * - top's paths to and from partition pins
+     - +3.343
+     - +1.843
+     - +0.191
+   * - flat, our own timing
+     - +2.106
+     - +0.106
+     - +0.054
+
+Hold does not depend on the period, so it is the same at both grades. The
+partition's worst setup path at 10.0 ns is its input ``acc_valid`` into the
+access clock gate, and at 8.0 ns the read of bank 0 (``A_DOUT[33]`` to
+``read_word[33]``). The top's worst runs from ``pix_ready`` to
+``u_pixel_stream.buffer[2][49]`` at both grades. The worst path at a
+partition pin is a scan input, which is timed in the functional mode too
+(``scan_in[5]`` to ``u_converter_1/scan_in[1]``). Between the top's registers
+and the partition pins the worst setup keeps +7.261 ns at 10.0 ns and
++5.261 ns at 8.0 ns (``g_port[2].u_port.acc_valid``), and the worst hold is
+on ``u_converter_2/seg_data[58]``. Flat timing finds its worst setup inside
+``u_converter_3``, from ``u_walker.radial_scale[12]`` to
+``u_mapper.sample_high_q[26]``.
+
+In release 2.2 (run 14) the sign-off found the top's worst functional setup
+at the slow corner inside the top, from the read data of the row store ``g_store[0]``
 (``A_DOUT[11]``) to ``u_pixel_stream.buffer[0][11]``, which keeps 2.474 ns.
 Of the port paths, the worst output, ``pix_data[38]``, keeps 2.791 ns, and
 the worst input path runs from ``pix_ready`` to
@@ -583,9 +745,9 @@ inverters, a ``nor2b_2`` and a ``mux2_1`` took 1.335 ns. In the
 partition the worst output keeps 1.468 ns (``ready``), and the worst hold
 path of all, with 0.063 ns at the fast corner, runs from
 ``u_access.access_data[31]`` into the write data of bank 3 (``A_DIN[63]``).
-In run 15 release 2.3's top has the same worst functional setup (+2.474 ns)
+In run 15 release 2.3's top had the same worst functional setup (+2.474 ns)
 and worst hold (+0.092 ns) as release 2.2. Section "Spare cells and
-metal-only changes" gives the new paths through the flag.
+metal-only changes" gives its paths through the flag.
 
 Release 1.1's worst functional setup path (1.630 ns in run 10) ran from the
 access scheduler through the persistence logic into the write data of a
@@ -598,9 +760,10 @@ or ends at a persistence register keeps 3.146 ns (from
 ``u_persistence.negative[3]`` to ``g_port[1].u_port.acc_data[31]``), 0.672 ns
 more than the top's worst.
 
-Our own flat timing of the top with its partitions finds its worst hold at
-the fast corner, 0.030 ns in the functional mode and 0.019 ns in the shift
-mode.
+In run 15 our own flat timing of the top with its partitions found its
+worst hold at the fast corner, 0.030 ns in the functional mode and 0.019 ns
+in the shift mode, the latter on the pass-through input ``pt_in[26]`` into
+its first stage (section "Pass-through bus").
 
 Pass-through bus
 ----------------
@@ -625,6 +788,26 @@ The registers are scan flip-flops with their reset pins tied inactive, and they
 lie in the top's ``clk`` chains, so ``pt_out`` carries chain data while the
 chains shift.
 
+The chip's budgets of 5.0 ns on ``pt_in`` and 4.5 ns on ``pt_out`` hold at
+both grades, so the input segment, from the pins to stage 1, keeps 4.7 ns at
+10.0 ns and 2.7 ns at 8.0 ns after the 0.3 ns of uncertainty, and the output
+segment, from stage 2 to the pins, 5.2 ns and 3.2 ns. In release 3.0 the
+top's own timing of the final layout at 8.0 ns gives a worst setup slack at
+the slow corner of +1.004 ns on the input segment and +1.291 ns on the output
+segment (run 16). The 125 MHz sign-off, on its own extraction, reads
++0.818 ns (``pt_in[51]``) and +1.165 ns (``pt_out[62]``).
+
+The hold of the input segment is the flat hold margin. Flat timing counts the
+input's budget from the mean clock arrival over every register, the
+partitions' included, and stage 1 is clocked about 0.19 ns after that mean at
+the fast corner. The top's own run counts from the mean over the top's
+registers alone, and gave +0.092 ns on the same path against the flat
++0.019 ns in run 15. An earlier leaf for stage 1, or a hold buffer, raises
+the flat margin, and an earlier leaf takes the same time from the input
+segment's setup at 8.0 ns. The aim is a flat hold margin of +0.045 ns or
+above, release 2.1's figure, and release 3.0 keeps +0.054 ns at both grades,
+now on ``pt_in[0]``, where the top's sign-off gives +0.119 ns.
+
 Spare cells and metal-only changes
 ----------------------------------
 
@@ -633,7 +816,7 @@ the top (*Halibut-DSC specification*, section "Spare cells"). The hand-off's
 ``spares.tsv`` of each level lists every spare with its kind, group and place,
 and the revision's tie cells with their partners. A fix of a few tens of gates
 can then be made in the metal and via layers alone, and the masks of the base
-layers are kept.
+layers are kept. In release 3.0 every group of both levels is unused.
 
 A spare gate takes each input from one of its group's four tie cells, on nets
 named ``spare_<column>_<row>_tie<hi|lo>_<n>_net``, and its output is open. A
@@ -669,27 +852,28 @@ two antenna diodes are unconnected and serve the new wires of a change.
 
 Release 2.3 is the worked example. It turned on group ``spare_0_2`` of the
 top, on ``ring_clk`` beside the ring node, to hold ``IGNORED``
-(*Halibut-DSC specification*, section "Spares used by release 2.3"):
+(*Halibut-DSC specification*, section "Spares after release 2.3"):
 
 - ``GATE`` of ``spare_0_2_slgcp_1_0`` moved from ``scan_en`` to a functional
   enable, made of spare gates, that is high on the executed data byte of a
   write to an address that cannot be written or of a read of ``STATUS``.
   ``SCE`` stayed on ``scan_en`` and ``CLK`` on its ``ring_clk`` leaf.
 - ``D`` of ``spare_0_2_sdfrbpq_1_0`` left its tie-low for the ring node's
-  write bit, through the group's ``buf_4``, so an enabled edge sets the flag
-  on a write and clears it on a read.
+  write bit, through the group's ``buf_4``, so an enabled edge set the flag
+  on a write and cleared it on a read.
 - ``Q`` joined the ``a21oi`` that puts the flag into bit 3 of the byte that
-  leaves the ring node. It still drives the next scan input of the ring
+  leaves the ring node. It still drove the next scan input of the ring
   chain.
 
-The flip-flop's ``RESET_B`` must follow ``ring_rst_n`` alone, like the RTL's
-flag. The change checks which reset tree it is on and would move it, but the
-group's reset vote had already put it on the ring reset. The group's other
-flip-flop, ``spare_0_2_sdfrbpq_1_1``, is now clocked whenever the gate
-opens. Its ``D`` is tied low, so it stays at 0, and the patched constraints
-still hold it by case analysis. In run 15 the hold slack at the fast corner
-is +0.282 ns at the flag's ``D`` and +0.295 ns at the gate's enable, and the
-setup slack on ``ring_clk`` (50 ns) is tens of nanoseconds.
+The flip-flop's ``RESET_B`` had to follow ``ring_rst_n`` alone, like the
+RTL's flag. The change checked which reset tree it was on and would have
+moved it, but the group's reset vote had already put it on the ring reset.
+The group's other flip-flop, ``spare_0_2_sdfrbpq_1_1``, was then clocked
+whenever the gate opened. Its ``D`` was tied low, so it stayed at 0, and the
+patched constraints still held it by case analysis. In run 15 the hold slack
+at the fast corner was +0.282 ns at the flag's ``D`` and +0.295 ns at the
+gate's enable, and the setup slack on ``ring_clk`` (50 ns) tens of
+nanoseconds.
 
 A change must leave the cells and their places as they are, and it should
 leave every wire that it does not need as it is. An incremental route of the
@@ -705,19 +889,31 @@ unchanged net's DEF entry equals release 2.2's. The router left no marker and
 no antenna violation, so no diode of a group was needed. A partition change
 gives a new abstract, and the top is then timed with it again.
 
+Two of release 2.3's rerouted nets passed ``ring_clk`` trunk wires and put
+11.5 and 10.2 fF onto them (run 15). Since release 3.0 every clock net above
+the leaf level is routed with the tree's double-spacing rule, which roughly
+halves the coupling from a wire beside it on the same layer and does nothing
+for a wire that crosses it on the next layer. In the scratch session the
+trunks are held as special wiring, so a change must show that the router
+kept the rule's spacing to them, and it must read the coupling on the trunk
+nets before and after.
+
 A metal change sets ``REVISION`` to a new value by moving the load of each
 bit that changes from its tie cell to the partner beside it. Release 2.3
 moved bit 0 from ``u_registers.g_revision[0].u_bit/g_tie.u_cell``
-(``tielo``) to ``spare_revision_0`` (``tiehi``) to read 0x23. The pairs abut
-in one row at y = 1,557.36 um (*Halibut-DSC specification*, section
-"Revision set in metal"), so the new wire is a few microns long, but it adds
-shapes on Via1 and Metal2.
+(``tielo``) to ``spare_revision_0`` (``tiehi``) to read 0x23. Release 3.0
+reads 0x30 from its tie cells as laid out, bits 4 and 5 on tie-highs, with
+every partner unconnected. The pairs abut in one row, at
+y = 1651.86 um in release 3.0 (*Halibut-DSC specification*,
+section "Revision set in metal"), so the new wire of a change is a few
+microns long, but it adds shapes on Via1 and Metal2.
 
 On a changed level the spare check (``make check-spares``) also reads the
-change's list of used spares. Spares that are not listed keep the rules of the base release, and
-one that drives logic fails. Listed spares must have left their ties. Each
-revision bit's load must be on its named tie cell or its partner, whichever
-has the polarity of the value read, with the other one idle.
+change's list of used spares. Spares that are not listed keep the rules of the
+base release, and one that drives logic fails. Listed spares must have left
+their ties. Each revision bit's load must be on its named tie cell or its
+partner, whichever has the polarity of the value read, with the other one
+idle.
 
 Views
 -----
@@ -760,12 +956,15 @@ handed-over files are copies.
      - the step that writes its Liberty views, the flat timing and clock
        checks
      - the same
-   * - ``LEVEL.sdc``, the functional constraints as the layout resolved them
+   * - ``LEVEL.sdc``, the functional constraints as the layout resolved
+       them, at 8.0 ns
      - none
      - none
-   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - synthesis and layout (functional), sign-off and flat timing (both
-       modes), the clock check (functional)
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, the mode sources; the
+       functional one takes the period of ``clk`` from ``CLK_PERIOD``
+     - synthesis and layout (functional, at 8.0 ns), sign-off and flat
+       timing (both modes, at each grade's period), the clock check
+       (functional, at each grade's period)
      - the same
    * - ``cell_check.txt``, the cell check's report over every netlist and
        layout database of the level
@@ -776,11 +975,6 @@ handed-over files are copies.
        partners; ``spare_check.txt``, the spare check's report
      - none
      - none
-   * - ``used_spares.txt``, ``eco_mapping.txt`` and ``mask_list.txt``, at
-       the top alone
-     - none
-     - ``halibut_func.sdc`` reads ``used_spares.txt`` through ``SPARE_USED``,
-       and so does the spare check. The other two are not read.
    * - ``cells/``, with the script that makes the cell list
        (``approved_cells.tcl``), the checker (``check_cells.tcl``), the lists
        (``approved.txt``, ``dont_use.txt``, ``clock_cells.txt``) and their
@@ -796,7 +990,9 @@ placement, clock tree, global route, detailed route and final).
 No run here reads the top's LEF or its three Liberty views. They were written
 for the chip and no tool has used them yet. The resolved constraints of both
 levels, the cell-check and spare-check reports, the spare lists and
-``report.txt`` are not read either.
+``report.txt`` are not read either. A metal change adds its list of used
+spares, its mapping and its mask list to the top's folder, as release 2.3
+did.
 
 Caveats
 -------
@@ -829,11 +1025,12 @@ A trial of the kit's density rules on release 1.0's partition GDS (run 09),
 with the memories read as black boxes, failed every minimum-density rule: the
 global minima of Activ, Metal1 to Metal5 (35%) and TopMetal1 and TopMetal2
 (25%), and the 25% minimum of Metal1 to Metal5 over 800 by 800 um windows.
-The GDS files of releases 2.2 and 2.3 hold no metal fill either, so the
+The GDS files of releases 2.2 to 3.0 hold no metal fill either, so the
 chip's fill must cover the blocks.
 
 The timing views are written one corner a session, from the functional
-constraints without their driving cells, and the LEF in the slow session. All
+constraints at 8.0 ns without their driving cells, and the LEF in the slow
+session. All
 three corners of a level were computed on one extraction (its handed-over
 SPEF) with the kit's nominal RC, while the sign-off scales its own
 extraction's capacitance by 1.12 at the slow corner and by 0.88 at the fast.

@@ -12,7 +12,7 @@ Top-level ports
 ========================= ===== ======= ===== ====================================================
 port                      dir   width   edge  meaning
 ========================= ===== ======= ===== ====================================================
-``clk``                   in    1       south core clock, 100 MHz
+``clk``                   in    1       south core clock, 100 MHz, or 125 MHz in the faster grade
 ``rst_n``                 in    1       south core reset, active low, asynchronous assertion
 ``beam_valid``            in    1       west  a quad is offered
 ``beam_ready``            out   1       west  the quad is taken; low in core reset and bank clear
@@ -95,10 +95,10 @@ port                      dir   width   meaning
 
 A partition starts with four segment credits. It sends a word or marker only
 while it holds a credit, and each ``seg_credit`` returns one. Accesses come at
-least 20 cycles apart. A read-back returns ``acc_rvalid`` a fixed number of
-cycles after ``acc_valid`` arrives, the same for every access, and the top
-takes the data with ``acc_rvalid``. An access that arrives before ``ready``
-is not allowed; the top sends none.
+least 20 cycles apart. A read-back returns ``acc_rvalid`` 20 cycles after
+``acc_valid`` arrives, the same for every access (section "Latencies"), and
+the top takes the data with ``acc_rvalid``. An access that arrives before
+``ready`` is not allowed; the top sends none.
 
 On a band-end marker ``seg_word`` and ``seg_row`` carry no meaning. Bytes
 outside ``seg_mask`` keep whatever an earlier word left, and the top writes
@@ -175,7 +175,7 @@ address name             access reset       meaning
 0x31    ``DROPPED``      RO     0x00        quads above 111 since the core reset, saturating at 255
 0x32    ``FRAMES``       RO     0x00        frames sent on the pixel port since the core reset, modulo 256
 0x33    ``HAZARDS``      RO     0x00        waits for a repeated quad since the core reset, saturating
-0x34    ``REVISION``     RO     0x23        release number, major digit in bits 7:4, minor in bits 3:0
+0x34    ``REVISION``     RO     0x30        release number, major digit in bits 7:4, minor in bits 3:0
 ======= ================ ====== =========== ==========================================================
 
 In release 1.0 ``CONTROL`` had bits 1:0 only, with bits 7:2 reading 0, and
@@ -184,11 +184,13 @@ to the core with the other staged bits at ``COMMIT``. Bits 7:4 of ``STATUS``
 read 0, and so did bit 3 before release 2.3.
 
 ``IGNORED`` is set when the ring node executes a write to an address that
-cannot be written: 0x00, 0x17 to 0x1F and 0x30 to 0xFF. The writable
-addresses are 0x01 to 0x16 (``COMMIT`` included) and 0x20 to 0x2F. A read of
-``STATUS`` returns the flag and then clears it, and ``ring_rst_n`` clears it
-too. For example, a write to 0x17 while the banks are ready, ``RUN`` is held
-and no transfer is pending comes back with done set, the next read of
+cannot be written: 0x00, 0x17 to 0x1F and 0x30 to 0xFF. The writable addresses
+are 0x01 to 0x16 (``COMMIT`` included) and 0x20 to 0x2F. A read of ``STATUS``
+returns the flag and then clears it. ``ring_rst_n`` clears it too,
+synchronously on ``ring_clk`` like every other register, and ``rst_n`` leaves
+it as it is. In release 2.3 the flag cleared as soon as the ring reset
+asserted. For example, a write to 0x17 while the banks are ready, ``RUN`` is
+held and no transfer is pending comes back with done set, the next read of
 ``STATUS`` gives 0x0B and the one after it 0x03. The specification gives the
 full rule (*Halibut-DSC specification*, section "Ignored writes").
 
@@ -205,17 +207,40 @@ release  ``REVISION``
 2.1      0x21
 2.2      0x22
 2.3      0x23
+3.0      0x30
 ======== ==========
 
 Release 2.0 kept the value of 1.1, so software cannot tell those two apart.
 Releases 2.0, 2.1 and 2.2 keep the ports, registers and cycles of release
 1.1, but for ``REVISION``. Release 2.3 adds ``IGNORED`` and keeps every other
-register, port, cycle and transfer of release 2.2.
+register, port, cycle and transfer of release 2.2. Release 3.0 keeps those
+of release 2.3 at both grades, but for ``REVISION`` and the clear of
+``IGNORED`` on the ring reset.
 
 Bits 0 and 1 of ``STATUS`` and registers 0x31 to 0x33 come from the core
 through the status snapshot, so they lag the core by a few ``ring_clk``
 cycles, and keep their last value while the core is in reset. Bits 2 and 3
 are the ring side's own.
+
+Latencies
+---------
+
+The fixed latencies at the ports, and the bank clear, are counted in cycles
+of their clock, so their time depends on the grade:
+
+============================ =============================== ================ ========== ==========
+output                       counted from                    cycles           100 MHz    125 MHz
+============================ =============================== ================ ========== ==========
+``pt_out``                   ``pt_in``                       2 ``clk``        20 ns      16 ns
+``acc_rvalid`` (partition)   ``acc_valid``                   20 ``clk``       200 ns     160 ns
+``ready`` (partition) and    the release of ``rst_n``, for   1,024 ``clk``    10.24 us   8.192 us
+``beam_ready`` (top)         the bank clear
+``ring_out``                 ``ring_in``                     1 ``ring_clk``   50 ns      50 ns
+============================ =============================== ================ ========== ==========
+
+The beam, pixel and segment ports are valid/ready or run on credits, so
+their behaviour in cycles is the same at both grades and they have no fixed
+latency.
 
 Requests that meet
 ------------------

@@ -8,18 +8,22 @@ pixels. The top level ``halibut`` holds the beam port, adaptive persistence, the
 access scheduler, the segment gather and pixel stream, the register ring and a
 144-bit pass-through bus. Four identical ``converter`` partitions each own a
 32-beam sector, hold its samples in four beam banks and compute one display
-pixel per cycle. The core clock is 100 MHz. Ports and registers are listed in
-the interface description (*Halibut-DSC interface*); this document says what
-the design computes and when.
+pixel per cycle. The core clock runs at 100 MHz, or at 125 MHz in the faster
+speed grade, on the same layout (section "Speed grades and port budgets").
+Ports and registers are listed in the interface description (*Halibut-DSC
+interface*); this document says what the design computes and when.
 
-This is release 2.3. It keeps the function, ports and cycle behaviour of
-release 1.1, but for the value of ``REVISION`` and one flag, ``STATUS`` bit
-3, which tells the host that a write was dropped. Release 2.0 lowered the power, mainly by the word hold in
-each bank, releases 2.1 and 2.2 added spare cells and a ``REVISION`` set in
-metal, and release 2.3 was made from release 2.2's routed top in the metal
-layers alone (see *Word hold*, *Ignored writes*, *Spare cells* and
-*Releases* below). A change to the RTL needs a reason from a report, a review
-or a failing test.
+This is release 3.0. Its function, ports and cycles are those of release
+2.3, which kept release 1.1's but for the value of ``REVISION`` and one
+flag, ``STATUS`` bit 3, which tells the host that a write was dropped.
+Release 2.0 lowered the power, mainly by the word hold in each bank,
+releases 2.1 and 2.2 added spare cells and a ``REVISION`` set in metal, and
+release 2.3 added the flag in the metal layers alone. Release 3.0 is a new
+base of both levels. It takes release 2.3's change into the sources, reads
+``REVISION`` as 0x30 and signs off one layout at two speed grades (see *Word
+hold*, *Ignored writes*, *Speed grades and port budgets*, *Spare cells* and
+*Releases* below). A change to the RTL needs a reason from a report, a
+review or a failing test.
 
 Normal operation
 ----------------
@@ -283,6 +287,14 @@ with ``sp`` the sample phase. The lateral filter takes ``r`` of beam
 
 with ``bp`` the beam phase. The design is built with ``RADIAL_TAPS = 4``.
 
+The radial filter of each bank has two register stages. The first picks the
+four taps out of the bank word and registers their four products with the
+phase's coefficients, and the second adds the inner taps' products,
+subtracts the outer taps' and rounds. Up to release 2.3 the first stage also formed
+the positive and negative halves of the sum, which does not fit the 8 ns
+period, so release 3.0 registers the products before the sum. The result and
+its two cycles of latency are unchanged.
+
 Segments, bands and the row stores
 ----------------------------------
 
@@ -368,10 +380,10 @@ its status and raises a request, and the ring side copies the snapshot into
 the status registers. The snapshot has no reset, its handshake is reset by
 the core reset, and the ring side's status registers by the ring reset.
 
-Configuration, staging and status registers, and the status counters, are
-cleared synchronously by their own domain's synchronized reset, so that a
-transfer copy can never sample a register in the middle of an asynchronous
-clear. The flag of ignored writes (below) is the one exception.
+Configuration, staging and status registers, the status counters and the
+flag of ignored writes (below) are cleared synchronously by their own
+domain's synchronized reset, so that a transfer copy can never sample a
+register in the middle of an asynchronous clear.
 
 Ignored writes
 ~~~~~~~~~~~~~~
@@ -385,7 +397,7 @@ can tell such a write from one that took effect. The writable addresses are
 =============================================================== ========================================
 event                                                           ``IGNORED``
 =============================================================== ========================================
-``ring_rst_n`` low                                              0
+``ring_rst_n`` low (synchronized, at a ``ring_clk`` edge)       0
 the node executes a write to 0x00, 0x17 to 0x1F or 0x30 to 0xFF 1
 the node executes a read of ``STATUS`` (0x30)                   0, after the read has returned the value
                                                                 from before the clear
@@ -403,62 +415,176 @@ executed read, beside the write strobe (``register_write``) of a write. The
 register block sets the flag on a write strobe at an address that is not
 writable and clears it on a read strobe at 0x30, whose read data
 ``{4'b0, IGNORED, transfer busy, status[1:0]}`` is formed in the same cycle
-from the flag before the clear. The flag has an asynchronous reset from
-``ring_reset_n``, the ring's synchronized reset, which follows ``ring_rst_n``
-alone. This breaks the rule of synchronous clears above on purpose: the
-spare flip-flop that carries the flag in the layout has an asynchronous
-``RESET_B``, and the RTL must match it for equivalence. The flag never
-crosses to the core, so no transfer copy can sample it during a clear.
+from the flag before the clear. The flag is a register of the block and
+clears synchronously on ``ring_reset_n``, the ring's synchronized reset,
+like every other register there. ``ring_reset_n`` follows ``ring_rst_n``
+alone, so a core reset leaves the flag as it is. The flag never crosses to
+the core.
+
+In release 2.3 the flag was a spare flip-flop wired in metal, whose
+asynchronous ``RESET_B`` the RTL matched for equivalence, so the flag then
+cleared as soon as ``ring_reset_n`` asserted. Release 3.0 lays the flag out
+from the RTL, and that exception is gone.
 
 Resets
 ------
 
 ``rst_n`` is the core reset and ``ring_rst_n`` the ring reset. Both assert
-asynchronously and are released through two-flop synchronizers.
+asynchronously and are released through two-flop synchronizers. Each
+minimum is 200 ns, four ``ring_clk`` cycles, at both grades. For the core
+reset that is 20 ``clk`` cycles at 100 MHz and 25 at 125 MHz:
 
-============== ===================================== ==================================================
-reset          minimum length                         what it does alone
-============== ===================================== ==================================================
-``rst_n``      4 ``ring_clk`` cycles (200 ns),        clears every core pipeline and queue, drops
-               which is 20 ``clk`` cycles             ``beam_ready`` and ``pix_valid``, clears the banks
-                                                      again, bypasses persistence for every beam, clears
-                                                      the status counters, returns the next configuration
-                                                      to the reset values and asks for a fresh transfer;
-                                                      the ring keeps its registers
-``ring_rst_n`` 4 ``ring_clk`` cycles (200 ns)         returns staging, configuration and status registers
-                                                      to their reset values and drives ``ring_out`` to 0;
-                                                      the core keeps the configuration that it holds and
-                                                      a transfer in flight completes unchanged
-============== ===================================== ==================================================
+============== ========================= ========================= ==============================================
+reset          minimum at 100 MHz        minimum at 125 MHz        what it does alone
+============== ========================= ========================= ==============================================
+``rst_n``      200 ns: 20 ``clk``        200 ns: 25 ``clk``        clears every core pipeline and queue, drops
+               cycles, 4 ``ring_clk``    cycles, 4 ``ring_clk``    ``beam_ready`` and ``pix_valid``, clears the
+               cycles                    cycles                    banks again, bypasses persistence for every
+                                                                   beam, clears the status counters, returns the
+                                                                   next configuration to the reset values and
+                                                                   asks for a fresh transfer; the ring keeps its
+                                                                   registers
+``ring_rst_n`` 200 ns: 4 ``ring_clk``    200 ns: 4 ``ring_clk``    returns staging, configuration and status
+               cycles                    cycles                    registers and ``IGNORED`` to their reset
+                                                                   values and drives ``ring_out`` to 0; the core
+                                                                   keeps the configuration that it holds and a
+                                                                   transfer in flight completes unchanged
+============== ========================= ========================= ==============================================
 
 Both clocks must run during a reset. After ``rst_n`` is released, the banks
 are cleared in 1,024 cycles, and only then does ``beam_ready`` rise and may a
 frame start. The pass-through stages have no reset. Every register of the
-ring side clears synchronously except ``IGNORED``, which clears as soon as
-``ring_reset_n`` asserts and which ``rst_n`` leaves as it is (section
-"Ignored writes").
+ring side clears synchronously, ``IGNORED`` included, and ``rst_n`` leaves
+``IGNORED`` as it is (section "Ignored writes").
 
 Pass-through
 ------------
 
 ``pt_out`` is ``pt_in`` delayed by exactly two ``clk`` cycles, with no reset
-and no stall.
+and no stall. The two stages split the path into three segments: from the
+input pins to stage 1, from stage 1 to stage 2, and from stage 2 to the
+output pins. The pins' budgets are the same absolute delays at both grades
+(section "Speed grades and port budgets"), so the outer segments are what
+shrinks at 125 MHz. After the chip's 5.0 ns on the input, the 4.5 ns on the
+output and 0.3 ns of uncertainty, they keep:
+
+================ ============== ==============
+segment          at 10.0 ns     at 8.0 ns
+================ ============== ==============
+``pt_in`` to 1   4.7 ns         2.7 ns
+1 to 2           9.7 ns         7.7 ns
+2 to ``pt_out``  5.2 ns         3.2 ns
+================ ============== ==============
+
+Each segment covers about a third of the die's height, so the outer two,
+with less time, bind at 125 MHz.
+
+Latencies
+---------
+
+The fixed latencies of the design, in cycles of their clock and in time at
+the two grades, are:
+
+=================================================== ================ ============ ============
+from, to                                            cycles           at 100 MHz   at 125 MHz
+=================================================== ================ ============ ============
+``pt_in`` to ``pt_out``                             2 ``clk``        20 ns        16 ns
+``acc_valid`` to ``acc_rvalid`` at the partition    20 ``clk``       200 ns       160 ns
+pins (read-back)
+tap word to radial result, in the partition         2 ``clk``        20 ns        16 ns
+bank clear after the release of ``rst_n``           1,024 ``clk``    10.24 us     8.192 us
+``ring_in`` to ``ring_out``                         1 ``ring_clk``   50 ns        50 ns
+=================================================== ================ ============ ============
+
+The design's cycles are the same at both grades, so the benches' figures
+per cycle (``pixels_per_kcycle`` above all) are too, and the pixel rate in
+time rises by a quarter at 125 MHz.
+
+Speed grades and port budgets
+-----------------------------
+
+Release 3.0 is one layout that is signed off at two rates of ``clk``, and
+parts are sorted into the two grades by test. The 100 MHz grade is signed
+off against the limits of release 2.3, and the 125 MHz grade against limits
+of its own, which differ from them only in the period of ``clk`` and the
+power goals:
+
+======================== ==================== ====================
+                         100 MHz grade        125 MHz grade
+======================== ==================== ====================
+``clk`` in ``func``      10.0 ns              8.0 ns
+``ring_clk`` in ``func`` 50.0 ns              50.0 ns
+both clocks in ``shift`` 40.0 ns              40.0 ns
+power goal, a partition  30.0 mW              37.5 mW
+power goal, in all       140.0 mW             175.0 mW
+======================== ==================== ====================
+
+The uncertainty (0.3 ns for setup, 0.05 ns for hold), the 5% derate on early
+and late paths and the three corners are the same at both grades. The power
+goals of the faster grade are those of the slower times 1.25, the same
+energy a cycle, at the typical corner over the same workload. The functional
+constraints of both levels take the period of ``clk`` from ``CLK_PERIOD``
+(10.0 or 8.0), and synthesis and layout are built at 8.0 ns.
+
+The budgets of the chip's ports are absolute delays and stay the same at
+both grades, so the chip's side of every port path is unchanged and the
+design's own side shrinks with the period. The other ports take a quarter of
+the period, as before. At the top, counted from the mean clock arrival at the
+top's registers:
+
+=================================== ============ ============== ======================= =======================
+ports                               clock        outside        left inside at 10.0 ns  left inside at 8.0 ns
+=================================== ============ ============== ======================= =======================
+``beam_*``                          ``clk``      4.0 ns         5.7 ns                  3.7 ns
+``pix_*``                           ``clk``      5.0 ns         4.7 ns                  2.7 ns
+``pt_in``                           ``clk``      5.0 ns         4.7 ns                  2.7 ns
+``pt_out``                          ``clk``      4.5 ns         5.2 ns                  3.2 ns
+``ring_in``, ``ring_out``           ``ring_clk`` 20.0 ns        29.7 ns                 29.7 ns
+``rst_n``, ``scan_en``,             ``clk``      a quarter:     7.2 ns                  5.7 ns
+``scan_mode``, ``scan_*`` 0 to 19                2.5 or 2.0 ns
+``ring_rst_n``, ``scan_*`` 20       ``ring_clk`` 12.5 ns        37.2 ns                 37.2 ns
+=================================== ============ ============== ======================= =======================
+
+"Left inside" is the period less the budget and the setup uncertainty.
+
+Every signal between the top and a partition is registered on both sides,
+so the inside of a partition's port path is a pin buffer, a short wire and a
+setup time, or a clock-to-output time and an output buffer, about 1 ns at
+the slow corner. The partition therefore keeps 30% of the period inside
+(3.0 ns at 10.0 ns and 2.4 ns at 8.0 ns, 0.3 ns of it uncertainty) and
+leaves 70% outside (7.0 ns and 5.6 ns) for the top's register, the wire
+across the channel and its repeaters. The top's registers of each partition
+interface stand in the spine level with that partition's pins, and the top
+meets the 70% through the partition's timing views.
+
+The resets are bounded instead of timed to an edge, from the same origin as
+the input delays. ``rst_n`` is bounded to one core period (10.0 ns or
+8.0 ns) at both levels, which at the top leaves three quarters of the period
+after its budget for the wire to every synchronizer, the partitions'
+included, and in the partition keeps the 30% inside. ``ring_rst_n`` is
+bounded to 20.0 ns after its 12.5 ns budget. Every path between ``clk`` and
+``ring_clk`` is bounded to one core period (10.0 ns or 8.0 ns) as well. The
+transfer copy and status snapshot are held for at least two cycles of the
+receiving clock, and the bound keeps the data ahead of their request. The
+shift mode's budgets do not depend on the grade.
 
 Modes and test
 --------------
 
-The functional mode ``func`` runs ``clk`` at 100 MHz and ``ring_clk`` at 20
-MHz. The scan shift mode ``shift`` holds ``scan_en`` and ``scan_mode`` high
-and runs both clocks at 25 MHz. Every flip-flop is a scan flip-flop, chains
-never mix clocks, and every chain reaches a top port: four in each
-partition, four core chains and one ring chain in the top. ``scan_mode``
-makes the reset pins drive the registers directly. Clock gates use the
-scan-enabled latch cell, with its test enable on ``scan_en``.
+The functional mode ``func`` runs ``clk`` at 100 MHz or 125 MHz, by grade,
+and ``ring_clk`` at 20 MHz. The scan shift mode ``shift`` holds ``scan_en``
+and ``scan_mode`` high and runs both clocks at 25 MHz at both grades. Every
+flip-flop is a scan flip-flop, chains never mix clocks, and every chain
+reaches a top port: four in each partition, four core chains and one ring
+chain in the top. ``scan_mode`` makes the reset pins drive the registers
+directly. Clock gates use the scan-enabled latch cell, with its test enable
+on ``scan_en``.
 
-In the partition the synchronized core reset reaches 2,326 registers and 42
-spare flip-flops. Placement gives it a tree of ``buf_4`` in three levels,
-clustered by place eight to a buffer over the registers alone, and each spare
-flip-flop then joins the nearest leaf that has room. In shift ``rst_n``
+In the partition the synchronized core reset reaches
+2,434 registers and 42 spare flip-flops.
+Placement gives it a tree of ``buf_4`` in three levels, clustered by place
+eight to a buffer over the registers alone, and each spare flip-flop then
+joins the nearest leaf that has room. In shift ``rst_n``
 drives the tree directly, so its depth counts against the top's bound on
 ``rst_n``.
 
@@ -470,9 +596,18 @@ Two self-checking testbenches compare every pixel with the reference model
 drives the beam port, the ring and the pixel port. Its twelve runs cover
 whole frames, the sustained workload, each reset alone and in mid-traffic,
 configuration changes, persistence, a stalling pixel port, zoom, the
-partition boundaries and the maximum hold of release 1.1 (below). In the top the lowest partition is served first, so a
-partition's segment credits come back within a few cycles and its output
-queue never fills.
+partition boundaries and the maximum hold of release 1.1 (below). In the
+top the lowest partition is served first, so a partition's segment credits
+come back within a few cycles and its output queue never fills.
+
+Every bench runs at both grades. The sign-off gives a bench the period of the
+first clock in the level's design description, so the 125 MHz
+configurations read a copy of each description with ``clk`` at 8.0 ns,
+written by ``scripts/grade_design.py``, and their benches and power workload
+run at 8.0 ns. The 100 MHz configurations run at 10.0 ns as before. A bench
+holds the core reset for 200 ns or 20 cycles, whichever is longer, which is
+20 cycles at 10 ns and 25 at 8 ns. The ring reset is four ``ring_clk``
+cycles at both.
 
 The partition bench (``tb/converter_tb.sv``) drives one ``converter`` alone
 and is the bench that signs off the partition, since the top-level bench
@@ -494,10 +629,10 @@ run             what it covers
                 without the bank fill, give the activity for power.
 ``credits``     six runs, prompt and held credits on partitions 0 to 3 and
                 three of the top bench's geometries
-``core_reset``  ``rst_n`` for its minimum of 20 cycles in mid-traffic, with
-                words leaving, a read-back in flight and credits out. The
-                outputs drop at once, written words read back as zero, and
-                the next frames match the model.
+``core_reset``  ``rst_n`` for its minimum (20 or 25 cycles) in
+                mid-traffic, with words leaving, a read-back in flight and
+                credits out. The outputs drop at once, written words read
+                back as zero, and the next frames match the model.
 ``clear_reset`` a reset from the simulator's start state, a second one in
                 the middle of the bank clear, and a write access and the
                 first band grant in the first cycle of ``ready``
@@ -528,8 +663,8 @@ run               what it covers
                   before the credits return; every bank and both halves
 ``readback_held`` read-backs of the held word, of another word of the same
                   bank and of another bank at such stops
-``reset_held``    two core resets of 20 cycles at a stop, with a read-back
-                  in flight
+``reset_held``    two core resets of the minimum length at a stop, with a
+                  read-back in flight
 ``geometry_held`` twelve small views back to back, each starting on words
                   that the previous frame left held
 ``workload``      the workload view, printing the reads per pixel of each
@@ -568,62 +703,71 @@ run             what it covers
                 carries it
 =============== ===========================================================
 
-Release 2.2's top-level bench reads ``REVISION`` as 0x22 in its
-``peak_reset`` run, on the RTL and, in the sign-off's gate-level runs, on the
-netlist. Release 2.3's top bench is patched along with its RTL, and reads
-0x23 there. Its ``stress`` run checks ``IGNORED`` at its start. It writes to
-every address from 0x00 to 0xFF in turn and reads ``STATUS`` after each
-write, so every range edge and every pair of addresses one bit apart is
-covered (0x00, 0x01, 0x16, 0x17, 0x1F, 0x20, 0x2F, 0x30, 0x34, 0x3F, 0x40,
-0x60, 0x80 and 0xFF among them), and a decode that ignores any one address
-bit fails. A writable register is written with the value it holds, so the
-later checks of the run still stand. The run then reads ``STATUS`` twice in a
-row, writes the writable registers (a staged one, ``COMMIT`` and weights) and
-reads others with the flag set, sends a write and a read of ``STATUS`` with
-done set, and resets the ring and then the core with the flag set. Every read
-of ``STATUS`` in every run checks bits 7:3 against the model, which holds the
-flag. Bits 2:0 follow the core and are left to the other checks.
+The top-level bench reads ``REVISION`` as 0x30 in its ``peak_reset`` run, on
+the RTL and, in the sign-off's gate-level runs, on the netlist. Its ``stress``
+run checks ``IGNORED`` at its start. It writes to every address from 0x00 to
+0xFF in turn and reads ``STATUS`` after each write, so every range edge and
+every pair of addresses one bit apart is covered (0x00, 0x01, 0x16, 0x17,
+0x1F, 0x20, 0x2F, 0x30, 0x34, 0x3F, 0x40, 0x60, 0x80 and 0xFF among them), and
+a decode that ignores any one address bit fails. A writable register is
+written with the value it holds, so the later checks of the run still stand.
+The run then reads ``STATUS`` twice in a row, writes the writable registers (a
+staged one, ``COMMIT`` and weights) and reads others with the flag set, sends
+a write and a read of ``STATUS`` with done set, and resets the ring and then
+the core with the flag set. Every read of ``STATUS`` in every run checks bits
+7:3 against the model, which holds the flag. Bits 2:0 follow the core and are
+left to the other checks.
 
-The bench also holds a monitor bound to every ``sg13g2_sdfrbpq_1``, which
-fails when a spare flip-flop other than the flag's leaves 0 after its reset.
-The sign-off's gate-level runs turn the netlist into logic and take no bind,
-so ``make check-spare-monitor`` runs the ``stress`` run on release 2.3's
-netlist with the kit's cell models instead. It must pass there and must fail
-on a copy of the netlist in which the flag's neighbour in its group has ``D``
-on a tie-high.
+The bench also holds a monitor (``tb/spare_monitor.sv``) bound to every
+``sg13g2_sdfrbpq_1``, which fails when a spare flip-flop leaves 0 after its
+reset. A metal change that uses spares names them with ``+spare_used``, and
+those are not watched. Release 3.0 uses none, so every spare flip-flop is
+watched. The sign-off's gate-level runs turn the netlist into logic and take
+no bind, so ``make check-spare-monitor`` runs the ``stress`` run on the top's
+final netlist with the kit's cell models instead. It must pass there, and it
+must fail on a copy of the netlist in which group ``spare_0_2`` has its clock
+gate's ``GATE`` and the ``D`` of ``spare_0_2_sdfrbpq_1_1`` on the group's
+tie-high. The fault needs both, because a spare's gate is held off in
+functional operation and a tie-high ``D`` alone is never clocked in.
 
 Two checks of our own read each level's final layout. ``make check-spares``
-holds the final DEF to the rules of "Spare cells" and "Revision set in
-metal", pin by pin: every group with every cell of its count, every spare
-gate input on a tie cell of its group and every output open, one free
-tie-high slot in each group, every spare clock gate with ``GATE`` and
-``SCE`` on ``scan_en``, ``CLK`` through the tree's
-buffers to the clock port of the domain around the group and ``GCLK`` on the
-group's two flip-flops alone, every spare flip-flop clocked from its own
-group's gate with ``D`` on a tie-low and ``Q`` only on the next scan input or
-a scan output, each revision bit's load on its named tie cell or on the
-partner, whichever has the polarity of the value read, with the other one
-idle and the partner within five sites, and every logic cell within the
-fixed reach. On release 2.3's top it also reads the ECO's list of used
-spares. A spare that is not listed keeps the rules above and fails if it
-drives logic. A listed spare must have left its ties. A listed clock gate
-may have a functional ``GATE``, and a listed flip-flop a functional ``D``,
-with ``SCE`` on ``scan_en`` and its place in the chain. ``make test-checks``
-shows the check fail on a layout with a group removed, with a spare input
-left open, with a revision partner removed, with a clock gate's ``GATE`` on
-a tie-high, with a spare flip-flop clocked from the tree past its gate, with
-an unused spare gate driving a register's ``D``, with bit 0's load on the
-wrong polarity, and with a used list that names a register or a gate still
-on its ties. ``make check-spare-power`` sums the spares' power as "Spare
-cells" gives it and fails at 1%.
+holds the final DEF to the rules of "Spare cells" and "Revision set in metal",
+pin by pin: every group with every cell of its count, every spare gate input
+on a tie cell of its group and every output open, one free tie-high slot in
+each group, every spare clock gate with ``GATE`` and ``SCE`` on ``scan_en``,
+``CLK`` through the tree's buffers to the clock port of the domain around the
+group and ``GCLK`` on the group's two flip-flops alone, every spare flip-flop
+clocked from its own group's gate with ``D`` on a tie-low and ``Q`` only on
+the next scan input or a scan output, each revision bit's load on its named
+tie cell or on the partner, whichever has the polarity of the value read, with
+the other one idle and the partner within five sites, and every logic cell
+within the fixed reach. On a level that a metal change has used, it also reads
+the change's list of used spares, as it did on release 2.3's top. A spare that
+is not listed keeps the rules above and fails if it drives logic. A listed
+spare must have left its ties. A listed clock gate may have a functional
+``GATE``, and a listed flip-flop a functional ``D``, with ``SCE`` on
+``scan_en`` and its place in the chain. ``make test-checks`` shows the check
+fail on a layout with a group removed, with a spare input left open, with a
+revision partner removed, with a clock gate's ``GATE`` on a tie-high, with a
+spare flip-flop clocked from the tree past its gate, with an unused spare gate
+driving a register's ``D``, with bit 0's load on the wrong polarity, and with
+a used list that names a register or a gate still on its ties.
+``make check-spare-power`` sums the spares' power as "Spare cells" gives it
+and fails at 1%.
 
-Release 2.3's top has two more checks. ``make check-mask-list`` compares its
-GDS with release 2.2's, layer by layer. Every child cell must be equal, and
-a layer that differs outside Metal1 to Metal4 and Via1 to Via3, a base layer
-above all, fails the check. ``make test-checks`` shows it fail on an extra
-Activ shape, a changed child cell and a moved cell.
-``make check-rerouted-nets`` holds the sign-off's goal on rerouted nets to
-the ECO's own count of the nets that it changed.
+A metal change also compares its GDS with the base release's, layer by
+layer (``scripts/checks/mask_list.py``). Every child cell must be equal, and
+a layer that differs outside the change's allowed masks, a base layer above
+all, fails the check. ``make test-checks`` shows it fail on an extra Activ
+shape, a changed child cell and a moved cell. Release 3.0 is a new base and
+has no such comparison.
+
+The checks of our own in which the period enters run at each grade: flat
+timing, the clock slew at every pin of the tree and the spares' power
+(``make own-checks`` at 10.0 ns, ``make own-checks-125`` at 8.0 ns). The
+others (cells, floorplans, scan, four-state reset, hold buffers, TopMetal2
+spacing, antennas, spare cells and the spare monitor) run once on the one
+layout and count for both grades.
 
 Floorplan and clocking
 ----------------------
@@ -641,11 +785,12 @@ edge at the channel's mouth, pixel pins on the east edge, pass-through input,
 clock, reset and scan on the south edge and pass-through output on the north
 edge.
 
-A partition is 1,636 by 1,591 um, sized for 53% starting utilization (cell
-and macro area over core area) from release 1.0's netlist. The outline and
-pins are held since then, and release 2.0's netlist starts at 53.1%. Banks 0 and 1 are on the north edge (R0) and
-banks 2 and 3 on the south edge (MX), with their pins facing the logic band
-between them. Each bank's read registers and radial filter sit at its pin
+A partition is 1,636 by 1,591 um, sized for 53% starting utilization (cell and
+macro area over core area) from release 1.0's netlist. The outline and pins
+are held since then, and release 2.0's netlist starts at 53.1%. Banks 0 and 1
+are on the north edge (R0) and banks 2 and 3 on the south edge (MX), with
+their pins facing the logic band between them. Each bank's read registers
+stand in front of its read data pins and its radial filter along its pin
 strip, the lateral filter and packer in the middle of the band, and all
 partition pins on the east edge at the band's height, on Metal3 and Metal5.
 Instances on the east side of the spine are mirrored (MY) and use the same
@@ -668,12 +813,58 @@ the middle region. The empty area is what the 53% starting utilization
 leaves over. Routing has no overflow and setup keeps more than 1 ns of
 slack at the slow corner (run 09), so the regions stay as they are.
 
-The bank read (7.3 to 7.6 ns at the slow corner) binds, so every memory is
-clocked from an early branch of the tree, about 0.53 to 0.75 ns ahead of the
-registers that drive it. The same lead pays for hold on the memory inputs,
-which binds at the slow corner (about 1.0 ns on ``A_DIN`` and ``A_BM``).
-A partition's read-back returns ``acc_rvalid`` 20 cycles after ``acc_valid``
-reaches its pins.
+Left to global placement, a bank's read registers spread along the strip
+toward the radial filter, and a read bit ran up to 300 um from its pin. That
+is past the pin's load limit, so repair put a buffer of 0.26 ns into the bank
+read, the slowest path of the partition. After global placement each register
+whose ``D`` is the only load of a bank's read data pin (``A_DOUT``) is
+therefore moved to the nearest place in a row in front of that pin, out of the
+region, and detailed placement legalizes it there. Its net is kept from
+repair, which would otherwise put a pair of inverters and a larger load on the
+pin.
+
+The bank read binds at 125 MHz. A read takes 7.27 to 7.44 ns from the
+bank's clock at the slow corner, and the 5% late derate takes it to 7.81 ns
+at most, so at 8 ns nothing is left for the read register's setup and the
+uncertainty unless the bank is clocked early. Every bank is therefore
+clocked from an early branch of the tree that reaches it 0.8 ns before the
+mean late arrival at its read registers, the registers that capture its read
+data, at the slow corner. OCV derates the bank's branch late and the read
+registers' branch early, so a lead counts as 0.95 times itself less a tenth
+of the bank's own branch after its tap (0.3 to 0.6 ns). A lead of 0.8 ns
+thus leaves about +0.4 ns on each bank's read at 8 ns. Up to release 2.3 the
+branch aimed at 0.7 ns ahead of the registers that drive the bank and gave
+0.53 to 0.75 ns (run 04), and at 8 ns bank 0's 0.53 ns would have left its
+read about +0.17 ns. The branch builder reports each bank's lead and warns
+when it falls more than 0.05 ns short of the aim. In release 3.0, at the
+slow corner:
+
+====== ======================================= =============================
+bank   lead against its read registers          read setup slack at 8.0 ns
+====== ======================================= =============================
+0      0.699 ns                                +0.240 ns
+1      0.772 ns                                +0.316 ns
+2      0.687 ns                                +0.224 ns
+3      0.759 ns                                +0.306 ns
+====== ======================================= =============================
+
+Banks 0 and 2, on the west side, stay about 0.1 ns short of the aim. Their
+branches start at the clock pin itself, 1.76 mm away, and a repeater halfway
+along them cost lead instead of adding it (run 16).
+
+The same lead pays for hold on the bank inputs, which binds at the slow
+corner (about 1.0 ns on ``A_DIN`` and ``A_BM``), and it takes the same time
+from the setup of the paths into the bank (address and write data). The
+top's row stores keep an early branch 0.7 ns ahead of the registers that
+drive them, since their read of 5.44 ns leaves room at 8 ns.
+
+Every clock net above the leaf level, a trunk, is routed with the tree's
+double-spacing rule, the early branches' trunks included. That roughly
+halves the coupling from a wire beside a trunk on the same layer, a later
+metal change's above all, and does nothing for a wire that crosses it on the
+next layer. In release 2.3 one rerouted net put 11.5 fF onto a ``ring_clk``
+trunk (run 15). The leaf nets, which serve the registers, keep the default
+spacing.
 
 Spare cells
 -----------
@@ -780,12 +971,12 @@ unconstrained. With ``GATE`` on ``scan_en`` it times every spare flip-flop
 in shift. In functional mode the sign-off's constraints hold the spare
 flip-flops' outputs at 0 by case analysis, since after the reset that starts
 functional operation they hold 0 and see no clock edge, so the scan inputs
-after them are idle there like every other scan input. A flip-flop that a
-metal change puts to use must be timed, so the constraints of release 2.3's
-top leave out the spares named in the change's list of used spares, which
-they read from the file that ``SPARE_USED`` names. Flat timing and the
-hand-off take these constraints too. Each flip-flop has
-its synchronized reset, ``scan_en`` and ``D`` on a tie-low. The chains, the
+after them are idle there like every other scan input. Release 3.0 uses no
+spare, and its constraints hold every spare flip-flop in this way. A
+flip-flop that a metal change puts to use must be timed, so the change's
+constraints must leave it out of the case analysis, as release 2.3's did
+from its list of used spares, and flat timing and the hand-off must take
+those constraints too. Each flip-flop has its synchronized reset, ``scan_en`` and ``D`` on a tie-low. The chains, the
 reset and scan-enable trees and the clock tree take them as members, so full
 scan holds and a change rewires only ``GATE``, ``D`` and ``Q``. The clock
 gate and the flip-flops are not dont_touch, since that stops the clock tree
@@ -816,10 +1007,9 @@ Release 2.1 clocked the spare flip-flops on every edge, and the top's
 spares took 1.20%, since a flip-flop's clock pin costs about 0.0107 pJ an
 edge and a gate's about 0.0073 pJ, and the gates halve the number of clock
 sinks. In release 2.2 they take 0.38% of the partition's power and 0.39% of
-the top's own power (run 14), whose record gives the figures. On release
-2.3's top the sum leaves out the 21 cells that the change uses, and it
-counts the other flip-flop of group ``spare_0_2`` as a spare, although it is
-now clocked whenever the group's gate opens.
+the top's own power (run 14), whose record gives the figures. Release 3.0
+uses no spare, so the sum counts every group again. The check runs at each
+grade, from that grade's sign-off runs, and must stay under 1% at both.
 
 The spare flip-flops are on the synchronized reset too. The partition's
 reset tree (section "Modes and test") is built over the registers alone, and
@@ -835,46 +1025,19 @@ hold margin, which changed from 0.10 to 0.14 ns in the same release, had no
 part in it, since the tree's removal checks have more than 0.5 ns before any
 repair.
 
-Spares used by release 2.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Spares after release 2.3
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.3 builds ``IGNORED`` and its decode from 21 spares of three groups
-of the top: 18 gates, one buffer, one flip-flop and one clock gate. The
-change finds every cell and net by query. The flag is
-``spare_0_2_sdfrbpq_1_0``, in group ``spare_0_2``, the group on ``ring_clk``
-nearest the ring node. The two decodes take the two other groups nearest
-to the node's address register:
-
-============= ========================================== ==========================================
-group         cells                                      what they give
-============= ========================================== ==========================================
-``spare_0_3`` ``nor2``, ``nor2``, ``nand2``, ``nor3``,   the address is not 0x30
-              ``nand3``
-``spare_1_2`` ``nand3``, ``nor2``, ``nand2``, ``nor2``,  the address is writable
-              ``mux2``, ``nor3``
-``spare_0_2`` ``inv`` and ``nand3``                      the executed data byte
-``spare_0_2`` ``mux2``                                   the write bit selects "writable" or, for
-                                                         a read, "not 0x30"
-``spare_0_2`` ``nor2``                                   the enable of the clock gate
-``spare_0_2`` ``nor3``                                   a read of ``STATUS``
-``spare_0_2`` ``a21oi`` and ``inv``                      bit 3 of the byte that leaves: ``D`` of
-                                                         ``ring_out[3]`` becomes its old ``D`` or
-                                                         the flag and the read of ``STATUS``
-``spare_0_2`` ``buf_4``                                  the write bit, to the flag's ``D``
-``spare_0_2`` ``slgcp_1`` and ``sdfrbpq_1``              the flag
-============= ========================================== ==========================================
-
-The clock gate ``spare_0_2_slgcp_1_0`` has ``GATE`` moved from ``scan_en``
-to the enable, which is high on the executed data byte of a write to an
-address that is not writable or of a read of 0x30. ``SCE`` stays on
-``scan_en`` and ``CLK`` on its ``ring_clk`` leaf. The flag's ``D`` takes the
-write bit of the ring node through the group's buffer, so an enabled edge
-sets the flag on a write and clears it on a read. ``SCD``, ``SCE`` and the
-flag's place in the ring chain are unchanged. ``RESET_B`` was already on the
-tree of ``ring_reset_n``, where the group's vote had put it, so it stayed.
-The other flip-flop of the group, ``spare_0_2_sdfrbpq_1_1``, now sees a
-clock edge whenever the gate opens, but its ``D`` is tied low, so it stays
-at 0, and the functional case analysis still holds it.
+Release 2.3 built ``IGNORED`` and its decode from 21 spares of three groups
+of the top (``spare_0_2``, ``spare_0_3`` and ``spare_1_2``): 18 gates, a
+buffer, and the clock gate and a flip-flop of ``spare_0_2``, the group on
+``ring_clk`` nearest the ring node. The gate's ``GATE`` took the set and
+clear terms, and the flag's ``D`` the ring node's write bit. Release 3.0
+holds the flag in the RTL and lays both levels out again, so every group of
+both levels is unused again, made and placed by the rules above. The
+specification of release 2.3 (commit 6979f24, section "Spares used by
+release 2.3") gives that change cell by cell, as a worked example for the
+next one.
 
 Revision set in metal
 ---------------------
@@ -888,52 +1051,59 @@ gets a partner of the other polarity, named ``spare_revision_<bit>``, which
 abuts it on its east side and is unconnected. The eight pairs stand in one
 row, held in place, next to the register read-back logic:
 
-===== ================================================= ============ ======================= ===========
-bit   tie cell                                          cell (0x22)  partner                 x (um)
-===== ================================================= ============ ======================= ===========
-0     ``u_registers.g_revision[0].u_bit/g_tie.u_cell``  ``tielo``    ``spare_revision_0``    1,810.08
-1     ``u_registers.g_revision[1].u_bit/g_tie.u_cell``  ``tiehi``    ``spare_revision_1``    1,813.92
-2     ``u_registers.g_revision[2].u_bit/g_tie.u_cell``  ``tielo``    ``spare_revision_2``    1,817.76
-3     ``u_registers.g_revision[3].u_bit/g_tie.u_cell``  ``tielo``    ``spare_revision_3``    1,821.60
-4     ``u_registers.g_revision[4].u_bit/g_tie.u_cell``  ``tielo``    ``spare_revision_4``    1,825.44
-5     ``u_registers.g_revision[5].u_bit/g_tie.u_cell``  ``tiehi``    ``spare_revision_5``    1,829.28
-6     ``u_registers.g_revision[6].u_bit/g_tie.u_cell``  ``tielo``    ``spare_revision_6``    1,833.12
-7     ``u_registers.g_revision[7].u_bit/g_tie.u_cell``  ``tielo``    ``spare_revision_7``    1,836.96
-===== ================================================= ============ ======================= ===========
+===== ================================================= ============ =======================
+bit   tie cell                                          cell (0x30)  partner
+===== ================================================= ============ =======================
+0     ``u_registers.g_revision[0].u_bit/g_tie.u_cell``  ``tielo``    ``spare_revision_0``
+1     ``u_registers.g_revision[1].u_bit/g_tie.u_cell``  ``tielo``    ``spare_revision_1``
+2     ``u_registers.g_revision[2].u_bit/g_tie.u_cell``  ``tielo``    ``spare_revision_2``
+3     ``u_registers.g_revision[3].u_bit/g_tie.u_cell``  ``tielo``    ``spare_revision_3``
+4     ``u_registers.g_revision[4].u_bit/g_tie.u_cell``  ``tiehi``    ``spare_revision_4``
+5     ``u_registers.g_revision[5].u_bit/g_tie.u_cell``  ``tiehi``    ``spare_revision_5``
+6     ``u_registers.g_revision[6].u_bit/g_tie.u_cell``  ``tielo``    ``spare_revision_6``
+7     ``u_registers.g_revision[7].u_bit/g_tie.u_cell``  ``tielo``    ``spare_revision_7``
+===== ================================================= ============ =======================
 
-The x coordinate is the tie cell's lower-left corner, y = 1,557.36 um for all
-of them, and each partner starts 1.92 um further east. A bit is flipped by
-moving its load, one input of the read-back logic, from the tie cell's output
-pin to the partner's. The change touches only the wires and vias between the
-two cells and that load, and the move adds shapes on Via1 and Metal2 at
-least. The cells, and so the base layers, stay as they are. The old tie cell
-is then left unconnected.
+In release 3.0 the row is at y = 1,651.86 um, with bit 0's
+tie cell at x = 1,764.48 um, and each partner starts
+1.92 um east of its cell. The hand-off's ``spares.tsv`` lists every place. A
+bit is flipped by moving its load, one input of the read-back logic, from
+the tie cell's output pin to the partner's. The change touches only the
+wires and vias between the two cells and that load, and the move adds
+shapes on Via1 and Metal2 at least. The cells, and so the base layers, stay
+as they are. The old tie cell is then left unconnected.
 
-Release 2.3 reads 0x23. Bit 0's load moved from its ``tielo`` to the
-``tiehi`` partner ``spare_revision_0``, and no other bit changed. The named
-cell of bit 0 is left idle.
+Release 2.3 read 0x23 after bit 0's load moved from its ``tielo`` to its
+``tiehi`` partner. Release 3.0 is a new base, so it reads 0x30 from the same
+tie cells as synthesized from the RTL: bits 4 and 5 on tie-highs, every other
+bit on a tie-low, and every partner unconnected.
 
 Releases
 --------
 
-=========== ======== ==========================================================
-release     commit   change
-=========== ======== ==========================================================
-1.0         d0aafcc  first release of both levels
-1.1         620d83a  ``CONTROL.PEAK`` and ``REVISION`` in the top, as a
-                     functional ECO of release 1.0's routed top, with the
-                     partition of release 1.0
-2.0         226f0e5  the word hold in each bank, as a new layout of both
-                     levels from release 1.1's function
-2.1         f51190c  spare cells at both levels and ``REVISION`` set in metal
-                     (0x21), as a new layout of both levels
-2.2         2548f75  a clock gate in each spare group, ``REVISION`` 0x22 and
-                     the partition's reset tree over its registers alone, as
-                     a new layout of both levels
-2.3         6979f24  ``STATUS.IGNORED`` and ``REVISION`` 0x23 in the top, as a
-                     metal-only change of release 2.2's routed top on its
-                     spare cells, with the partition of release 2.2
-=========== ======== ==========================================================
+======= ========================== ========================================================
+release commit                     change
+======= ========================== ========================================================
+1.0     d0aafcc                    first release of both levels
+1.1     620d83a                    ``CONTROL.PEAK`` and ``REVISION`` in the top, as a
+                                   functional ECO of release 1.0's routed top, with the
+                                   partition of release 1.0
+2.0     226f0e5                    the word hold in each bank, as a new layout of both
+                                   levels from release 1.1's function
+2.1     f51190c                    spare cells at both levels and ``REVISION`` set in metal
+                                   (0x21), as a new layout of both levels
+2.2     2548f75                    a clock gate in each spare group, ``REVISION`` 0x22 and
+                                   the partition's reset tree over its registers alone, as
+                                   a new layout of both levels
+2.3     6979f24                    ``STATUS.IGNORED`` and ``REVISION`` 0x23 in the top, as a
+                                   metal-only change of release 2.2's routed top on its
+                                   spare cells, with the partition of release 2.2
+3.0     67b17b9                    release 2.3's change in the sources with ``IGNORED``
+                                   cleared synchronously, ``REVISION`` 0x30, the radial
+                                   filter's products registered before the sum and a
+                                   125 MHz grade beside the 100 MHz one, as a new layout
+                                   of both levels at 8 ns
+======= ========================== ========================================================
 
 Release 2.0 is a new implementation, not an ECO, because the partition's RTL
 changes. Its function, ports, registers and the cycle of every transfer at
@@ -957,48 +1127,41 @@ shift, and the partition's shift margin on ``rst_n`` is back above release
 2.0's. The testbenches and reference model are release 2.1's, but for the
 revision that the top-level bench expects.
 
-Release 2.3 is a metal-only change of release 2.2's routed top, and its
-partition is release 2.2's, file for file. The sources in place stay
-release 2.2's. The change is a set of patches in ``eco/2.3`` (RTL,
-testbench, reference model, design description and the top's functional
-constraints), which make applies to a copy. ``make release`` first rebuilds
-release 2.2 and checks it against its hand-off checksums
-(``make check-release-2.2``), then runs the change on its routed top
-(``make final-halibut-2.3``).
+Release 2.3 was a metal-only change of release 2.2's routed top, and its
+partition was release 2.2's, file for file. Its commit held release 2.2's
+sources with the change as patches, and ``make release`` there rebuilt
+release 2.2, checked it against its hand-off checksums and ran the change
+on its routed top. The change connected the spares of "Spares after release
+2.3", moved ``REVISION`` bit 0 to its partner and routed only the 46 nets
+that changed, in Metal2 to Metal4 with Metal1 for pin access, in a scratch
+session from release 2.2's DEF in which every other net was held as special
+wiring. The routed nets were spliced back into the change's DEF. No cell
+was added, removed, resized or moved. Its sign-off held the top to release
+2.2's routed top (the ``frozen`` check: ports, clock tree, base layers,
+pins, pin order and outline, and Via4, Metal5, TopVia1, TopMetal1, TopVia2
+and TopMetal2 shape for shape), with goals of no cell resized or moved and
+at most 46 nets rerouted.
 
-The change connects the spares of "Spares used by release 2.3", moves
-``REVISION`` bit 0 to its partner and routes only the 46 nets that changed:
-19 new gate outputs, the 12 outputs of ring node registers that the decode
-taps, the read data bit of ``ring_out[3]``, the flag's output, the
-``scan_en`` leaf that ``GATE`` left, 11 tie nets of the three groups and
-``REVISION`` bit 0's net. They are routed in Metal2 to Metal4, with Metal1
-for pin access, in a scratch session started from release 2.2's DEF in which
-every other net is held as special wiring with its own shapes, and the
-routed nets are spliced back into the change's DEF. A detailed route of the
-whole top would also move neighbouring wires and clock trunks, and the top's
-flat hold margin is small. No cell is added, removed, resized or moved, and
-the fill stays in place. The router left no marker and no antenna violation,
-so no diode of a group was needed.
+Release 3.0 is a new base of both levels. Its sources take release 2.3's
+patches of the RTL, the top-level bench and the reference model, so the
+ring node gives a read strobe and the register block holds ``IGNORED``. The
+flag now clears synchronously on the ring reset like every other register
+of the block, and ``REVISION`` reads 0x30. The radial filter registers its
+products before the sum, for 8 ns, and keeps its two stages. Both levels
+are synthesized and laid out at 8 ns with the changes of "Floorplan and
+clocking" (the banks' lead against their read registers, the read registers
+at the bank pins and the trunk rule), and the one layout is signed off at
+both grades (section "Speed grades and port budgets"). The ports, pins,
+outlines, the 18 SRAMs, the approved cell list, the chains' scheme, the
+power grid and every target of release 2.3 stay as they were, and every
+spare is unused again.
 
-The sign-off configuration of release 2.3's top checks it against release
-2.2's routed top (the ``frozen`` check). Ports, clock tree, base layers,
-pins, pin order and outline must be the same, and Via4, Metal5, TopVia1,
-TopMetal1, TopVia2 and TopMetal2 the same shape for shape. Its goals are:
-
-================ ======= ==========================================================
-figure           at most reason
-================ ======= ==========================================================
-cells resized    0
-cells moved      0
-nets rerouted    46      the nets that the change connects anew
-cells added      1       the check counts a cell whose pins join nets as added,
-                         which the revision's ``tiehi`` partner does
-cells removed    1       the check counts a cell whose pins all leave their nets
-                         as removed, which bit 0's ``tielo`` does
-================ ======= ==========================================================
-
-The base layers pass with no change, since the cells and their places are
-release 2.2's.
+Release 2.3 is rebuilt from its own commit, 6979f24: ``make release`` in an
+export of it builds release 2.2 from its sources and then the metal change,
+and gives release 2.3's hand-off checksums. Its sign-off passes only beside
+the sign-off lock of its own time, since release 3.0's lock holds the
+patched top bench and model and the 125 MHz grade's limits. Each earlier
+release is rebuilt in the same way from the commit in the table.
 
 The main saving of release 2.0 is the word hold. In release 1.1 every inside pixel read all
 four banks, and at 91.8 pJ a read (typical corner) the banks took 33.0 mW of
