@@ -284,11 +284,17 @@ signoff-125: $(BUILT) $(GRADE_DESIGNS)
 EXTRA_RULES_CONFIG := halibut
 EXTRA_RULES := build/signoff/$(EXTRA_RULES_CONFIG).extra_rules
 
+# The switch stands in the part that both grades share, so the run's
+# configuration includes a copy of that part with the switch on.
+EXTRA_RULES_COMMON := build/signoff/$(EXTRA_RULES_CONFIG)_extra_rules.common.toml
+
 signoff-extra-rules: $(BUILT)
 	@mkdir -p build/signoff
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(EXTRA_RULES_CONFIG).toml \
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(EXTRA_RULES_CONFIG).common.toml > $(EXTRA_RULES_COMMON)
+	grep -q '^extra_rules = true$$' $(EXTRA_RULES_COMMON)
+	sed 's|"signoff/$(EXTRA_RULES_CONFIG).common.toml"|"$(EXTRA_RULES_COMMON)"|' signoff/$(EXTRA_RULES_CONFIG).toml \
 	    > build/signoff/$(EXTRA_RULES_CONFIG)_extra_rules.toml
-	grep -q '^extra_rules = true$$' build/signoff/$(EXTRA_RULES_CONFIG)_extra_rules.toml
+	grep -q '"$(EXTRA_RULES_COMMON)"' build/signoff/$(EXTRA_RULES_CONFIG)_extra_rules.toml
 	$(SIGNOFF) run build/signoff/$(EXTRA_RULES_CONFIG)_extra_rules.toml --only drc --out $(EXTRA_RULES) \
 	    -j $(SIGNOFF_ALONE_CORES) -D partition_run=build/signoff/converter
 
