@@ -60,24 +60,26 @@ are laid out again. For the chip these things change:
    * - Liberty, three corners, both levels
      - new figures, written at 8.0 ns. The arcs do not depend on the
        period, so the same views serve both grades.
-   * - ``LEVEL.sdc``
-     - the functional constraints as the layout resolved them, at 8.0 ns
+   * - ``LEVEL_100MHz.sdc``, ``LEVEL_125MHz.sdc``
+     - new: each grade's functional constraints with every command resolved
+       on the final database (``flow/grade_sdc.tcl``), in place of release
+       2.3's ``LEVEL.sdc``
    * - ``LEVEL_func.sdc``
      - the source of the functional constraints, which takes the period of
        ``clk`` from ``CLK_PERIOD``: the reader sets 10.0 for the 100 MHz
        grade or 8.0 for the 125 MHz grade. The file stops with an error
        when ``CLK_PERIOD`` is not set.
    * - ``LEVEL_shift.sdc``
-     - unchanged
+     - the same budgets, with the 0.5 ns limit on clock slew that every
+       mode now sets
    * - ``used_spares.txt``, ``eco_mapping.txt``, ``mask_list.txt``
      - gone, since no spare is used
    * - ``spares.tsv``, ``spare_check.txt``
      - new, every spare unused
 
 So a hand-off carries one set of views for both grades. The integrator
-times the blocks at the grade's period by setting ``CLK_PERIOD`` for the
-mode source, and ``LEVEL.sdc`` shows the constraints of the faster grade, to
-which the layout was built.
+times the blocks at a grade either with that grade's resolved file or with the
+mode source and ``CLK_PERIOD`` set to the grade's period.
 
 Both levels are built in ``build/converter`` and ``build/halibut`` with::
 
@@ -150,7 +152,8 @@ changed three things:
      - changed at both levels by a case analysis, read by the sign-off
        alone, that holds the spare flip-flops' outputs at 0
    * - ``LEVEL_shift.sdc``
-     - unchanged
+     - the same budgets, with the 0.5 ns limit on clock slew that every
+       mode now sets
    * - scan
      - new chains at both levels (section Scan)
    * - ``spares.tsv``
@@ -956,8 +959,8 @@ handed-over files are copies.
      - the step that writes its Liberty views, the flat timing and clock
        checks
      - the same
-   * - ``LEVEL.sdc``, the functional constraints as the layout resolved
-       them, at 8.0 ns
+   * - ``LEVEL_100MHz.sdc``, ``LEVEL_125MHz.sdc``, each grade's functional
+       constraints resolved on the final database
      - none
      - none
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, the mode sources; the
