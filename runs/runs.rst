@@ -406,3 +406,39 @@ Each run's record is the file named in the first column.
      - --
      - 0 (DRC)
      - 469,489
+   * - ``16-release-3.0-two-grades``
+     - converter
+     - first placement at 8 ns, repaired copy, ideal clocks
+     - -0.642
+     - --
+     - --
+     - --
+     - --
+     - 341,829
+   * - ``16-release-3.0-two-grades``
+     - converter
+     - routed at 8 ns, whole sign-off at 10 and 8 ns, PASS
+     - +1.221, +0.223
+     - 0
+     - +0.077
+     - 0
+     - 0 (DRC)
+     - 354,915
+   * - ``16-release-3.0-two-grades``
+     - halibut
+     - routed at 8 ns, whole sign-off at 10 and 8 ns, PASS
+     - +2.597, +0.597
+     - 0
+     - +0.119
+     - 0
+     - 0 (DRC)
+     - 472,149
+   * - ``16-release-3.0-two-grades``
+     - halibut
+     - DRC with the kit's extra rules, PASS
+     - --
+     - --
+     - --
+     - --
+     - 0 (DRC)
+     - 472,149
