@@ -1098,7 +1098,7 @@ release commit                     change
 2.3     6979f24                    ``STATUS.IGNORED`` and ``REVISION`` 0x23 in the top, as a
                                    metal-only change of release 2.2's routed top on its
                                    spare cells, with the partition of release 2.2
-3.0     67b17b9                    release 2.3's change in the sources with ``IGNORED``
+3.0     c09fd52                    release 2.3's change in the sources with ``IGNORED``
                                    cleared synchronously, ``REVISION`` 0x30, the radial
                                    filter's products registered before the sum and a
                                    125 MHz grade beside the 100 MHz one, as a new layout

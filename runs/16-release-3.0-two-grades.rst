@@ -264,8 +264,15 @@ The same four verdicts came under ``--release``. Every own check passed, at
 ``make check-release-3.0`` found the export's hand-off equal to
 ``runs/release-3.0-handoff.sha256`` (36 files).
 
+A second export, of c09fd52, which differs from 67b17b9 in documents and in
+the extra-rules target alone, ran the same two targets the same way: ``make
+release`` in 95 minutes and ``make release-125`` in 69, both exiting 0, with
+the same eight verdicts, every own check passing and a hand-off equal to the
+record (36 files).
+
 CI (``.ci/run`` with an empty ``HOME``) passed its 12 steps in 11 minutes on
-a clean clone of 67b17b9, ``--early`` at both grades included.
+a clean clone of 67b17b9, ``--early`` at both grades included, and in 12
+minutes on one of c09fd52.
 
 The top's GDS passed the kit's extra DRC rules in a run of its own (``make
 signoff-extra-rules``, 1,703 s). That target had stopped at its own guard in
