@@ -79,13 +79,15 @@ module halibut_access_scheduler (
   endfunction
 
   // access tick
+  // phase counts 0 to ACCESS_SPACING - 1, and the registered tick is high in
+  // the cycle in which phase is at its last value
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
       tick <= 1'b0;
     end else begin
-      tick <= phase == 5'(halibut_pkg::ACCESS_SPACING - 1);
-      if (tick) begin
+      tick <= phase == 5'(halibut_pkg::ACCESS_SPACING - 2);
+      if (phase == 5'(halibut_pkg::ACCESS_SPACING - 1)) begin
         phase <= '0;
       end else begin
         phase <= phase + 5'd1;
