@@ -6,6 +6,7 @@
     "rtl/bank_sram.sv",
     "rtl/clock_gate.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_sync_clear.sv",
     "rtl/revision_bit.sv",
     "rtl/sync_2ff.sv",
     "rtl/converter_access.sv",

@@ -63,11 +63,15 @@ module halibut (
     2'b00            // CONTROL
   };
 
-  // the synchronized resets clear the register files synchronously and
-  // everything else asynchronously, as the crossings require
+  // The synchronized resets clear most registers asynchronously. The
+  // register files, the handshakes of the crossings and the ring node feed
+  // registers that the reset does not clear, so they take it at clock edges,
+  // from synchronizers whose last stage has no asynchronous clear.
   logic         core_rst_n;
+  logic         core_clear_n;
   logic         ring_reset_n;
-  logic         ring_core_rst_n;
+  logic         ring_clear_n;
+  logic         ring_core_clear_n;
 
   logic         register_write;
   logic         register_read;
@@ -145,6 +149,13 @@ module halibut (
     .rst_n_sync (core_rst_n)
   );
 
+  reset_sync_clear u_core_clear (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .clear_n   (core_clear_n)
+  );
+
   reset_sync u_ring_reset (
     .clk        (ring_clk),
     .rst_n      (ring_rst_n),
@@ -152,17 +163,25 @@ module halibut (
     .rst_n_sync (ring_reset_n)
   );
 
-  reset_sync u_ring_core_reset (
-    .clk        (ring_clk),
-    .rst_n      (rst_n),
-    .scan_mode  (scan_mode),
-    .rst_n_sync (ring_core_rst_n)
+  reset_sync_clear u_ring_clear (
+    .clk       (ring_clk),
+    .rst_n     (ring_rst_n),
+    .scan_mode (scan_mode),
+    .clear_n   (ring_clear_n)
+  );
+
+  reset_sync_clear u_ring_core_clear (
+    .clk       (ring_clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .clear_n   (ring_core_clear_n)
   );
 
   // ring and registers
   halibut_ring_node u_ring_node (
     .ring_clk            (ring_clk),
     .rst_n               (ring_reset_n),
+    .clear_n             (ring_clear_n),
     .ring_in             (ring_in),
     .ring_out            (ring_out),
     .register_write      (register_write),
@@ -176,7 +195,7 @@ module halibut (
     .CONFIG_RESET (CONFIG_RESET)
   ) u_registers (
     .ring_clk            (ring_clk),
-    .rst_n               (ring_reset_n),
+    .clear_n             (ring_clear_n),
     .scan_en             (scan_en),
     .register_write      (register_write),
     .register_read       (register_read),
@@ -195,12 +214,13 @@ module halibut (
     .CONFIG_RESET (CONFIG_RESET)
   ) u_config_transfer (
     .ring_clk           (ring_clk),
-    .ring_core_rst_n    (ring_core_rst_n),
+    .ring_core_clear_n  (ring_core_clear_n),
+    .ring_clear_n       (ring_clear_n),
     .commit             (commit),
     .configuration      (configuration),
     .transfer_busy      (transfer_busy),
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .clear_n            (core_clear_n),
     .next_configuration (next_configuration),
     .scan_en            (scan_en)
   );
@@ -208,18 +228,18 @@ module halibut (
   assign {next_peak, next_weights, next_geometry, next_control} = next_configuration;
 
   halibut_status_snapshot u_status_snapshot (
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
-    .banks_ready     (banks_ready),
-    .run             (next_control[0]),
-    .dropped_event   (drop),
-    .frame_event     (frame_sent),
-    .hazard_event    (hazard_event),
-    .ring_clk        (ring_clk),
-    .ring_core_rst_n (ring_core_rst_n),
-    .status_load     (status_load),
-    .snapshot        (status_snapshot)
+    .clk               (clk),
+    .clear_n           (core_clear_n),
+    .scan_en           (scan_en),
+    .banks_ready       (banks_ready),
+    .run               (next_control[0]),
+    .dropped_event     (drop),
+    .frame_event       (frame_sent),
+    .hazard_event      (hazard_event),
+    .ring_clk          (ring_clk),
+    .ring_core_clear_n (ring_core_clear_n),
+    .status_load       (status_load),
+    .snapshot          (status_snapshot)
   );
 
   // bands and frames

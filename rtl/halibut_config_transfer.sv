@@ -6,20 +6,23 @@
 // once the handshake is idle. The core takes the copy into the next
 // configuration on the rising request. The ring side runs on the core reset
 // brought into ring_clk, which marks a transfer pending, so every core reset
-// is followed by a fresh transfer and a ring reset never cuts one short.
+// is followed by a fresh transfer. The ring reset drops a pending transfer
+// and never cuts one short. Every register here takes its resets at clock
+// edges.
 module halibut_config_transfer #(
   parameter logic [277:0] CONFIG_RESET = '0
 ) (
   // ring side
   input  logic         ring_clk,
-  input  logic         ring_core_rst_n,
+  input  logic         ring_core_clear_n,
+  input  logic         ring_clear_n,
   input  logic         commit,
   input  logic [277:0] configuration,
   output logic         transfer_busy,
 
   // core side
   input  logic         clk,
-  input  logic         rst_n,
+  input  logic         clear_n,
   output logic [277:0] next_configuration,
 
   input  logic         scan_en
@@ -37,22 +40,26 @@ module halibut_config_transfer #(
   logic         next_clk;
 
   // ring side, with pending kept inverted (settled) so that the reset sets it
-  assign start = !settled && !request && !ring_acknowledge;
+  assign start = !settled && !request && !ring_acknowledge && ring_clear_n;
   assign transfer_busy = !settled || request || ring_acknowledge;
 
   sync_2ff u_acknowledge_sync (
-    .clk   (ring_clk),
-    .rst_n (ring_core_rst_n),
-    .d     (acknowledge),
-    .q     (ring_acknowledge)
+    .clk     (ring_clk),
+    .clear_n (ring_core_clear_n),
+    .d       (acknowledge),
+    .q       (ring_acknowledge)
   );
 
-  always_ff @(posedge ring_clk or negedge ring_core_rst_n) begin
-    if (!ring_core_rst_n) begin
+  // The ring reset drops a pending transfer rather than let it start from the
+  // registers that it clears, and it leaves a transfer in flight alone.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_core_clear_n) begin
       settled <= 1'b0;
       request <= 1'b0;
     end else begin
-      if (commit) begin
+      if (!ring_clear_n) begin
+        settled <= 1'b1;
+      end else if (commit) begin
         settled <= 1'b0;
       end else if (start) begin
         settled <= 1'b1;
@@ -78,16 +85,16 @@ module halibut_config_transfer #(
 
   // core side
   sync_2ff u_request_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (request),
-    .q     (core_request)
+    .clk     (clk),
+    .clear_n (clear_n),
+    .d       (request),
+    .q       (core_request)
   );
 
   assign load = core_request && !acknowledge;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
       acknowledge <= 1'b0;
     end else begin
       acknowledge <= core_request;
@@ -96,13 +103,13 @@ module halibut_config_transfer #(
 
   clock_gate u_next_gate (
     .clk       (clk),
-    .enable    (!rst_n || load),
+    .enable    (!clear_n || load),
     .scan_en   (scan_en),
     .gated_clk (next_clk)
   );
 
   always_ff @(posedge next_clk) begin
-    if (!rst_n) begin
+    if (!clear_n) begin
       next_configuration <= CONFIG_RESET;
     end else begin
       next_configuration <= copy;

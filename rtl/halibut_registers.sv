@@ -6,12 +6,12 @@
 // the core. The registers are packed in one vector in address order, control
 // bits lowest and weight 15 highest, as listed in the field table below.
 // All of them clear synchronously on the ring reset, the flag of ignored
-// writes (STATUS bit 3) included.
+// writes (STATUS bit 3) included, and that reset asserts at a clock edge.
 module halibut_registers #(
   parameter logic [277:0] CONFIG_RESET = '0
 ) (
   input  logic         ring_clk,
-  input  logic         rst_n,
+  input  logic         clear_n,
   input  logic         scan_en,
 
   // ring node
@@ -80,13 +80,13 @@ module halibut_registers #(
 
     clock_gate u_gate (
       .clk       (ring_clk),
-      .enable    (!rst_n || (register_write && register_address == field_address(k))),
+      .enable    (!clear_n || (register_write && register_address == field_address(k))),
       .scan_en   (scan_en),
       .gated_clk (field_clk)
     );
 
     always_ff @(posedge field_clk) begin
-      if (!rst_n) begin
+      if (!clear_n) begin
         value <= STAGED_RESET;
       end else begin
         value <= register_write_data[STAGED_WIDTH-1:0];
@@ -105,13 +105,13 @@ module halibut_registers #(
 
   clock_gate u_configuration_gate (
     .clk       (ring_clk),
-    .enable    (!rst_n || commit),
+    .enable    (!clear_n || commit),
     .scan_en   (scan_en),
     .gated_clk (configuration_clk)
   );
 
   always_ff @(posedge configuration_clk) begin
-    if (!rst_n) begin
+    if (!clear_n) begin
       configuration <= CONFIG_RESET;
     end else begin
       configuration <= staged;
@@ -120,7 +120,7 @@ module halibut_registers #(
 
   // status registers: hazards, frames, dropped, run, banks ready
   always_ff @(posedge ring_clk) begin
-    if (!rst_n) begin
+    if (!clear_n) begin
       status <= '0;
     end else if (status_load) begin
       status <= status_snapshot;
@@ -137,7 +137,7 @@ module halibut_registers #(
     (register_address >= WEIGHT_ADDRESS && register_address < WEIGHT_ADDRESS + 8'(FIELDS - 21));
 
   always_ff @(posedge ring_clk) begin
-    if (!rst_n) begin
+    if (!clear_n) begin
       ignored <= 1'b0;
     end else if (register_write && !writable) begin
       ignored <= 1'b1;

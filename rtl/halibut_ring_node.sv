@@ -9,6 +9,7 @@
 module halibut_ring_node (
   input  logic       ring_clk,
   input  logic       rst_n,
+  input  logic       clear_n,
   input  logic [7:0] ring_in,
   output logic [7:0] ring_out,
   output logic       register_write,
@@ -24,43 +25,53 @@ module halibut_ring_node (
     DATA
   } position_t;
 
-  position_t position;
-  logic      execute;
-  logic      write;
+  position_t  position;
+  logic       execute;
+  logic       write;
+  logic [7:0] byte_out;
 
   assign register_write = position == DATA && execute && write;
   assign register_read = position == DATA && execute && !write;
   assign register_write_data = ring_in;
 
-  always_ff @(posedge ring_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // packet position and outgoing byte
+  // The strobes feed registers that the ring reset clears synchronously and
+  // the transfer's pending flag, which it does not clear, so the node takes
+  // the reset at a clock edge.
+  always_ff @(posedge ring_clk) begin
+    if (!clear_n) begin
       position <= COMMAND;
       execute <= 1'b0;
       write <= 1'b0;
-      ring_out <= '0;
+      byte_out <= '0;
     end else begin
       case (position)
         ADDRESS: begin
           position <= DATA;
-          ring_out <= ring_in;
+          byte_out <= ring_in;
         end
         DATA: begin
           position <= COMMAND;
-          ring_out <= execute && !write ? register_read_data : ring_in;
+          byte_out <= execute && !write ? register_read_data : ring_in;
         end
         default: begin
           if (ring_in[7]) begin
             position <= ADDRESS;
             execute <= !ring_in[5];
             write <= ring_in[6];
-            ring_out <= ring_in | 8'h20;
+            byte_out <= ring_in | 8'h20;
           end else begin
-            ring_out <= ring_in;
+            byte_out <= ring_in;
           end
         end
       endcase
     end
   end
+
+  // ring_out is 0 from the moment the reset asserts. The two synchronizers
+  // can release a cycle apart, and the mask is open by the edge that
+  // registers the node's first byte either way, so no byte is lost.
+  assign ring_out = rst_n ? byte_out : 8'h00;
 
   always_ff @(posedge ring_clk) begin
     if (position == ADDRESS) begin

@@ -6,10 +6,12 @@
 // request and returns the acknowledge, and a new snapshot follows as soon as
 // the handshake is idle. The handshake runs on the core reset on both sides,
 // so the status registers keep their last values through a core reset.
+// Both sides take that reset at clock edges, and no snapshot is taken or
+// stored while it is asserted.
 module halibut_status_snapshot (
   // core side
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        clear_n,
   input  logic        scan_en,
   input  logic        banks_ready,
   input  logic        run,
@@ -19,7 +21,7 @@ module halibut_status_snapshot (
 
   // ring side
   input  logic        ring_clk,
-  input  logic        ring_core_rst_n,
+  input  logic        ring_core_clear_n,
   output logic        status_load,
   output logic [25:0] snapshot
 );
@@ -36,7 +38,7 @@ module halibut_status_snapshot (
 
   // counters
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!clear_n) begin
       dropped <= '0;
       frames <= '0;
       hazards <= '0;
@@ -55,16 +57,20 @@ module halibut_status_snapshot (
 
   // core side of the handshake
   sync_2ff u_acknowledge_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (acknowledge),
-    .q     (core_acknowledge)
+    .clk     (clk),
+    .clear_n (clear_n),
+    .d       (acknowledge),
+    .q       (core_acknowledge)
   );
 
-  assign start = !request && !core_acknowledge;
+  // The counters and banks_ready can change at the edge where the reset
+  // arrives, since they follow registers that it clears asynchronously, so a
+  // snapshot taken then can be torn. Its request lasts a cycle or two, and the
+  // ring side has seen the reset before it could store the snapshot.
+  assign start = !request && !core_acknowledge && clear_n;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
       request <= 1'b0;
     end else if (start) begin
       request <= 1'b1;
@@ -86,16 +92,16 @@ module halibut_status_snapshot (
 
   // ring side of the handshake
   sync_2ff u_request_sync (
-    .clk   (ring_clk),
-    .rst_n (ring_core_rst_n),
-    .d     (request),
-    .q     (ring_request)
+    .clk     (ring_clk),
+    .clear_n (ring_core_clear_n),
+    .d       (request),
+    .q       (ring_request)
   );
 
-  assign status_load = ring_request && !acknowledge;
+  assign status_load = ring_request && !acknowledge && ring_core_clear_n;
 
-  always_ff @(posedge ring_clk or negedge ring_core_rst_n) begin
-    if (!ring_core_rst_n) begin
+  always_ff @(posedge ring_clk) begin
+    if (!ring_core_clear_n) begin
       acknowledge <= 1'b0;
     end else begin
       acknowledge <= ring_request;
