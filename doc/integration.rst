@@ -61,9 +61,9 @@ are laid out again. For the chip these things change:
      - new figures, written at 8.0 ns. The arcs do not depend on the
        period, so the same views serve both grades.
    * - ``LEVEL_100MHz.sdc``, ``LEVEL_125MHz.sdc``
-     - new: each grade's functional constraints with every command resolved
-       on the final database (``flow/grade_sdc.tcl``), in place of release
-       2.3's ``LEVEL.sdc``
+     - new: each grade's functional constraints as the sign-off reads them,
+       with every command resolved on the final database
+       (``flow/grade_sdc.tcl``), in place of release 2.3's ``LEVEL.sdc``
    * - ``LEVEL_func.sdc``
      - the source of the functional constraints, which takes the period of
        ``clk`` from ``CLK_PERIOD``: the reader sets 10.0 for the 100 MHz
@@ -79,7 +79,11 @@ are laid out again. For the chip these things change:
 
 So a hand-off carries one set of views for both grades. The integrator
 times the blocks at a grade either with that grade's resolved file or with the
-mode source and ``CLK_PERIOD`` set to the grade's period.
+mode source, ``CLK_PERIOD`` set to the grade's period and ``SIGNOFF_MODE`` set
+to ``func``, as the sign-off and the resolved files do. Without
+``SIGNOFF_MODE`` the source gives the layout's variant, which leaves
+``scan_en`` and the spare flip-flops' outputs free and, at the top, repairs
+``pt_in``'s hold against a minimum input delay of -0.1 ns.
 
 Both levels are built in ``build/converter`` and ``build/halibut`` with::
 
