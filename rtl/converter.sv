@@ -57,7 +57,8 @@ module converter #(
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_mode  (scan_mode),
-    .rst_n_sync (reset_n)
+    .rst_n_sync (reset_n),
+    .rst_n_mask ()
   );
 
   // chains are stitched in the layout

@@ -69,7 +69,7 @@ module halibut (
   // from synchronizers whose last stage has no asynchronous clear.
   logic         core_rst_n;
   logic         core_clear_n;
-  logic         ring_reset_n;
+  logic         ring_mask_n;
   logic         ring_clear_n;
   logic         ring_core_clear_n;
 
@@ -146,7 +146,8 @@ module halibut (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_mode  (scan_mode),
-    .rst_n_sync (core_rst_n)
+    .rst_n_sync (core_rst_n),
+    .rst_n_mask ()
   );
 
   reset_sync_clear u_core_clear (
@@ -160,7 +161,8 @@ module halibut (
     .clk        (ring_clk),
     .rst_n      (ring_rst_n),
     .scan_mode  (scan_mode),
-    .rst_n_sync (ring_reset_n)
+    .rst_n_sync (),
+    .rst_n_mask (ring_mask_n)
   );
 
   reset_sync_clear u_ring_clear (
@@ -180,7 +182,7 @@ module halibut (
   // ring and registers
   halibut_ring_node u_ring_node (
     .ring_clk            (ring_clk),
-    .rst_n               (ring_reset_n),
+    .mask_n              (ring_mask_n),
     .clear_n             (ring_clear_n),
     .ring_in             (ring_in),
     .ring_out            (ring_out),

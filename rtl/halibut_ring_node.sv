@@ -8,7 +8,7 @@
 // set on every command that leaves.
 module halibut_ring_node (
   input  logic       ring_clk,
-  input  logic       rst_n,
+  input  logic       mask_n,
   input  logic       clear_n,
   input  logic [7:0] ring_in,
   output logic [7:0] ring_out,
@@ -71,7 +71,7 @@ module halibut_ring_node (
   // ring_out is 0 from the moment the reset asserts. The two synchronizers
   // can release a cycle apart, and the mask is open by the edge that
   // registers the node's first byte either way, so no byte is lost.
-  assign ring_out = rst_n ? byte_out : 8'h00;
+  assign ring_out = mask_n ? byte_out : 8'h00;
 
   always_ff @(posedge ring_clk) begin
     if (position == ADDRESS) begin
