@@ -83,7 +83,10 @@
       "+test=boundary +seed=1",
       "+test=peak +seed=1",
       "+test=peak_switch +seed=1",
-      "+test=peak_reset +seed=1"
+      "+test=peak_reset +seed=1",
+      "+test=beam_line +seed=1",
+      "+test=quad_repeat +seed=1",
+      "+test=commit_ring_reset +seed=1"
     ]
   },
   "spec": "doc/spec.rst",
