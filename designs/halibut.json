@@ -80,13 +80,10 @@
       "+test=persist +seed=1",
       "+test=stress +seed=1",
       "+test=zoom +seed=1",
-      "+test=boundary +seed=1",
       "+test=peak +seed=1",
       "+test=peak_switch +seed=1",
       "+test=peak_reset +seed=1",
-      "+test=beam_line +seed=1",
-      "+test=quad_repeat +seed=1",
-      "+test=commit_ring_reset +seed=1"
+      "+test=beam_rate +seed=1"
     ]
   },
   "spec": "doc/spec.rst",
