@@ -75,8 +75,8 @@ Each fault that held is below with its fix and the bench run (named by its
      - ``persist`` with beam 5 quads 0 to 110 and then quad 0 again
    * - The ring reset clears the configuration registers bit by bit while the unreset transfer copy samples them, so the core can take a mix.
      - serious
-     - Configuration, staging and status registers and the status counters clear synchronously on their own domain's synchronized reset.
-     - ``ring_reset`` and ``core_reset`` transfer sweeps, and the sign-off crossing check
+     - Configuration, staging and status registers and the status counters clear synchronously on their own domain's synchronized reset, which reaches them at clock edges from a synchronizer whose last flop has no asynchronous clear, as it reaches the handshakes and the ring node. The ring reset drops a pending transfer.
+     - ``ring_reset`` and ``core_reset`` transfer sweeps, the end of ``ring_reset``, and the sign-off crossing check
    * - Beams -1, 128 and 129 hold zeros, so uniform beams of 200 read 212 at beam coordinate 0.5 and 100 at 127.5, and the sector's right edge is undefined.
      - minor
      - The sector is beam coordinates 0 to 127 inclusive. The lateral filter replaces beam -1 by beam 0, and beams 128 and 129 by beam 127.
@@ -385,3 +385,49 @@ rows below. Each row names the run or check that covers it.
      - minor
      - Both give each reset's minimum at both grades. The benches hold the core reset for 200 ns or 20 cycles, whichever is longer.
      - the benches' reset runs in the 125 MHz configurations, run 16, at 8 ns, where the core reset is 25 cycles
+
+The repairs of release 3.0 (run 17) change the reset structure of the top:
+the access tick comes every 20 cycles, the ring reset drops a pending
+transfer, and the registers that a reset does not clear asynchronously take
+it at clock edges. A review of the change, which worked the resets of each
+clock in each cycle of a transfer and a snapshot round, the shift mode, the
+tick and the new statements of the specification and the interface through
+the RTL and simulations of it, added the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - Shift mode. Masking ``ring_out`` with the ring reset's synchronized output, taken after the scan-mode multiplexer, made a path from the ``ring_rst_n`` pin to ``ring_out`` with 10 ns in and 10 ns out of a 20 ns bound: -0.54 ns on a synthesis of the change.
+     - serious
+     - The mask takes the synchronizer's second flop itself, which the multiplexer leaves out.
+     - the sign-off's shift setup of ``halibut``, run 17
+   * - The first transfer X starts at ``ring_clk`` edge 53, a second commit Y is taken at edge 58, and ``ring_rst_n`` falls 25 to 45 ns after edge 58. The handshake is free at edge 59, before the reset reaches it, so Y starts and the core runs Y, while the documents said that the ring reset drops a pending transfer.
+     - minor
+     - The documents give the edge at which the reset reaches the handshake. A transfer still pending then is dropped, and one that starts before carries the last commit. Either way the core runs a configuration that the host committed.
+     - ``ring_reset`` (the second commit pending while the first is in flight), and the specification's section "Ring and crossings"
+   * - The twelve runs of the top's bench passed on the RTL before the repairs, and the workload's figure (948.8 against 947.2 after) cannot tell a 21-cycle tick from a 20-cycle one.
+     - minor
+     - The bench checks a beam line and runs of one partition's beams at no more than 80 cycles a quad, one quad offered over and over at the same bound, and a ring reset while a ``COMMIT`` is pending. Both runs that hold them fail on the RTL before the repairs.
+     - ``beam_rate``, and the end of ``ring_reset``
+   * - The four ticks of a quad were given as read-back, low-half write, high-half write and the next read-back, which add up to 60 cycles. The low-half write comes 40 cycles after the read-back, since the tick in between waits for the data.
+     - minor
+     - The specification lists the read-back, a tick while the data returns, the low-half write and the high-half write of the word before.
+     - ``beam_rate`` at 80.0 cycles a quad
+   * - "A quad's last write lands within 220 cycles": the last write is issued at most 219 cycles after the quad is accepted, and reaches the bank about 17 cycles later.
+     - minor
+     - The specification says that the write is issued to its partition within 220 cycles.
+     - the review's access monitor over the twelve runs
+   * - The throughput figures for other rasters named a run without a record, and the requirement of 937.5 was stated for the workload's raster and rasters of at least 128 by 128 only.
+     - minor
+     - Run 17's record gives the figures. Rasters under 128 by 128 lose a few cycles a band to latency that the ideal schedule leaves out (852 at 128 by 4), which is not a shortfall of the pixel rate that the requirement describes.
+     - run 17, workload at five rasters
+   * - After a ring reset ``STATUS`` bit 0 reads 0 until the eighth edge after the release although the banks are ready, and the interface did not say so.
+     - minor
+     - The interface says that bits 0 and 1 and registers 0x31 to 0x33 read 0 after a ring reset until the next snapshot lands.
+     - the interface, section "Registers"
+

@@ -41,8 +41,8 @@ Scan chain ``4p + c`` (0 to 15) is chain ``c`` of partition ``p``. Chains 16 to
 scan outputs are tied low; the chains are stitched in the layout.
 
 The pixel port holds ``pix_data``, ``pix_first`` and ``pix_last`` while
-``pix_valid`` is high and ``pix_ready`` low. ``pix_valid`` is low during a core
-reset. Words of a frame come in raster order: row 0 words 0 to ``W/8-1``, then
+``pix_valid`` is high and ``pix_ready`` low. ``pix_valid`` stays high until
+its word is taken. ``pix_valid`` is low during a core reset. Words of a frame come in raster order: row 0 words 0 to ``W/8-1``, then
 row 1, and so on.
 
 Converter ports
@@ -131,8 +131,14 @@ changes the register at the DATA byte. A read returns the register's value
 in place of DATA. A write to a read-only or unused address, or a read of an
 unused one (which returns 0), still sets done. Such a write is dropped, as in
 every release, and from release 2.3 it also sets ``IGNORED`` (``STATUS`` bit
-3), which is how the host tells it from a write that took effect. While the
-ring domain is in reset ``ring_out`` is 0 and no packet is taken.
+3), which is how the host tells it from a write that took effect.
+
+``ring_out`` is 0 from the fall of ``ring_rst_n`` until the node runs again,
+at the third ``ring_clk`` edge after the release, or the fourth when the
+release falls within an edge's setup and hold window. No packet taken after
+the fall takes effect, but for a ``COMMIT`` whose DATA byte arrives at the
+first edge after a fall within that edge's setup and hold window, which may
+start a transfer.
 
 Registers
 ---------
@@ -167,11 +173,13 @@ address name             access reset       meaning
 0x13    ``SLOPE3_LO``    staged 0xA1        ``SLOPE_3`` bits 7:0
 0x14    ``SLOPE3_HI``    staged 0x06        ``SLOPE_3`` bits 15:8 (reset 1697)
 0x15    ``BACKGROUND``   staged 0x00        level of pixels outside the sector
-0x16    ``COMMIT``       WO     --          any write copies all staged registers to the configuration
+0x16    ``COMMIT``       WO     --          any write copies all staged registers to the configuration;
+                                            reads 0
 0x20+i  ``WEIGHT``\ i    staged 32 + 6i     persistence weight for differences ``16i`` to ``16i+15``
-0x30    ``STATUS``       RO     0x00        bit 0 banks ready, bit 1 ``RUN`` held by the core,
-                                            bit 2 transfer pending or in flight, bit 3
-                                            ``IGNORED``: a write was dropped (2.3)
+0x30    ``STATUS``       RO     0x00        bit 0 banks ready, bit 1 ``RUN`` of the configuration
+                                            that the core last received, bit 2 transfer pending
+                                            or in flight, bit 3 ``IGNORED``: a write was dropped
+                                            (2.3)
 0x31    ``DROPPED``      RO     0x00        quads above 111 since the core reset, saturating at 255
 0x32    ``FRAMES``       RO     0x00        frames sent on the pixel port since the core reset, modulo 256
 0x33    ``HAZARDS``      RO     0x00        waits for a repeated quad since the core reset, saturating
@@ -218,9 +226,17 @@ of release 2.3 at both grades, but for ``REVISION`` and the clear of
 ``IGNORED`` on the ring reset.
 
 Bits 0 and 1 of ``STATUS`` and registers 0x31 to 0x33 come from the core
-through the status snapshot, so they lag the core by a few ``ring_clk``
-cycles, and keep their last value while the core is in reset. Bits 2 and 3
-are the ring side's own.
+through the status snapshot, so they lag the core by at most 11 ``ring_clk``
+cycles, and keep their last value while the core is in reset. A snapshot
+round takes at most six ``ring_clk`` cycles and three ``clk``, a load reaches
+the status registers within three ``ring_clk`` cycles, and the first round
+after the release of ``rst_n`` takes two cycles more. Bits 2 and 3 are the
+ring side's own. After a ring reset bits 0 and 1 and registers 0x31 to 0x33
+read 0 until the next snapshot lands, within the same 11 cycles of the
+release. Bit 2 is set from the data byte of a ``COMMIT``. It clears at
+most 7 ``ring_clk`` cycles after a ``COMMIT`` that finds no transfer in
+flight, at most 13 after the last ``COMMIT`` when one was pending, and at
+most 8 after the release of ``rst_n``.
 
 Latencies
 ---------
@@ -233,10 +249,13 @@ output                       counted from                    cycles           10
 ============================ =============================== ================ ========== ==========
 ``pt_out``                   ``pt_in``                       2 ``clk``        20 ns      16 ns
 ``acc_rvalid`` (partition)   ``acc_valid``                   20 ``clk``       200 ns     160 ns
-``ready`` (partition) and    the release of ``rst_n``, for   1,024 ``clk``    10.24 us   8.192 us
-``beam_ready`` (top)         the bank clear
+``ready`` (partition)        the release of ``rst_n``        1,026 ``clk``    10.26 us   8.208 us
+``beam_ready`` (top)         the release of ``rst_n``        1,028 ``clk``    10.28 us   8.224 us
 ``ring_out``                 ``ring_in``                     1 ``ring_clk``   50 ns      50 ns
 ============================ =============================== ================ ========== ==========
+
+Each count is of ``clk`` edges after the release, after which the signal
+rises, so the first quad is taken at the 1,029th edge.
 
 The beam, pixel and segment ports are valid/ready or run on credits, so
 their behaviour in cycles is the same at both grades and they have no fixed
@@ -256,6 +275,9 @@ a register write during a transfer                goes to staging; the transfer 
 a transfer that changes ``PEAK`` while words are  each word's result uses the mode that the core holds when the
 in the blend pipeline                             result is formed; a rise of ``PEAK`` returns every beam to bypass
 ``ring_rst_n`` during a transfer                  the transfer completes with the copy it started with
+``ring_rst_n`` while a transfer is pending        dropped if still pending at the second ``ring_clk`` edge
+                                                  after the fall (the third within that edge's window);
+                                                  the core keeps that of the last transfer that started
 ``rst_n`` during a transfer                       the core drops it; a fresh transfer follows the reset
 a write to a read-only or unused address          dropped and returned with done set. ``IGNORED`` is set, and a
                                                   read of ``STATUS`` shows it and clears it

@@ -114,21 +114,30 @@ already past that point when ``PEAK`` rises keep their earlier decision.
 ``old`` is the stored value that the read-back returns.
 
 A quad that arrives while an earlier quad with the same beam and quad index
-is still between its read-back and its last write waits (``beam_ready`` low)
-until that write is done, so that its read-back sees the earlier result. Each
-such wait is counted once in ``HAZARDS``. Quads take effect in the order in
-which they were accepted.
+is still between its read-back and its last write waits at the head of the
+beam port's two-entry queue until that write is done, so that its read-back
+sees the earlier result, and is counted once in ``HAZARDS`` when it reaches
+the head. ``beam_ready`` falls only once the queue is full. Quads take effect
+in the order in which they were accepted. A quad's last write is issued to its partition
+at most 11 access ticks, 220 ``clk`` cycles, after the quad is accepted.
 
 Access scheduling
 -----------------
 
-Read-backs and half-word writes are bank accesses. The top issues at most one
-access to a partition in any 20 cycles, and issues the two copies of a
-boundary beam's write in the same cycle. A partition executes an access by
-inserting one bubble into its pixel pipeline, so each access costs its
-partition one pixel slot. The beam port sustains at least one quad in 80
-cycles. ``beam_ready`` may fall at any time, and a bench must not rely on its
-timing.
+Read-backs and half-word writes are bank accesses. The top issues them at an
+access tick, which comes every 20 cycles, with at most one access to a
+partition at each tick. The two copies of a boundary beam's write go out at
+the same tick. A partition executes an access by inserting one bubble into
+its pixel pipeline, so each access costs its partition one pixel slot.
+
+The beam port sustains at least one quad in 80 cycles. A quad of one
+partition takes four ticks (its read-back, a tick while the data returns,
+its low-half write and the high-half write of the word before it), so quads
+that all go to one partition, as the quads of a beam line do, are taken
+exactly every 80 cycles in steady state. The rate is a mean over quads
+offered back to back, counted once the port's two-entry queue and the
+scheduler's two jobs are full, which takes about a dozen quads.
+``beam_ready`` may fall at any time, and a bench must not rely on its timing.
 
 Raster, geometry and ownership of columns
 -----------------------------------------
@@ -143,7 +152,7 @@ turn) and are measured from the downward vertical towards increasing ``x``.
 The apex ``(APEX_X, APEX_Y)`` is in quarter pixels (13-bit two's complement).
 Beam coordinate ``c`` runs from beam 0 at ``THETA0`` in steps of the beam
 pitch, and the host programs its inverse ``INV_PITCH`` in 1/16 beam per angle
-unit, scaled by 2^12. ``RADIAL_SCALE`` turns the mapper's radius into 1/16
+unit, scaled by 2^12. ``INV_PITCH`` is unsigned. ``RADIAL_SCALE`` turns the mapper's radius into 1/16
 samples (see below). Each of the
 three boundary slopes ``SLOPE_k`` is ``tan`` of the angle of beam coordinate
 ``32k`` in units of 2^-12.
@@ -179,6 +188,8 @@ gain of the twelve steps is 1.6467602. Then::
 
     beam16   = ((Z - THETA0) * INV_PITCH) >>> 12        beam coordinate, 1/16 beam
     sample16 = (X * RADIAL_SCALE) >> 19                 sample coordinate, 1/16 sample
+
+``Z - THETA0`` is a plain difference, not reduced modulo a turn.
 
 The pixel is inside the sector when ``dy >= 0``, ``0 <= beam16 <= 2032``
 (beam coordinates 0 to 127 inclusive) and ``sample16 <= 7152`` (447
@@ -357,7 +368,12 @@ steady-state difference of ``stream`` between band 0 of two consecutive
 frames. The workload bench measures the cycles between two ``pix_first``
 words in steady state, with ``pix_ready`` high and the beam port offered a
 quad every cycle, and prints ``FIGURE pixels_per_kcycle N`` with
-``N = 1000 * ideal / measured``. The requirement is at least 937.5.
+``N = 1000 * ideal / measured``. The requirement is at least 937.5, for the
+workload's raster of 128 by 64 and for rasters of at least 128 by 128. With
+the workload's geometry scaled, run 17 measured 947 at 128 by 64, 964 at 128
+by 128, 970 at 256 by 256 and 973 at 512 by 128. Smaller rasters lose a few
+cycles a band to latency that the ideal schedule leaves out, and can fall
+below the requirement: run 17 measured 956 at 64 by 64 and 852 at 128 by 4.
 
 Ring and crossings
 ------------------
@@ -368,22 +384,56 @@ The configuration crosses to ``clk`` with a four-phase request and
 acknowledge through two-flop synchronizers. When a transfer starts, the ring
 side loads a transfer copy of the configuration registers and raises the
 request; the copy stays unchanged until the acknowledge has returned and the
-request has fallen. A commit during a transfer marks the transfer pending,
-and a new one starts with the then current configuration once the handshake
-is complete. The transfer copy has no reset. The request and pending flag are
+request has fallen. A commit during a transfer marks a transfer pending,
+which starts once the handshake is complete and carries the configuration
+registers as they are then. Only a commit or the ring reset changes those
+registers, so a pending transfer carries the configuration of the last
+commit. The transfer copy has no reset. The request and pending flag are
 reset by the core reset, synchronized to ``ring_clk``, which also sets the
 pending flag, so every core reset is followed by a fresh transfer.
-``ring_rst_n`` touches neither.
+
+The ring reset reaches the handshake at the second ``ring_clk`` edge after
+``ring_rst_n`` falls, or at the third when the fall lies within the first
+edge's setup and hold window. A transfer that is still pending then is
+dropped. One that starts before carries the configuration of the last
+commit, as always, and a transfer in flight completes with its copy. The
+core therefore runs a configuration that the host committed, and a ring
+reset alone never changes it to the reset values. A core reset that ends while the ring reset is
+still asserted is followed by no transfer, since the core and the ring then
+both hold the reset values.
 
 Status crosses the other way in the same manner: the core loads a snapshot of
 its status and raises a request, and the ring side copies the snapshot into
 the status registers. The snapshot has no reset, its handshake is reset by
 the core reset, and the ring side's status registers by the ring reset.
 
-Configuration, staging and status registers, the status counters and the
-flag of ignored writes (below) are cleared synchronously by their own
-domain's synchronized reset, so that a transfer copy can never sample a
-register in the middle of an asynchronous clear.
+Each reset is brought into each clock domain by a two-flop synchronizer that
+asserts asynchronously, and most registers clear from it, so that
+``beam_ready``, ``pix_valid`` and ``ring_out`` fall as soon as the reset
+does. A register that keeps its value through a reset, or that the reset
+clears synchronously, must see the reset's assertion only at its own clock's
+edges, or it can take a mix of old and new bits. The configuration, staging
+and status registers, the flag of ignored writes (below), the status
+counters, the next configuration, both handshakes and the ring node's packet
+position therefore clear synchronously from a second synchronizer for each
+reset and domain, whose second flop has no asynchronous clear. Its output
+falls at the first edge after the reset asserts, or at the second when the
+assertion lies within the first edge's setup and hold window, and rises at
+the second edge after the release, like the first synchronizer's. The two can
+release a cycle apart. ``ring_out`` is the node's registered byte masked by
+the ring reset's asynchronous synchronizer, which is open by the edge that
+registers the node's first byte either way.
+
+A status snapshot taken at the edge where the core reset arrives can be torn,
+since the counters and ``banks_ready`` follow registers that the reset clears
+asynchronously. The core starts no snapshot from the next edge on, the
+request of that snapshot lasts a cycle or two, and the ring side stores no
+snapshot once its own copy of the core reset has asserted, which is before
+such a request can reach the status registers. A ``COMMIT`` whose data byte
+the node takes at the first ``ring_clk`` edge after ``ring_rst_n`` falls can
+start a transfer when the fall lies within that edge's setup and hold window.
+Every other packet taken after the fall leaves no trace, because the ring
+reset clears the registers at the next edge and drops the pending transfer.
 
 Ignored writes
 ~~~~~~~~~~~~~~
@@ -416,10 +466,9 @@ register block sets the flag on a write strobe at an address that is not
 writable and clears it on a read strobe at 0x30, whose read data
 ``{4'b0, IGNORED, transfer busy, status[1:0]}`` is formed in the same cycle
 from the flag before the clear. The flag is a register of the block and
-clears synchronously on ``ring_reset_n``, the ring's synchronized reset,
-like every other register there. ``ring_reset_n`` follows ``ring_rst_n``
-alone, so a core reset leaves the flag as it is. The flag never crosses to
-the core.
+clears synchronously on the ring reset, like every other register there.
+That reset follows ``ring_rst_n`` alone, so a core reset leaves the flag as
+it is. The flag never crosses to the core.
 
 In release 2.3 the flag was a spare flip-flop wired in metal, whose
 asynchronous ``RESET_B`` the RTL matched for equivalence, so the flag then
@@ -430,8 +479,9 @@ Resets
 ------
 
 ``rst_n`` is the core reset and ``ring_rst_n`` the ring reset. Both assert
-asynchronously and are released through two-flop synchronizers. Each
-minimum is 200 ns, four ``ring_clk`` cycles, at both grades. For the core
+asynchronously and are released through two-flop synchronizers, and the
+registers named in section "Ring and crossings" take them at clock edges.
+Each minimum is 200 ns, four ``ring_clk`` cycles, at both grades. For the core
 reset that is 20 ``clk`` cycles at 100 MHz and 25 at 125 MHz:
 
 ============== ========================= ========================= ==============================================
@@ -447,13 +497,14 @@ reset          minimum at 100 MHz        minimum at 125 MHz        what it does 
 ``ring_rst_n`` 200 ns: 4 ``ring_clk``    200 ns: 4 ``ring_clk``    returns staging, configuration and status
                cycles                    cycles                    registers and ``IGNORED`` to their reset
                                                                    values and drives ``ring_out`` to 0; the core
-                                                                   keeps the configuration that it holds and a
-                                                                   transfer in flight completes unchanged
+                                                                   keeps the configuration that it holds, a
+                                                                   transfer in flight completes unchanged and a
+                                                                   pending one is dropped
 ============== ========================= ========================= ==============================================
 
 Both clocks must run during a reset. After ``rst_n`` is released, the banks
-are cleared in 1,024 cycles, and only then does ``beam_ready`` rise and may a
-frame start. The pass-through stages have no reset. Every register of the
+are cleared in 1,024 cycles, and only then does ``beam_ready`` rise (section
+"Latencies" gives the count of edges) and may a frame start. The pass-through stages have no reset. Every register of the
 ring side clears synchronously, ``IGNORED`` included, and ``rst_n`` leaves
 ``IGNORED`` as it is (section "Ignored writes").
 
@@ -492,9 +543,15 @@ from, to                                            cycles           at 100 MHz 
 ``acc_valid`` to ``acc_rvalid`` at the partition    20 ``clk``       200 ns       160 ns
 pins (read-back)
 tap word to radial result, in the partition         2 ``clk``        20 ns        16 ns
-bank clear after the release of ``rst_n``           1,024 ``clk``    10.24 us     8.192 us
+release of ``rst_n`` to the partition's ``ready``   1,026 ``clk``    10.26 us     8.208 us
+release of ``rst_n`` to ``beam_ready``              1,028 ``clk``    10.28 us     8.224 us
 ``ring_in`` to ``ring_out``                         1 ``ring_clk``   50 ns        50 ns
 =================================================== ================ ============ ============
+
+The partition's ``ready`` rises after the 1,026th ``clk`` edge after the
+release of ``rst_n`` (two synchronizer edges and the 1,024 cycles of the bank
+clear), and ``beam_ready`` after the 1,028th, two registers later in the top,
+so the first quad is taken at the 1,029th edge.
 
 The design's cycles are the same at both grades, so the benches' figures
 per cycle (``pixels_per_kcycle`` above all) are too, and the pixel rate in
@@ -593,12 +650,48 @@ Verification
 
 Two self-checking testbenches compare every pixel with the reference model
 (``model/halibut_model_pkg.sv``). The top-level bench (``tb/halibut_tb.sv``)
-drives the beam port, the ring and the pixel port. Its twelve runs cover
-whole frames, the sustained workload, each reset alone and in mid-traffic,
-configuration changes, persistence, a stalling pixel port, zoom, the
-partition boundaries and the maximum hold of release 1.1 (below). In the
-top the lowest partition is served first, so a partition's segment credits
-come back within a few cycles and its output queue never fills.
+drives the beam port, the ring and the pixel port. In the top the lowest
+partition is served first, so a partition's segment credits come back
+within a few cycles and its output queue never fills. Its twelve runs are:
+
+=============== ===========================================================
+run             what it covers
+=============== ===========================================================
+``frames``      seven views for two frames each, with ``PERSIST`` at
+                random, lit quads 0, the sector's edge pixels and word 111,
+                new data under a running view, then every quad beside each
+                partition boundary and two frames of the whole sector
+``workload``    the 128 by 64 view with ``PERSIST`` while the beam port
+                rewrites its quads; prints ``pixels_per_kcycle``
+``core_reset``  ``rst_n`` in mid-traffic with a stalling pixel port, the
+                shortest reset with a quad waiting, and a reset in every
+                phase of a status round and of a configuration transfer
+``ring_reset``  the ring reset in mid-traffic, a packet at the first edge
+                after the shortest one, a ring reset in every cycle of a
+                transfer, both resets in either order, and a ring reset a
+                quarter to three quarters of a cycle after a second
+                ``COMMIT`` left a transfer pending: frames go on under the
+                first commit, and a held image survives the host's next
+                commit
+``config``      changes of size, apex, background, scale and slopes at
+                random points of running frames, commits during a transfer
+``persist``     the bypass and tracker rules, boundary beams, ``HAZARDS``,
+                ``DROPPED``, new weights, persistence off, a core reset
+``stress``      register values, the ``IGNORED`` sweep, packets that arrive
+                done, pixel back-pressure, ``FRAMES`` wrap and ``DROPPED``
+                saturation
+``zoom``        zoomed views with rows shared by all four partitions, large
+                radii, short words against the segment credits
+``peak``        the maximum hold of release 1.1, in the table below
+``peak_switch`` the same
+``peak_reset``  the same
+``beam_rate``   quads back to back to one partition (one beam, beams 2 to
+                29 in turn, beams 31 to 33 across a boundary), with
+                ``PERSIST`` clear and set and frames stopped and running, at
+                no more than 80 cycles a quad from the 13th on; then three
+                quads each offered 250 times, at the same bound, with
+                ``HAZARDS`` at 249
+=============== ===========================================================
 
 Every bench runs at both grades. The sign-off gives a bench the period of the
 first clock in the level's design description, so the 125 MHz
