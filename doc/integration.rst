@@ -540,7 +540,10 @@ Resets
 ------
 
 Both resets are active low, assert asynchronously and are released through
-two-flop synchronizers. Both clocks must run while either is asserted. The
+two-flop synchronizers. The registers that keep their value through a reset,
+and every synchronous clear, take it at clock edges from a second
+synchronizer whose last flop has no asynchronous clear. Both clocks must run
+while either is asserted. The
 specification gives their lengths and what each does alone (*Halibut-DSC
 specification*, section Resets). Each minimum is 200 ns at both grades,
 which the chip must count in cycles of the clock it runs. In short:
@@ -567,10 +570,13 @@ which the chip must count in cycles of the clock it runs. In short:
      - Returns the staging, configuration and status registers and
        ``IGNORED`` to their reset values, synchronously on ``ring_clk``, and
        drives ``ring_out`` to 0. The core keeps the configuration
-       that it holds, and a transfer in flight completes unchanged.
+       that it holds, a transfer in flight completes unchanged, and one
+       that is still pending when the reset reaches the handshake is
+       dropped.
 
-After ``rst_n`` is released the banks take 1,024 cycles to clear (10.24 us at
-100 MHz, 8.192 us at 125 MHz), and only then does ``beam_ready`` rise. The top
+After ``rst_n`` is released the banks take 1,024 cycles to clear, and
+``beam_ready`` rises after the 1,028th ``clk`` edge (10.28 us at 100 MHz,
+8.224 us at 125 MHz). The top
 does not synchronize ``rst_n`` for the partitions. Each partition takes it
 straight from the top's pin and releases it through its own synchronizer. With
 ``scan_mode`` high the reset pins drive the registers directly at both levels.
