@@ -29,31 +29,31 @@ converter_125,setup_slack_ns,0.22332
 converter_125,synth_cells,18581
 converter_125,timed_endpoints,16144
 converter_125,wire_length_um,1.30818e+06
-halibut,bench_pixels_per_kcycle,948.8
-halibut,cell_area_um2,472149
+halibut,bench_pixels_per_kcycle,947.2
+halibut,cell_area_um2,472722
 halibut,core_area_um2,1.43257e+07
 halibut,die_area_um2,1.44953e+07
-halibut,excepted_endpoints,3864
+halibut,excepted_endpoints,3922
 halibut,exceptions,21
-halibut,hold_slack_ns,0.118729
+halibut,hold_slack_ns,0.109979
 halibut,max_delays_ns,30
 halibut,period_ns,10
-halibut,power_mw,128.967
-halibut,setup_slack_ns,2.59661
-halibut,synth_cells,12329
-halibut,timed_endpoints,22897
-halibut,wire_length_um,3.81448e+06
-halibut_125,bench_pixels_per_kcycle,948.8
-halibut_125,cell_area_um2,472149
+halibut,power_mw,128.928
+halibut,setup_slack_ns,0.684414
+halibut,synth_cells,12476
+halibut,timed_endpoints,22862
+halibut,wire_length_um,3.83307e+06
+halibut_125,bench_pixels_per_kcycle,946.8
+halibut_125,cell_area_um2,472722
 halibut_125,core_area_um2,1.43257e+07
 halibut_125,die_area_um2,1.44953e+07
-halibut_125,excepted_endpoints,3864
+halibut_125,excepted_endpoints,3922
 halibut_125,exceptions,21
-halibut_125,hold_slack_ns,0.118729
+halibut_125,hold_slack_ns,0.109979
 halibut_125,max_delays_ns,38
 halibut_125,period_ns,8
-halibut_125,power_mw,161.16
-halibut_125,setup_slack_ns,0.596609
-halibut_125,synth_cells,12329
-halibut_125,timed_endpoints,22897
-halibut_125,wire_length_um,3.81448e+06
+halibut_125,power_mw,161.118
+halibut_125,setup_slack_ns,0.684414
+halibut_125,synth_cells,12476
+halibut_125,timed_endpoints,22862
+halibut_125,wire_length_um,3.83307e+06
