@@ -442,3 +442,21 @@ Each run's record is the file named in the first column.
      - --
      - 0 (DRC)
      - 472,149
+   * - ``17-release-3.0-repairs``
+     - converter
+     - run 16's layout, whole sign-off at 10 and 8 ns, PASS
+     - +1.221, +0.223
+     - 0
+     - +0.077
+     - 0
+     - 0 (DRC)
+     - 354,915
+   * - ``17-release-3.0-repairs``
+     - halibut
+     - routed at 8 ns after the repairs, whole sign-off at 10 and 8 ns, PASS
+     - +0.684 (shift), +1.847, +0.770
+     - 0
+     - +0.110
+     - 0
+     - 0 (DRC)
+     - 472,722
