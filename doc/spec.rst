@@ -1191,11 +1191,16 @@ release commit                     change
 2.3     6979f24                    ``STATUS.IGNORED`` and ``REVISION`` 0x23 in the top, as a
                                    metal-only change of release 2.2's routed top on its
                                    spare cells, with the partition of release 2.2
-3.0     c09fd52                    release 2.3's change in the sources with ``IGNORED``
+3.0     152c268                    release 2.3's change in the sources with ``IGNORED``
                                    cleared synchronously, ``REVISION`` 0x30, the radial
                                    filter's products registered before the sum and a
                                    125 MHz grade beside the 100 MHz one, as a new layout
-                                   of both levels at 8 ns
+                                   of both levels at 8 ns (c09fd52), then the access
+                                   tick every 20 cycles, the ring reset dropping a
+                                   pending transfer, resets at clock edges into the
+                                   registers that they do not clear asynchronously and
+                                   the hand-off's constraints as signed off, with the top
+                                   laid out again and the partition's layout kept
 ======= ========================== ========================================================
 
 Release 2.0 is a new implementation, not an ECO, because the partition's RTL

@@ -182,7 +182,33 @@ multiplexers, which the functional bench never selects. Every check of our
 own passed at both grades, the scan shift through every chain, the
 four-state reset run, the floorplan, cell, spare and antenna checks, the
 spare monitor and the clock slew at every tree pin (worst 0.300 ns at the
-top's ``ring_clk`` root) among them.
+top's ``ring_clk`` root) among them. The top's new GDS passed the kit's
+extra DRC rules in a run of its own (``make signoff-extra-rules``, 862
+rules, 3,995 s with two threads beside the other runs).
+
+Export and CI
+-------------
+
+An export of 152c268 without history (``git archive`` into a fresh folder,
+the lock beside it, a fresh build folder) ran ``make release
+SIGNOFF_ALONE_CORES=7`` and, once its layout was built, ``make release-125
+SIGNOFF_ALONE_CORES=7`` beside it. ``make release`` took 86 minutes and
+``make release-125`` 65, both exiting 0. The final GDS, database and DEF of
+both levels were byte-equal to the working build's. Both partitions gave
+SIGNOFF PASS with 30 checks and both tops with 31, the record's comparison
+included, in whole runs and under ``--release``::
+
+    SIGNOFF PASS converter: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS halibut: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS converter_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS halibut_125: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every own check passed, at 10.0 ns in ``make release`` and at 8.0 ns in
+``make release-125``, and ``make check-release-3.0`` found the hand-off
+equal to ``runs/release-3.0-handoff.sha256`` (36 files). CI (``.ci/run``
+with an empty ``HOME``) passed its 12 steps in 13 minutes on a clean clone
+of 152c268. The later commits change the README, the table of runs, this
+record and the specification's table of releases only.
 
 What was not done or stays open
 -------------------------------

@@ -460,3 +460,12 @@ Each run's record is the file named in the first column.
      - 0
      - 0 (DRC)
      - 472,722
+   * - ``17-release-3.0-repairs``
+     - halibut
+     - DRC with the kit's extra rules, PASS
+     - --
+     - --
+     - --
+     - --
+     - 0 (DRC)
+     - 472,722
