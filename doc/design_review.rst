@@ -420,8 +420,8 @@ the RTL and simulations of it, added the rows below.
      - ``beam_rate`` at 80.0 cycles a quad
    * - "A quad's last write lands within 220 cycles": the last write is issued at most 219 cycles after the quad is accepted, and reaches the bank about 17 cycles later.
      - minor
-     - The specification says that the write is issued to its partition within 220 cycles.
-     - the review's access monitor over the twelve runs
+     - The specification says that the write is issued to its partition within 220 cycles, and that the bank takes it at the 18th edge after the issue, within 238 cycles of the quad's acceptance.
+     - the review's access monitor over the twelve runs; run 18's bank-write monitor
    * - The throughput figures for other rasters named a run without a record, and the requirement of 937.5 was stated for the workload's raster and rasters of at least 128 by 128 only.
      - minor
      - Run 17's record gives the figures. Rasters under 128 by 128 lose a few cycles a band to latency that the ideal schedule leaves out (852 at 128 by 4), which is not a shortfall of the pixel rate that the requirement describes.

@@ -119,7 +119,11 @@ beam port's two-entry queue until that write is done, so that its read-back
 sees the earlier result, and is counted once in ``HAZARDS`` when it reaches
 the head. ``beam_ready`` falls only once the queue is full. Quads take effect
 in the order in which they were accepted. A quad's last write is issued to its partition
-at most 11 access ticks, 220 ``clk`` cycles, after the quad is accepted.
+at most 11 access ticks, 220 ``clk`` cycles, after the quad is accepted. The
+partition's ``acc_valid`` is high in the cycle after the issue, and the bank
+takes the write at the 18th ``clk`` edge after the one that ends the issue's
+cycle, so every write of a quad is in its bank at most 238 cycles after the
+edge that accepts the quad.
 
 Access scheduling
 -----------------

@@ -469,3 +469,12 @@ Each run's record is the file named in the first column.
      - --
      - 0 (DRC)
      - 472,722
+   * - ``18-quad-bank-write``
+     - halibut
+     - RTL simulation, issue to bank write 18 edges, accept to bank write 237 at most
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
